@@ -1,0 +1,142 @@
+# ----------------------------------------------------------------------
+# orsay_hxe_func.sdc
+# Functional mode constraints of orsay_hxe
+# ----------------------------------------------------------------------
+# Times in ps, capacitances in fF (the ASAP7 libraries' units).
+
+source /opt/signoff/sdc.tcl
+
+# ======================================================================
+# Clocks
+# ======================================================================
+
+create_clock -name core_clk -period 1142 [get_ports core_clk]
+create_clock -name hclk     -period 5000 [get_ports hclk]
+
+set_clock_uncertainty -setup  35 [get_clocks core_clk]
+set_clock_uncertainty -hold    8 [get_clocks core_clk]
+set_clock_uncertainty -setup 150 [get_clocks hclk]
+set_clock_uncertainty -hold    8 [get_clocks hclk]
+
+# ======================================================================
+# Mode
+# ======================================================================
+
+# Functional mode: both clock muxes pass their functional clock and no
+# flop shifts.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# ======================================================================
+# On-chip variation
+# ======================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macros have a typical view only, so their delays and checks
+# take 10% each way.
+set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+set_timing_derate -early 0.90 -cell_check $sram_cells
+set_timing_derate -late  1.10 -cell_check $sram_cells
+
+# ======================================================================
+# Drivers and loads
+# ======================================================================
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
+set_load 5 [all_outputs]
+
+# ======================================================================
+# Skew schedule
+# ======================================================================
+# Planned offsets at SS, against the mean arrival at the unscheduled
+# core_clk flops. Before the tree they stand as ideal latencies; after it
+# the tree itself carries them and these lines are not read.
+#
+#   group          sinks                               offset   FF about
+#   clover SRAM    u_clover0..2 macro clock pins       -80 ps   -45 ps
+#   walker         u_gather walker address loop        -60 ps   -35 ps
+
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  # The clover macros launch 80 ps early, which the clover reads into
+  # the lane operand registers earn; their input staging flops pay it.
+  set_clock_latency -80 [get_pins {u_clover0/u_macro/clk u_clover1/u_macro/clk u_clover2/u_macro/clk}]
+
+  # The walker's one-cycle address loop moves as a whole, 60 ps early, so
+  # its next address reaches the even spinor macros 60 ps sooner.
+  set_clock_latency -60 [get_pins -of_objects [get_cells u_gather/walker_*] -filter "is_clock_pin == true"]
+}
+
+# ======================================================================
+# core_clk interfaces
+# ======================================================================
+
+set core [at_mean_arrival core_clk]
+
+# Hop engine, west edge, adjacent
+set hop_inputs  [get_ports {hop_sum_valid hop_sum_data[*] hop_out_ready}]
+set hop_outputs [get_ports {hop_sum_ready hop_out_valid hop_out_data[*]}]
+set_input_delay  {*}$core -max 515 $hop_inputs
+set_input_delay  {*}$core -min   0 $hop_inputs
+set_output_delay {*}$core -max 515 $hop_outputs
+set_output_delay {*}$core -min   0 $hop_outputs
+
+# Network interface, north edge, across the tile
+set ni_inputs  [get_ports {ni_tx_ready ni_rx_valid ni_rx_data[*] ni_send_valid}]
+set ni_outputs [get_ports {ni_tx_valid ni_tx_data[*] ni_rx_ready ni_send_ready ni_halo_credit}]
+set_input_delay  {*}$core -max 625 $ni_inputs
+set_input_delay  {*}$core -min   0 $ni_inputs
+set_output_delay {*}$core -max 625 $ni_outputs
+set_output_delay {*}$core -min   0 $ni_outputs
+
+# DMA, south edge
+set dma_inputs  [get_ports {dma_valid dma_addr[*] dma_data[*]}]
+set dma_outputs [get_ports {dma_ready}]
+set_input_delay  {*}$core -max 460 $dma_inputs
+set_input_delay  {*}$core -min   0 $dma_inputs
+set_output_delay {*}$core -max 460 $dma_outputs
+set_output_delay {*}$core -min   0 $dma_outputs
+
+# ======================================================================
+# hclk interface
+# ======================================================================
+
+set ahb [at_mean_arrival hclk]
+
+# AHB-Lite, east edge; ahb_hresetn is released on hclk by the fabric
+set ahb_inputs  [get_ports {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+set_input_delay  {*}$ahb -max 2500 $ahb_inputs
+set_input_delay  {*}$ahb -min    0 $ahb_inputs
+set_output_delay {*}$ahb -max 2500 $ahb_outputs
+set_output_delay {*}$ahb -min    0 $ahb_outputs
+
+# ======================================================================
+# Asynchronous inputs and crossings
+# ======================================================================
+
+# core_rst_n is asynchronous and enters only the core reset synchroniser.
+set_max_delay 1142 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+
+# Configuration and status cross by snapshot: the data is held for at
+# least two cycles of the receiving clock before the synchronised toggle
+# captures it, so one core_clk period bounds every crossing path.
+set_max_delay 1142 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay 1142 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+
+# ======================================================================
+# Test ports
+# ======================================================================
+
+# Scan data is only shifted with scan_en high, which this mode holds low,
+# so the chains' ports carry no functional path.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
