@@ -278,7 +278,7 @@ address       target
 ============= ============================================================
 0x000-0x07F   even bank: site = addr[6:1], half = addr[0] (macro 0 or 1)
 0x080-0x0FF   odd bank: site = addr[6:1], half = addr[0]
-0x100-0x2FF   clover bank: site = addr[8:3] - 32, pair j = addr[2:0];
+0x100-0x2FF   clover bank: site = (addr - 0x100) >> 3, pair j = addr[2:0];
               j = 0..5 writes word 2j (data bits 127:0) and word 2j+1
               (bits 255:128); j = 6, 7 are unmapped
 0x300-0x3FF   unmapped
