@@ -18,41 +18,50 @@ THREADS ?= 1
 # Each check names its model, the constants it changes and either pass
 # or the error that the model must report.
 
-messages.model                   = halo_messages
-messages.set                     =
-messages.expect                  = pass
+messages.model                     = halo_messages
+messages.set                       =
+messages.expect                    = pass
 
-pipeline.model                   = halo_pipeline
-pipeline.set                     =
-pipeline.expect                  = pass
+pipeline.model                     = halo_pipeline
+pipeline.set                       =
+pipeline.expect                    = pass
 
-messages_no_read_state.model     = halo_messages
-messages_no_read_state.set       = FAULT_NO_READ_STATE=true
-messages_no_read_state.expect    = repeated flit written
+messages_no_read_state.model       = halo_messages
+messages_no_read_state.set         = FAULT_NO_READ_STATE=true
+messages_no_read_state.expect      = repeated flit written
 
-messages_early.model             = halo_messages
-messages_early.set               = EARLY_FLITS=true DUPLICATE_FLITS=false
-messages_early.expect            = liveness property "exchange completes" violated
+messages_early.model               = halo_messages
+messages_early.set                 = EARLY_FLITS=true DUPLICATE_FLITS=false
+messages_early.expect              = liveness property "exchange completes" violated
 
-messages_late.model              = halo_messages
-messages_late.set                = LATE_FLITS=true
-messages_late.expect             = flit of another exchange written
+messages_early_repeat.model        = halo_messages
+messages_early_repeat.set          = EARLY_FLITS=true
+messages_early_repeat.expect       = pass
 
-pipeline_no_stage2_compare.model  = halo_pipeline
-pipeline_no_stage2_compare.set    = FAULT_NO_STAGE2_COMPARE=true
-pipeline_no_stage2_compare.expect = repeated flit accepted
+messages_late.model                = halo_messages
+messages_late.set                  = LATE_FLITS=true
+messages_late.expect               = flit of another exchange written
 
-pipeline_merge_takes_read.model  = halo_pipeline
-pipeline_merge_takes_read.set    = FAULT_MERGE_TAKES_READ=true
-pipeline_merge_takes_read.expect = merge reads a slot that is not FULL
+pipeline_no_stage2_compare.model   = halo_pipeline
+pipeline_no_stage2_compare.set     = FAULT_NO_STAGE2_COMPARE=true
+pipeline_no_stage2_compare.expect  = repeated flit accepted
 
-pipeline_early.model             = halo_pipeline
-pipeline_early.set               = EARLY_FLITS=true DUPLICATE_FLITS=false
-pipeline_early.expect            = liveness property "exchange completes" violated
+pipeline_merge_takes_read.model    = halo_pipeline
+pipeline_merge_takes_read.set      = FAULT_MERGE_TAKES_READ=true
+pipeline_merge_takes_read.expect   = merge reads a slot that is not FULL
+
+pipeline_early.model               = halo_pipeline
+pipeline_early.set                 = EARLY_FLITS=true DUPLICATE_FLITS=false
+pipeline_early.expect              = liveness property "exchange completes" violated
+
+pipeline_early_repeat.model        = halo_pipeline
+pipeline_early_repeat.set          = EARLY_FLITS=true
+pipeline_early_repeat.expect       = pass
 
 CHECKS = messages pipeline \
-         messages_no_read_state messages_early messages_late \
-         pipeline_no_stage2_compare pipeline_merge_takes_read pipeline_early
+         messages_no_read_state messages_early messages_early_repeat messages_late \
+         pipeline_no_stage2_compare pipeline_merge_takes_read pipeline_early \
+         pipeline_early_repeat
 
 # ======================================================================
 # Targets

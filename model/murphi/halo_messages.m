@@ -270,6 +270,7 @@ var
   slot : Slot;
 begin
   slot := read_slot(merge_position);
+  assert !isundefined(bank[slot]) "merge read a slot never written";
   assert bank[slot] = merge_exchange "merge read a flit of another exchange";
   if FAULT_NO_READ_STATE then
     slot_state[slot] := EMPTY;
