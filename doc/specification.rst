@@ -302,14 +302,36 @@ states as follows.
   FULL at the end of that cycle.
 - The merge reads a slot only while it is FULL, and sets it READ in the
   cycle of the read.
-- When all 160 slots are READ, every slot returns to EMPTY, the expected
-  parity toggles and ``ni_halo_credit`` is high for one cycle.
+- ``slot_full`` shows FULL only, so a READ slot is never ready for the
+  merge.
+- ``exchange_done`` is a register, high in the cycle after the 160th
+  granted read. At the end of that cycle every slot returns to EMPTY and
+  the expected parity toggles; ``ni_halo_credit`` is high for one cycle,
+  in the next cycle.
+- Stage 1 checks against the registered slot states and parity, so a flit
+  of the next exchange is dropped up to and including the
+  ``exchange_done`` cycle and accepted from the credit cycle on.
+- The receiver never stalls the ingress: ``ni_rx_ready`` is high from the
+  first configuration snapshot after core reset, since each stage
+  finishes in one cycle.
 
 The expected parity is 0 after core reset. The network interface holds one
 exchange credit after reset and delivers the flits of one exchange only
 while it holds a credit. A flit of the next exchange that arrives before the
 credit carries the wrong parity and is dropped and counted; the network
 interface must not do this, since that flit is lost.
+
+A dropped flit is not replaced. The merge then waits at the site that
+needs the slot (``hop_sum_ready`` low, no credit) until the slot arrives
+with the right parity, or until a core reset. A flit repeated two
+exchanges late carries a matching parity again and cannot be told apart
+from a good one, so the network interface must deliver every flit of
+exchange n, repeats included, before the credit that ends exchange n + 1.
+A core reset of one block alone restarts its parities at 0 while its
+neighbours keep counting, so the node resets the engines of a partition
+together (doc/integration.rst).
+
+The halo slot protocol is model-checked in Murphi (doc/protocol_models.rst).
 
 The gather's egress parity is 0 after core reset and toggles at the end of
 each send.
