@@ -38,28 +38,29 @@ module hxe_renorm #(
     end
   end
 
-  // width of the widest value is the top differing bit plus two
-  logic signed [SHIFT_WIDTH-1:0] shift;
+  // the widest value needs the top differing bit plus two, and is shifted
+  // right by its width less one to leave 16 bits and the round bit
+  logic [SHIFT_WIDTH-1:0] shift_amount;
 
   always_comb begin
-    shift = SHIFT_WIDTH'(1 - 16);
+    shift_amount = '0;
     for (int b = 0; b < WIDTH-1; b++) begin
       if (width_bits[b]) begin
-        shift = SHIFT_WIDTH'(b + 2 - 16);
+        shift_amount = SHIFT_WIDTH'(b + 1);
       end
     end
   end
 
-  logic [COUNT*WIDTH-1:0]        stage1_values;
-  logic signed [SHIFT_WIDTH-1:0] stage1_shift;
-  logic signed [SUM_WIDTH-1:0]   stage1_exponent;
-  logic                          stage1_zero;
+  logic [COUNT*WIDTH-1:0]      stage1_values;
+  logic [SHIFT_WIDTH-1:0]      stage1_shift;
+  logic signed [SUM_WIDTH-1:0] stage1_exponent;
+  logic                        stage1_zero;
 
   always_ff @(posedge clk) begin
     if (advance) begin
       stage1_values   <= values;
-      stage1_shift    <= shift;
-      stage1_exponent <= SUM_WIDTH'(exponent) + SUM_WIDTH'(shift);
+      stage1_shift    <= shift_amount;
+      stage1_exponent <= SUM_WIDTH'(exponent) + SUM_WIDTH'(shift_amount) - SUM_WIDTH'(15);
       stage1_zero     <= all_zero;
     end
   end
@@ -68,43 +69,47 @@ module hxe_renorm #(
   // Stage 2: shift, round half up, saturate
   // ----------------------------------------------------------------------
 
-  localparam int WIDE              = WIDTH + 16;
-  localparam int ROUND_INDEX_WIDTH = $clog2(WIDE);
+  localparam int WIDE = WIDTH + 16;
 
-  logic                          exponent_high;
-  logic                          exponent_low;
-  logic [SHIFT_WIDTH-1:0]        right_shift;
-  logic [COUNT*16-1:0]           rounded;
+  logic                 exponent_high;
+  logic                 exponent_low;
+  logic [COUNT*16-1:0]  rounded;
 
   assign exponent_high = stage1_exponent > SUM_WIDTH'(127);
   assign exponent_low  = stage1_exponent < -SUM_WIDTH'(127);
-  assign right_shift   = SHIFT_WIDTH'(stage1_shift + SHIFT_WIDTH'(16));
 
-  // the value is placed 16 bits up, so a left shift becomes a shorter right shift
+  // the value is placed 16 bits up, so a left shift becomes a shorter
+  // right shift; bit 0 of the result is the round bit
   always_comb begin
     for (int i = 0; i < COUNT; i++) begin
       logic signed [WIDE-1:0] placed;
       logic signed [16:0]     shifted;
+      logic [15:0]            truncated;
       logic                   round_bit;
-      logic signed [16:0]     sum;
+      logic [15:0]            sum;
+      logic                   overflow;
       placed    = {stage1_values[i*WIDTH +: WIDTH], 16'b0};
-      shifted   = 17'(placed >>> right_shift);
-      round_bit = placed[ROUND_INDEX_WIDTH'(right_shift - 1'b1)];
-      sum       = shifted + 17'(round_bit);
+      shifted   = 17'(placed >>> stage1_shift);
+      truncated = shifted[16:1];
+      round_bit = shifted[0];
+      sum       = truncated + 16'(round_bit);
+      overflow  = round_bit && (truncated == 16'h7fff);
       if (stage1_zero || exponent_low) begin
         rounded[i*16 +: 16] = 16'd0;
       end else if (exponent_high) begin
-        if (sum == 17'sd0) begin
+        if (overflow) begin
+          rounded[i*16 +: 16] = 16'h7fff;
+        end else if (sum == 16'd0) begin
           rounded[i*16 +: 16] = 16'd0;
-        end else if (sum[16]) begin
+        end else if (sum[15]) begin
           rounded[i*16 +: 16] = 16'h8001;
         end else begin
           rounded[i*16 +: 16] = 16'h7fff;
         end
-      end else if (sum == 17'sd32768) begin
+      end else if (overflow) begin
         rounded[i*16 +: 16] = 16'h7fff;
       end else begin
-        rounded[i*16 +: 16] = sum[15:0];
+        rounded[i*16 +: 16] = sum;
       end
     end
   end
