@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------------
+# tools.mk
+# Tool commands of the flow
+# ----------------------------------------------------------------------
+# The Makefile names each step by the variables below, so that another
+# synthesis, layout, equivalence or simulation tool changes this file
+# alone.
+
+# ======================================================================
+# Tools
+# ======================================================================
+
+SYNTH_EXE   ?= gatesyn
+PNR_EXE     ?= laypnr
+EQCHECK_EXE ?= eqcheck
+SIM_EXE     ?= poppy
+
+# ======================================================================
+# Steps
+# ======================================================================
+
+# Synthesis: tools/synth.tcl reads DESIGN, RTL_FILES, SDC_FILE, SDC_DIR,
+# RESULTS_DIR and NUM_THREADS from the environment.
+SYNTH_RUN = $(SYNTH_EXE) tools/synth.tcl
+
+# Layout: one Tcl script, then exit
+PNR_RUN = $(PNR_EXE) -exit -no_splash -threads $(NUM_THREADS)
+
+# Layout messages of a constraint whose object list came out empty
+PNR_UNMATCHED = STA-036[0-9]|STA-0471
+
+# Equivalence of the placed netlist against the RTL
+EQUIV_RUN = tools/eqcheck.py
