@@ -27,6 +27,9 @@ set_clock_uncertainty -hold    8 [get_clocks hclk]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The tester holds the scan clock low outside scan shift.
+set_case_analysis 0 [get_ports scan_clk]
+
 # ======================================================================
 # On-chip variation
 # ======================================================================
@@ -36,12 +39,12 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM macros have a typical view only, so their delays and checks
-# take 10% each way.
+# The SRAM macros have a typical view only, so their delays take 10%
+# each way and their setup and hold checks grow by 10%.
 set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128 */fakeram_256x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
-set_timing_derate -early 0.90 -cell_check $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late  1.10 -cell_check $sram_cells
 
 # ======================================================================
@@ -65,11 +68,11 @@ set_load 5 [all_outputs]
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   # The clover macros launch 80 ps early, which the clover reads into
   # the lane operand registers earn; their input staging flops pay it.
-  set_clock_latency -80 [get_pins {u_clover0/u_macro/clk u_clover1/u_macro/clk u_clover2/u_macro/clk}]
+  set_clock_latency -80 [get_pins {u_clover0.u_macro/clk u_clover1.u_macro/clk u_clover2.u_macro/clk}]
 
   # The walker's one-cycle address loop moves as a whole, 60 ps early, so
   # its next address reaches the even spinor macros 60 ps sooner.
-  set_clock_latency -60 [get_pins -of_objects [get_cells u_gather/walker_*] -filter "is_clock_pin == true"]
+  set_clock_latency -60 [get_pins u_gather.walker_*/CLK]
 }
 
 # ======================================================================
@@ -120,7 +123,9 @@ set_output_delay {*}$ahb -min    0 $ahb_outputs
 # Asynchronous inputs and crossings
 # ======================================================================
 
-# core_rst_n is asynchronous and enters only the core reset synchroniser.
+# core_rst_n is asynchronous and enters only the core reset synchroniser,
+# whose first stage it must reach within a cycle.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_max_delay 1142 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
@@ -136,7 +141,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 # Test ports
 # ======================================================================
 
-# Scan data is only shifted with scan_en high, which this mode holds low,
-# so the chains' ports carry no functional path.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# The chains' ports stand beside the DMA pins on the south edge and take
+# the DMA budget. In this mode scan_en is low, so these paths carry no
+# function; they are timed so that every endpoint stays constrained.
+set scan_core_inputs  [get_ports {scan_in[*]}]
+set scan_core_outputs [get_ports {scan_out[*]}]
+set_input_delay  {*}$core -max 460 $scan_core_inputs
+set_input_delay  {*}$core -min   0 $scan_core_inputs
+set_output_delay {*}$core -max 460 $scan_core_outputs
+set_output_delay {*}$core -min   0 $scan_core_outputs

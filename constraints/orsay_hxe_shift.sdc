@@ -26,6 +26,10 @@ set_clock_uncertainty -hold   8 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The functional clocks are held low while the tester shifts.
+set_case_analysis 0 [get_ports core_clk]
+set_case_analysis 0 [get_ports hclk]
+
 # ======================================================================
 # On-chip variation
 # ======================================================================
@@ -35,12 +39,12 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM macros have a typical view only, so their delays and checks
-# take 10% each way.
+# The SRAM macros have a typical view only, so their delays take 10%
+# each way and their setup and hold checks grow by 10%.
 set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128 */fakeram_256x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
-set_timing_derate -early 0.90 -cell_check $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late  1.10 -cell_check $sram_cells
 
 # ======================================================================
@@ -69,5 +73,6 @@ set_output_delay {*}$scan -min    0 $scan_outputs
 # ======================================================================
 
 # core_rst_n is asynchronous and enters only the core reset synchroniser.
+set_input_delay -clock scan_clk 0 [get_ports core_rst_n]
 set_max_delay 1142 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

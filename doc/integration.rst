@@ -114,8 +114,8 @@ shift  1           1         scan_clk through both clock muxes
 gates and holds the chip enable of each SRAM low. Both must be held low in
 functional operation.
 
-Every flop is scanned, in 16 core_clk chains (``scan_in[15:0]`` to
-``scan_out[15:0]``) and one hclk chain (bit 16). Each chain holds at most
+Every flop is scanned, in 18 core_clk chains (``scan_in[17:0]`` to
+``scan_out[17:0]``) and one hclk chain (bit 18). Each chain holds at most
 1,000 flops, so one load takes at most 1,000 shift cycles (10 us at
 100 MHz). The chains are stitched by placement after the first global
 placement, so that neighbours in a chain share a branch of the clock tree.

@@ -59,9 +59,9 @@ scan_clk      in   1     (clock)  scan shift clock, 10 ns period
 scan_mode     in   1     static   high selects scan_clk for both clock trees,
                                   low in functional operation
 scan_en       in   1     scan_clk shift enable, low in functional operation
-scan_in       in   17    scan_clk chain inputs, bits 15:0 for the core_clk
-                                  chains and bit 16 for the hclk chain
-scan_out      out  17    scan_clk chain outputs, in the same order
+scan_in       in   19    scan_clk chain inputs, bits 17:0 for the core_clk
+                                  chains and bit 18 for the hclk chain
+scan_out      out  19    scan_clk chain outputs, in the same order
 ============= ==== ===== ======== ==============================================
 
 2.2 Hop engine

@@ -557,8 +557,8 @@ hclk              in    1     -       AHB clock
 scan_clk          in    1     -       scan shift clock
 scan_mode         in    1     static  selects scan_clk at the clock muxes
 scan_en           in    1     scan    shift enable
-scan_in           in    17    scan    chain inputs (16 core_clk, 1 hclk)
-scan_out          out   17    scan    chain outputs, tied low in RTL
+scan_in           in    19    scan    chain inputs (18 core_clk, 1 hclk)
+scan_out          out   19    scan    chain outputs, tied low in RTL
 hop_sum_valid     in    1     core    local hop sum beat valid
 hop_sum_ready     out   1     core
 hop_sum_data      in    128   core

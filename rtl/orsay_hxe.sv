@@ -13,9 +13,9 @@ module orsay_hxe #(
   input  logic         scan_mode,
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [16:0]  scan_in,
+  input  logic [18:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [16:0]  scan_out,
+  output logic [18:0]  scan_out,
 
   input  logic         hop_sum_valid,
   output logic         hop_sum_ready,

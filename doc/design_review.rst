@@ -1,0 +1,138 @@
+.. ======================================================================
+.. design_review.rst
+.. Findings of the plan's review and their coverage
+.. ======================================================================
+
+=========================
+Orsay-HXE design review
+=========================
+
+1 Scope
+=======
+
+The implementation plan was reviewed before design work against the
+requirements only, by working concrete cases through it: area and pin
+counts against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards. Each finding below
+has its failing case, its severity, the fix taken into the plan, and the
+test or run that covers it. Serious findings name their own bench run or
+flow run.
+
+2 Findings
+==========
+
+The table lists every finding with the run that covers it. A bench run is
+named by its plusargs (``signoff/orsay_hxe.toml``, ``design.json``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - No M7 and no M5 or M6 straps in the band left the cells under it
+       unconnected to the M8 and M9 mesh. One M2 rail fed from both band
+       edges over 72 um carries only about 75 uA within 3%.
+     - serious
+     - M5 and M6 straps run through the band; only the V6 and V7 stacks
+       stop at its edges, so the band is fed sideways on M6 over at most
+       36 um. No macro stands in the band.
+     - Power grid stage ``flow/2_pdn.tcl``; signoff grid and ir at the
+       first full pass (not yet run); the floorplan check's band test
+       (no M7 shape in the band).
+   * - R2
+     - Offsets built from tree buffers scale with cell delay, so -80 ps at
+       SS is about -45 ps at FF and cannot stay within 20 ps of plan at
+       every corner.
+     - serious
+     - Offsets are planned and judged at SS. The FF value (about 0.55 of
+       SS) is listed in the offset report and used for the FF hold budget.
+     - Offset report at SS and FF after clock tree synthesis and after
+       routing, and signoff slack hold at FF (clock tree stage not yet
+       built).
+   * - R3
+     - With the AHB reset through a synchroniser, a transfer in the first
+       cycle after release found the slave still in reset.
+     - serious
+     - ``ahb_hresetn``, released on hclk by the fabric, is the hclk
+       domain's synchronous reset directly; only its copy for the core
+       domain is synchronised.
+     - Bench run ``test=ahb_reset``: write and read in the first cycle
+       after ``ahb_hresetn`` ends.
+   * - R4
+     - A send pulse one cycle after core reset was lost, and a request
+       during a send had no defined outcome.
+     - serious
+     - ``ni_send_valid`` and ``ni_send_ready`` form a handshake. Ready is
+       low in reset, until configuration has arrived and during a send.
+       The 7-cycle bound counts from acceptance.
+     - Bench runs ``test=core_reset`` (request in the first cycle after
+       reset), ``test=arbitration`` (request during a send under egress
+       backpressure) and ``test=workload`` (egress latency figure).
+   * - R5
+     - 256 slots cannot hold two exchanges of 160; a flit for a full slot
+       stalled the ingress ahead of the flit that the merge waited for. A
+       duplicate or out-of-range index left a slot full for ever.
+     - serious
+     - One exchange at a time against ``ni_halo_credit``; each flit
+       carries its exchange parity; out-of-range, duplicate and
+       wrong-parity flits are dropped and counted. Slots are EMPTY, FULL
+       or READ, so a duplicate after a read is also dropped.
+     - Murphi models (``make model``), bench runs ``test=halo_errors``
+       and ``test=protocol``.
+   * - R6
+     - A core reset alone split the configuration and could hang the
+       fabric on a held handshake.
+     - serious
+     - AHB writes never wait on the core. The hclk registers are the
+       master copy, moved by snapshot with a resend mark; the core asks
+       for a full transfer on leaving reset, and its ports stay not ready
+       until it arrives.
+     - Bench run ``test=core_reset``: core reset in mid-traffic while AHB
+       writes, readback, then a full operator application with the
+       programmed values.
+   * - R7
+     - The walker and the even spinor macros shared one offset, so the
+       walker-driven macro pins had no hold credit.
+     - minor
+     - The even spinor macros stay at nominal and the walker is scheduled
+       at -60 ps; the hold buffers on its 16 macro pins are budgeted.
+     - Hold-buffer report (after the clock tree; not yet built).
+   * - R8
+     - Macro pins were taken to be on the short edge. Every signal pin is
+       on M4 along the long west edge, so a mirrored 64x256 pair needs a
+       channel of at least 21 um.
+     - minor
+     - Macros are placed R0 or MY only, channels sized from pin counts, C0
+       faces the lanes and C1 and C2 form a mirrored pair.
+     - Floorplan check (macro orientation, pin sides) and the congestion
+       map at global route.
+   * - R9
+     - The hold cost that motivated the SRAM offset was overstated about
+       fivefold.
+     - minor
+     - The budget was re-derived at about one hold buffer per SRAM input
+       at FF; only the clover macros are scheduled.
+     - Hold-buffer report (after the clock tree; not yet built).
+   * - R10
+     - The odd spinor bank has three users and no rule for DMA against the
+       merge, nor for a write and a read on one site.
+     - minor
+     - Fixed priorities per bank (merge, clover engine, DMA on the odd
+       bank) and cycle order on one address, in the specification.
+     - ``doc/interface.rst`` and bench run ``test=arbitration`` (DMA
+       writes to the odd bank during a merge).
+   * - R11
+     - The plan's 16 core_clk chains of at most 1,000 flops hold 16,000
+       flops. The first synthesis of the full-size RTL gave 17,208
+       core_clk flops and 153 hclk flops, so the chains cannot be stitched
+       within the limit.
+     - serious
+     - 18 core_clk chains and one hclk chain (``scan_in[18:0]``,
+       ``scan_out[18:0]``), which leaves about 5% of room per chain.
+     - The scan stitch stage (``flow/3_scan_stitch.tcl``) and the
+       floorplan check's chain test (count, length, walker segment).

@@ -1,0 +1,379 @@
+# ----------------------------------------------------------------------
+# check_floorplan.tcl
+# Placed design against the floorplan and scan targets
+# ----------------------------------------------------------------------
+# Reads the placed checkpoint (or CHECK_INPUT) and the flow settings,
+# prints one line for each target and exits 1 if any is missed.
+
+if {[info exists ::env(CHECK_INPUT)]} {
+  set stage_input $::env(CHECK_INPUT)
+} else {
+  set stage_input $::env(RESULTS_DIR)/3_place.odb
+}
+source flow/load.tcl
+source flow/settings/place.tcl
+source flow/settings/scan.tcl
+
+set failures 0
+proc verdict {name passed detail} {
+  if {$passed} {
+    puts [format "  pass  %-22s %s" $name $detail]
+  } else {
+    puts [format "  FAIL  %-22s %s" $name $detail]
+    incr ::failures
+  }
+}
+
+proc plain_name {object} {
+  string map {\\ ""} [$object getName]
+}
+
+set core_box [$block getCoreArea]
+set die_box  [$block getDieArea]
+set band_low  [expr {round([$core_box xMin] + $BAND_FIRST * [$core_box dx])}]
+set band_high [expr {round([$core_box xMin] + $BAND_LAST * [$core_box dx])}]
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+
+# ======================================================================
+# Outline
+# ======================================================================
+
+set used_area 0.0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set used_area [expr {$used_area + double([$box dx]) * [$box dy]}]
+}
+set utilisation [expr {100.0 * $used_area / (double([$core_box dx]) * [$core_box dy])}]
+verdict utilisation [expr {abs($utilisation - $CORE_UTILIZATION) <= 2.0}] \
+  [format "%.1f%% of the core, target %d +-2" $utilisation $CORE_UTILIZATION]
+
+set aspect [expr {double([$core_box dx]) / [$core_box dy]}]
+set aspect_target [expr {1.0 / $CORE_ASPECT_RATIO}]
+verdict aspect_ratio [expr {abs($aspect - $aspect_target) <= 0.02}] \
+  [format "%.3f wide over tall, target %.2f +-0.02" $aspect $aspect_target]
+
+# ======================================================================
+# Macros
+# ======================================================================
+
+set faults {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$inst getOrient] ni {R0 MY}} {
+    lappend faults "[plain_name $inst] [$inst getOrient]"
+  }
+  if {[$box xMax] > $band_low && [$box xMin] < $band_high} {
+    lappend faults "[plain_name $inst] in the band"
+  }
+}
+verdict macro_orientation [expr {![llength $faults]}] \
+  "[llength $macros] macros R0 or MY, none in the band [join $faults {, }]"
+
+# ======================================================================
+# Keep-outs
+# ======================================================================
+
+# Every gap narrower than a channel between two macro backs, or between
+# a macro back and the core edge, is covered by a placement blockage.
+proc covered {x1 y1 x2 y2} {
+  foreach blockage [$::block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$area xMin] <= $x1 && [$area yMin] <= $y1 && [$area xMax] >= $x2 && [$area yMax] >= $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set gaps 0
+set open_gaps {}
+set limit [expr {$MACRO_BACK_GAP_LIMIT * $dbu}]
+foreach inst_a $macros {
+  set box_a [$inst_a getBBox]
+  set name_a [plain_name $inst_a]
+  foreach inst_b $macros {
+    set box_b [$inst_b getBBox]
+    set x_low  [expr {max([$box_a xMin], [$box_b xMin])}]
+    set x_high [expr {min([$box_a xMax], [$box_b xMax])}]
+    set y_low  [expr {max([$box_a yMin], [$box_b yMin])}]
+    set y_high [expr {min([$box_a yMax], [$box_b yMax])}]
+    set gap [expr {[$box_b yMin] - [$box_a yMax]}]
+    if {$x_high > $x_low && $gap > 0 && $gap < $limit} {
+      incr gaps
+      if {![covered $x_low [$box_a yMax] $x_high [$box_b yMin]]} {
+        lappend open_gaps "$name_a/[plain_name $inst_b]"
+      }
+    }
+    set gap [expr {[$box_b xMin] - [$box_a xMax]}]
+    if {$y_high > $y_low && $gap > 0 && $gap < $limit
+        && [$inst_a getOrient] ne "MY" && [$inst_b getOrient] ne "R0"} {
+      incr gaps
+      if {![covered [$box_a xMax] $y_low [$box_b xMin] $y_high]} {
+        lappend open_gaps "$name_a/[plain_name $inst_b]"
+      }
+    }
+  }
+  set gap [expr {[$core_box yMax] - [$box_a yMax]}]
+  if {$gap > 0 && $gap < $limit} {
+    incr gaps
+    if {![covered [$box_a xMin] [$box_a yMax] [$box_a xMax] [$core_box yMax]]} {
+      lappend open_gaps "$name_a/top"
+    }
+  }
+  set gap [expr {[$core_box xMax] - [$box_a xMax]}]
+  if {$gap > 0 && $gap < $limit && [$inst_a getOrient] eq "R0"} {
+    incr gaps
+    if {![covered [$box_a xMax] [$box_a yMin] [$core_box xMax] [$box_a yMax]]} {
+      lappend open_gaps "$name_a/right"
+    }
+  }
+}
+verdict back_blockages [expr {![llength $open_gaps]}] \
+  "$gaps gaps between macro backs, [llength $open_gaps] open [join $open_gaps {, }]"
+
+set band_layer [$tech findLayer $BAND_LAYER]
+set band_blocked 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $band_layer && [$box xMin] <= $band_low && [$box xMax] >= $band_high
+      && [$box yMin] <= [$core_box yMin] && [$box yMax] >= [$core_box yMax]} {
+    set band_blocked 1
+  }
+}
+verdict band_obstruction $band_blocked "$BAND_LAYER routing blockage over x [expr {$band_low / double($dbu)}]-[expr {$band_high / double($dbu)}] um"
+
+# No shape of this block on M7 inside the band, supply or signal
+set band_shapes 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox xMax] <= $band_low || [$sbox xMin] >= $band_high} continue
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        set layers [list [$via getBottomLayer] [$via getTopLayer]]
+      } else {
+        set layers [list [$sbox getTechLayer]]
+      }
+      if {$band_layer in $layers} {
+        incr band_shapes
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape xMax] <= $band_low || [$shape xMin] >= $band_high} continue
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [$via getBottomLayer] [$via getTopLayer]]
+      } else {
+        set layers [list [$shape getTechLayer]]
+      }
+      if {$band_layer in $layers} {
+        incr band_shapes
+      }
+    }
+  }
+}
+verdict band_clear [expr {$band_shapes == 0}] "$band_shapes shapes on $BAND_LAYER in the band"
+
+# ======================================================================
+# Pins
+# ======================================================================
+
+set sides {
+  hop_*        left
+  ni_*         top
+  dma_*        bottom
+  core_clk     bottom
+  core_rst_n   bottom
+  scan_*       bottom
+  ahb_*        right
+  hclk         right
+}
+
+set misplaced {}
+set pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set expected ""
+  foreach {pattern side} $sides {
+    if {[string match $pattern $name]} {
+      set expected $side
+      break
+    }
+  }
+  set box [$bterm getBBox]
+  set side unplaced
+  if {[$box xMin] <= [$die_box xMin]} {
+    set side left
+  } elseif {[$box xMax] >= [$die_box xMax]} {
+    set side right
+  } elseif {[$box yMin] <= [$die_box yMin]} {
+    set side bottom
+  } elseif {[$box yMax] >= [$die_box yMax]} {
+    set side top
+  }
+  incr pins
+  if {$side ne $expected} {
+    lappend misplaced "$name $side"
+  }
+}
+verdict pin_sides [expr {![llength $misplaced]}] \
+  "$pins pins, [llength $misplaced] off their side [join [lrange $misplaced 0 4] {, }]"
+
+# ======================================================================
+# Scan chains
+# ======================================================================
+
+# Each chain is traced from its scan_in bit through the SI pins, also
+# across buffers and inverters that repair put on the way, to its
+# scan_out bit.
+proc next_stops {net} {
+  set stops {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match "$::SCAN_OUT\\\[*" [$bterm getName]]} {
+        lappend stops [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend stops [list flop $inst]
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $stops
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+
+set chain_faults {}
+set chained 0
+set lengths {}
+set chain_count 0
+foreach {clock count} $SCAN_CHAINS {
+  incr chain_count $count
+}
+for {set index 0} {$index < $chain_count} {incr index} {
+  set bterm [$block findBTerm "$SCAN_IN\[$index\]"]
+  set net [$bterm getNet]
+  set members {}
+  set end ""
+  while {$net ne "NULL"} {
+    set stops [next_stops $net]
+    if {[llength $stops] != 1} {
+      lappend chain_faults "chain $index forks or breaks after [llength $members] flops"
+      break
+    }
+    lassign [lindex $stops 0] kind object
+    if {$kind eq "port"} {
+      set end $object
+      break
+    }
+    lappend members [plain_name $object]
+    set net [[$object findITerm QN] getNet]
+    if {[llength $members] > $scan_flops} {
+      lappend chain_faults "chain $index loops"
+      break
+    }
+  }
+  lappend lengths [llength $members]
+  incr chained [llength $members]
+  if {$end ne "$SCAN_OUT\[$index\]"} {
+    lappend chain_faults "chain $index ends at '$end'"
+  }
+  if {[llength $members] > $SCAN_MAX_LENGTH} {
+    lappend chain_faults "chain $index holds [llength $members] flops"
+  }
+  foreach pattern $SCAN_NOT_LAST {
+    if {[llength $members] && [string match $pattern [lindex $members end]]} {
+      lappend chain_faults "chain $index ends on [lindex $members end]"
+    }
+  }
+  foreach pattern $SCAN_SEGMENTS {
+    set places [lsearch -all -glob $members $pattern]
+    if {[llength $places] && [lindex $places end] - [lindex $places 0] + 1 != [llength $places]} {
+      lappend chain_faults "chain $index splits $pattern"
+    }
+    if {[llength $places]} {
+      dict lappend segment_chains $pattern $index
+    }
+  }
+}
+foreach pattern $SCAN_SEGMENTS {
+  if {![info exists segment_chains] || ![dict exists $segment_chains $pattern]} {
+    lappend chain_faults "no register matches $pattern"
+  } elseif {[llength [dict get $segment_chains $pattern]] != 1} {
+    lappend chain_faults "$pattern spread over chains [dict get $segment_chains $pattern]"
+  }
+}
+if {$chained != $scan_flops} {
+  lappend chain_faults "$chained of $scan_flops scan flops on chains"
+}
+verdict scan_chains [expr {![llength $chain_faults]}] \
+  "$chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $chained flops [join [lrange $chain_faults 0 4] {, }]"
+
+# ======================================================================
+# Routing layers
+# ======================================================================
+
+set signal_top [lindex [split $SIGNAL_WIRE_LAYERS -] end]
+set clock_top  [lindex [split $CLOCK_WIRE_LAYERS -] end]
+set layer_faults {}
+foreach {name layer} [list MAX_ROUTING_LAYER $MAX_ROUTING_LAYER SIGNAL_WIRE_LAYERS $signal_top CLOCK_WIRE_LAYERS $clock_top] {
+  if {[[$tech findLayer $layer] getRoutingLevel] > [[$tech findLayer M7] getRoutingLevel]} {
+    lappend layer_faults "$name reaches $layer"
+  }
+}
+if {$MAX_ROUTING_LAYER ne "M7" || $signal_top ne "M7"} {
+  lappend layer_faults "signal top layer $signal_top, not M7"
+}
+verdict routing_layers [expr {![llength $layer_faults]}] \
+  "signals $SIGNAL_WIRE_LAYERS, clocks $CLOCK_WIRE_LAYERS [join $layer_faults {, }]"
+
+# ======================================================================
+# Verdict
+# ======================================================================
+
+if {$failures} {
+  puts "Floorplan check: fail ($failures)"
+  exit 1
+}
+puts "Floorplan check: pass"

@@ -1,0 +1,17 @@
+# ----------------------------------------------------------------------
+# place.tcl
+# Global and detailed placement and repair settings
+# ----------------------------------------------------------------------
+
+# Cells over free area in the densest bins. The logic fills about a
+# third of the area between the macros, so this keeps the data paths
+# compact without crowding the macro channels.
+set PLACE_DENSITY 0.60
+
+# Wire parasitics are estimated on these layers until global routing
+set SIGNAL_WIRE_LAYERS M2-M7
+set CLOCK_WIRE_LAYERS  M5-M6
+
+# Setup repair at the slow corner aims this far past zero slack, in ps
+set SETUP_SLACK_MARGIN 0
+set TNS_END_PERCENT    100
