@@ -35,7 +35,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -63,7 +63,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stall +seed=1",
+      "+test=stall +seed=2",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=arbitration",
+      "+test=halo_errors",
+      "+test=edge",
+      "+test=ahb_errors",
+      "+test=protocol"
     ]
   },
   "spec": "doc/specification.rst",

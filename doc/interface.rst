@@ -610,18 +610,19 @@ while the logic behind it is in reset.
 9.1 Core reset alone
 --------------------
 
-``core_rst_n`` enters a 2-stage synchroniser. In the table below, edge k is
-the k-th rising edge of ``core_clk`` after ``core_rst_n`` falls. When the
-fall is too close to edge 1 for the synchroniser, every step comes one edge
-later.
+``core_rst_n`` enters a 2-stage synchroniser followed by a register. In
+the table below, edge k is the k-th rising edge of ``core_clk`` after
+``core_rst_n`` falls. When the fall is too close to edge 1 for the
+synchroniser, every step comes one edge later.
 
 ====== ===========================================================================
 edge   effect
 ====== ===========================================================================
 1      the synchroniser's first stage samples the reset
-2      the synchronised reset rises, and just after this edge every core ready and
-       valid output and ``ni_halo_credit`` goes low
-3      every core register holds its reset value
+2      the second stage samples it, and just after this edge every core ready
+       and valid output and ``ni_halo_credit`` goes low
+3      the synchronised reset rises
+4      every core register holds its reset value
 ====== ===========================================================================
 
 Transfers at edges 1 and 2 complete at the port as usual, and the reset then
@@ -654,8 +655,8 @@ AHB slave            works throughout with zero wait states and keeps its
                      after the reset.
 ==================== ===========================================================
 
-When ``core_rst_n`` rises, the synchronised reset falls at edge 2 after the
-rise (edge 3 when the rise is too close to edge 1). The core then asks for
+When ``core_rst_n`` rises, the synchronised reset falls at edge 3 after the
+rise (edge 4 when the rise is too close to edge 1). The core then asks for
 a fresh configuration snapshot. The core readies stay low until the
 snapshot has arrived, which is within the crossing time after the rise if
 ``ahb_hresetn`` is high, and within the crossing time after ``ahb_hresetn``

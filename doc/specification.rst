@@ -384,20 +384,29 @@ scan_clk   10 ns          scan shift only                          both muxes
 test enable of every clock gate and holds every SRAM's ``ce`` low.
 
 ``core_rst_n`` is sampled by a 2-stage synchroniser (``u_core_reset_sync``)
-whose output is the synchronous, active-high reset of the core domain;
-assertion and release both take two core_clk edges, so core_clk must run
-during reset. ``ahb_hresetn`` is deasserted synchronously by the fabric and
-is the synchronous reset of the hclk domain directly, so the slave samples
-a transfer in the first cycle after it ends. A copy of it is synchronised
-into the core domain for the status transfer.
+followed by a register, whose output is the synchronous, active-high reset
+of the core domain; assertion and release both take three core_clk edges,
+so core_clk must run during reset. The port handshakes close one edge
+earlier, so no core port takes a transfer once the reset has been seen.
 
-Configuration moves from hclk to core_clk as a snapshot (section 8 fields)
-by a toggle request and acknowledge through 2-stage synchronisers. A write
-never waits for the core. A write during a transfer marks the snapshot for
-another transfer. A reset of either domain starts a fresh transfer of the
-hclk registers once both domains are out of reset. Status moves back the
-same way. Every core port keeps its ready low (and its valid outputs low)
-from core reset until the first snapshot after that reset has arrived.
+``ahb_hresetn`` is deasserted synchronously by the fabric and is the
+synchronous reset of the hclk domain directly, so the slave samples a
+transfer in the first cycle after it ends.
+
+Configuration moves from hclk to core_clk as a snapshot (section 8
+fields), and status moves back the same way, by a level request and
+acknowledge through 2-stage synchronisers. The receiving side asks; the
+answering side loads its snapshot register and holds it until the request
+falls. After its own reset the answering side is not armed until it has
+seen the request low, and the asking side withdraws a request while it
+sees the other side not armed, then waits a settling time (31 core_clk or
+15 hclk cycles) before it asks again. So a reset of either domain alone,
+at any point of a transfer, never leaves the handshake hung or delivers a
+snapshot that changes under its capture. A write never waits for the
+core; a write during a transfer marks the snapshot for another transfer.
+After a core reset, ``run`` rises only on a snapshot whose transfer began
+after the core left reset, and every core port keeps its ready and valid
+outputs low until then.
 
 10 Units
 ========

@@ -216,7 +216,6 @@ module hxe_cdc (
       err_duplicate_count <= 16'd0;
       err_parity_count    <= 16'd0;
       err_dma_count       <= 16'd0;
-      exchange_count      <= 16'd0;
     end else begin
       if (error_range & ~(&err_range_count)) begin
         err_range_count <= err_range_count + 16'd1;
@@ -230,9 +229,15 @@ module hxe_cdc (
       if (error_unmapped & ~(&err_dma_count)) begin
         err_dma_count <= err_dma_count + 16'd1;
       end
-      if (exchange_done) begin
-        exchange_count <= exchange_count + 16'd1;
-      end
+    end
+  end
+
+  // COMMAND clears the error counters only
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      exchange_count <= 16'd0;
+    end else if (exchange_done) begin
+      exchange_count <= exchange_count + 16'd1;
     end
   end
 

@@ -245,7 +245,7 @@ module hxe_gather (
   end
 
   // a read never lands on a held, occupied read stage
-  read_stage_free : assert property (@(posedge clk) disable iff (reset)
+  read_stage_free : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(read_pending && read_valid && !advance));
 
   always_ff @(posedge clk) begin

@@ -25,6 +25,26 @@ name = "shift"
 sdc  = ["constraints/orsay_hxe_shift.sdc"]
 
 # ======================================================================
+# Port budgets beyond the specification's
+# ======================================================================
+
+# The scan ports stand beside the DMA pins and take the DMA budget in
+# functional mode, where they carry no function.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.460]
+output_ns = [0.0, 0.460]
+
+# In scan shift the tester drives and samples every pin with a fifth of
+# the scan_clk period.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# ======================================================================
 # Macros
 # ======================================================================
 
