@@ -482,7 +482,14 @@ odd_we                out   1     write of a whole 512-bit site (wins the odd ba
 odd_addr              out   6     site
 odd_wdata             out   512   spinor word
 site_done             out   1     pulse in the cycle of each site's odd write
+site_taken            in    1     from u_clover: a site was read from the odd bank
 ===================== ===== ===== ==========================================
+
+The merge counts the sites it has started and the clover engine has not
+yet taken, from 0 after core reset, and starts a site only while the count
+is below 64. So it never writes site s of the next application before the
+clover engine has read site s of the current one; ``hop_sum_ready`` is low
+while it waits for this.
 
 10.4 hxe_clover (u_clover), hxe_cmac (u_lane[k])
 -----------------------------------------------
@@ -494,6 +501,7 @@ k + CLOVER_LANES, ... of the twelve output rows, six products per row.
 port                  dir   width meaning
 ===================== ===== ===== ==========================================
 site_done             in    1     from u_merge: one more site is in the odd bank
+site_taken            out   1     odd-bank read of a site granted this cycle
 odd_ce                out   1     read of the odd bank
 odd_addr              out   6     site
 odd_gnt               in    1     low while the merge writes

@@ -20,6 +20,7 @@ module hxe_clover #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [511:0] odd_rdata,
   /* verilator lint_on UNUSEDSIGNAL */
+  output logic         site_taken,
 
   output logic         clover_ce,
   output logic [7:0]   clover_addr,
@@ -31,8 +32,8 @@ module hxe_clover #(
 );
 
   localparam int GROUPS      = 12 / CLOVER_LANES;
-  localparam int BANK_DEPTH  = GROUPS - 1;
   localparam int GROUP_WIDTH = $clog2(GROUPS);
+  localparam int SUM_WIDTH   = 40;
 
   if (CLOVER_LANES < 2 || CLOVER_LANES > 4) begin : g_lanes_check
     $error("CLOVER_LANES must be 2, 3 or 4");
@@ -153,6 +154,8 @@ module hxe_clover #(
     end
   end
 
+  assign site_taken = odd_ce && odd_gnt;
+
   logic       clover_capture;
   logic [1:0] clover_capture_row;
   logic       odd_capture;
@@ -165,7 +168,7 @@ module hxe_clover #(
     end else begin
       clover_capture     <= clover_ce;
       clover_capture_row <= clover_addr[1:0];
-      odd_capture        <= odd_ce && odd_gnt;
+      odd_capture        <= site_taken;
     end
   end
 
@@ -272,19 +275,22 @@ module hxe_clover #(
   // Issue of the products
   // ----------------------------------------------------------------------
 
-  // A new site starts only while both renormaliser stages are empty. The
-  // previous site then reaches the renormaliser no later than the cycle
-  // before the first product of the new site clears the accumulators.
+  // A site starts only while no earlier site waits for or occupies the
+  // output stages and the skid buffer is empty. The site that the lanes
+  // finish then finds room for its three shifted beats (beat register and
+  // both skid entries), so it leaves the row bank before the new site
+  // writes its first rows there, whatever out_ready does.
   logic                   issuing;
   logic [GROUP_WIDTH-1:0] group;
   logic [2:0]             column;
   logic                   last_column;
   logic                   last_step;
-  logic                   renorm_busy;
+  logic                   site_waiting;
+  logic                   site_active;
 
   assign last_column = column == 3'd5;
   assign last_step   = issuing && last_column && group == GROUP_WIDTH'(GROUPS - 1);
-  assign switch_site = next_valid && !renorm_busy && (!issuing || last_step);
+  assign switch_site = next_valid && (!issuing || last_step) && !site_waiting && !site_active && !out_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -349,23 +355,50 @@ module hxe_clover #(
       end
     end
 
+    // Group and column codes past the schedule select nothing, so every
+    // code gives a known operand.
+    logic        selected_conjugate;
+    logic [15:0] selected_matrix_real;
+    logic [15:0] selected_matrix_imag;
+    logic [15:0] selected_vector_real;
+    logic [15:0] selected_vector_imag;
+
+    always_comb begin
+      selected_conjugate   = 1'b0;
+      selected_matrix_real = 16'd0;
+      selected_matrix_imag = 16'd0;
+      selected_vector_real = 16'd0;
+      selected_vector_imag = 16'd0;
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int j = 0; j < 6; j++) begin
+          if (group == GROUP_WIDTH'(g) && column == 3'(j)) begin
+            selected_conjugate   = candidate_conjugate[g][j];
+            selected_matrix_real = candidate_matrix_real[g][j];
+            selected_matrix_imag = candidate_matrix_imag[g][j];
+            selected_vector_real = candidate_vector_real[g][j];
+            selected_vector_imag = candidate_vector_imag[g][j];
+          end
+        end
+      end
+    end
+
     hxe_cmac u_lane (
       .clk         (clk),
       .reset       (reset),
       .valid       (issuing),
       .clear       (column == 3'd0),
-      .conjugate   (candidate_conjugate[group][column]),
-      .matrix_real (candidate_matrix_real[group][column]),
-      .matrix_imag (candidate_matrix_imag[group][column]),
-      .vector_real (candidate_vector_real[group][column]),
-      .vector_imag (candidate_vector_imag[group][column]),
+      .conjugate   (selected_conjugate),
+      .matrix_real (selected_matrix_real),
+      .matrix_imag (selected_matrix_imag),
+      .vector_real (selected_vector_real),
+      .vector_imag (selected_vector_imag),
       .sum_real    (lane_sum_real[k]),
       .sum_imag    (lane_sum_imag[k])
     );
   end
 
   // ----------------------------------------------------------------------
-  // Row sums
+  // Row bank
   // ----------------------------------------------------------------------
 
   // Row and site ends, delayed to the cycle in which the accumulators hold
@@ -383,121 +416,167 @@ module hxe_clover #(
     end
   end
 
-  // Every group but the last shifts into the bank, and the last group is
-  // taken from the accumulators.
-  logic bank_shift;
-  logic bank_clock;
-
-  assign bank_shift = row_end_delay[3] && !site_end_delay[3];
-
-  hxe_clock_gate u_bank_gate (
-    .clk         (clk),
-    .enable      (bank_shift),
-    .test_enable (scan_en),
-    .gated_clk   (bank_clock)
-  );
-
-  logic [79:0] bank [CLOVER_LANES][BANK_DEPTH];
-
-  always_ff @(posedge bank_clock) begin
-    for (int k = 0; k < CLOVER_LANES; k++) begin
-      bank[k][0] <= {lane_sum_imag[k], lane_sum_real[k]};
-      for (int i = 1; i < BANK_DEPTH; i++) begin
-        bank[k][i] <= bank[k][i-1];
-      end
-    end
-  end
-
-  // group g of lane k is row k + CLOVER_LANES*g, components 2*row and 2*row + 1
-  logic [24*40-1:0] site_sums;
-
-  always_comb begin
-    for (int k = 0; k < CLOVER_LANES; k++) begin
-      for (int g = 0; g < GROUPS - 1; g++) begin
-        site_sums[80 * (k + CLOVER_LANES * g) +: 80] = bank[k][GROUPS - 2 - g];
-      end
-      site_sums[80 * (k + CLOVER_LANES * (GROUPS - 1)) +: 80] = {lane_sum_imag[k], lane_sum_real[k]};
-    end
-  end
-
-  // ----------------------------------------------------------------------
-  // Renormalisation
-  // ----------------------------------------------------------------------
-
-  // The renormaliser loads only to take a site in or move it on, and its
-  // second stage holds the site until the last beat has left.
-  logic         site_waiting;
-  logic         site_complete;
-  logic         renorm_free;
-  logic         renorm_advance;
-  logic         transfer;
-  logic         stage1_valid;
-  logic         stage2_valid;
-  logic         beat_push;
-  logic [1:0]   beat;
-  logic [383:0] mantissas;
-  logic [7:0]   exponent_out;
-
-  assign site_complete  = site_end_delay[3] || site_waiting;
-  assign renorm_free    = !stage2_valid;
-  assign transfer       = site_complete && renorm_free;
-  assign renorm_advance = transfer || (stage1_valid && renorm_free);
-  assign renorm_busy    = stage1_valid || stage2_valid;
+  logic [GROUP_WIDTH-1:0] finish_group;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      site_waiting <= 1'b0;
-      stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
+      finish_group <= '0;
+    end else if (site_end_delay[3]) begin
+      finish_group <= '0;
+    end else if (row_end_delay[3]) begin
+      finish_group <= finish_group + 1'b1;
+    end
+  end
+
+  // Row r = k + CLOVER_LANES*g holds components 2r (real) and 2r + 1
+  // (imaginary) from lane k, written when group g ends.
+  logic [24*SUM_WIDTH-1:0] site_sums;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_bank
+    logic bank_write;
+    logic bank_clock;
+
+    assign bank_write = row_end_delay[3] && finish_group == GROUP_WIDTH'(g);
+
+    hxe_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (bank_write),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clock)
+    );
+
+    for (genvar k = 0; k < CLOVER_LANES; k++) begin : g_row
+      localparam int ROW = k + CLOVER_LANES * g;
+
+      logic [SUM_WIDTH-1:0] row_real;
+      logic [SUM_WIDTH-1:0] row_imag;
+
+      always_ff @(posedge bank_clock) begin
+        row_real <= lane_sum_real[k][SUM_WIDTH-1:0];
+        row_imag <= lane_sum_imag[k][SUM_WIDTH-1:0];
+      end
+
+      assign site_sums[SUM_WIDTH * (2 * ROW)     +: SUM_WIDTH] = row_real;
+      assign site_sums[SUM_WIDTH * (2 * ROW + 1) +: SUM_WIDTH] = row_imag;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Output control
+  // ----------------------------------------------------------------------
+
+  // A finished site waits in the bank until the output stages are free.
+  // The width stage then takes the whole site in one cycle, the shift
+  // stage takes one beat of eight components per cycle, and beat 3 is
+  // the exponent straight from the width stage.
+  logic         transfer;
+  logic [2:0]   shift_select;
+  logic         shift_advance;
+  logic         mantissa_valid;
+  logic         beat_push;
+  logic [1:0]   beat;
+  logic         skid_valid;
+
+  assign transfer      = site_waiting && !site_active;
+  assign shift_advance = (shift_select != 3'd0) && (!mantissa_valid || beat_push);
+  assign beat_push     = !skid_valid && (mantissa_valid || (site_active && beat == 2'd3));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      site_waiting   <= 1'b0;
+      site_active    <= 1'b0;
+      shift_select   <= 3'd0;
+      mantissa_valid <= 1'b0;
+      beat           <= 2'd0;
     end else begin
-      site_waiting <= site_complete && !transfer;
-      if (renorm_free) begin
-        stage1_valid <= transfer;
-        stage2_valid <= stage1_valid;
+      if (site_end_delay[3]) begin
+        site_waiting <= 1'b1;
+      end else if (transfer) begin
+        site_waiting <= 1'b0;
+      end
+
+      if (transfer) begin
+        site_active <= 1'b1;
       end else if (beat_push && beat == 2'd3) begin
-        stage2_valid <= 1'b0;
+        site_active <= 1'b0;
+      end
+
+      if (transfer) begin
+        shift_select <= 3'b001;
+      end else if (shift_advance) begin
+        shift_select <= {shift_select[1:0], 1'b0};
+      end
+
+      if (shift_advance) begin
+        mantissa_valid <= 1'b1;
+      end else if (beat_push) begin
+        mantissa_valid <= 1'b0;
+      end
+
+      if (beat_push) begin
+        beat <= beat + 2'd1;
       end
     end
   end
 
-  hxe_renorm #(
-    .COUNT     (24),
-    .WIDTH     (40),
-    .EXP_WIDTH (10)
-  ) u_renorm (
+  // ----------------------------------------------------------------------
+  // Width stage
+  // ----------------------------------------------------------------------
+
+  logic [8*6-1:0] beat_shift;
+  logic [7:0]     beat_clear;
+  logic [7:0]     beat_saturate;
+  logic [7:0]     exponent_out;
+
+  hxe_renorm_width #(
+    .COUNT       (24),
+    .WIDTH       (SUM_WIDTH),
+    .EXP_WIDTH   (10),
+    .COPIES      (8),
+    .SHIFT_WIDTH (6)
+  ) u_width (
     .clk          (clk),
-    .advance      (renorm_advance),
+    .advance      (transfer),
     .values       (site_sums),
     .exponent     (finish_exponent),
-    .mantissas    (mantissas),
+    .shift        (beat_shift),
+    .clear        (beat_clear),
+    .saturate     (beat_saturate),
     .exponent_out (exponent_out)
   );
 
   // ----------------------------------------------------------------------
-  // Beats
+  // Shift stage
   // ----------------------------------------------------------------------
 
-  logic         skid_valid;
-  logic [127:0] beat_data;
+  // beat b is components 8b to 8b + 7, rows 4b to 4b + 3
+  logic [8*SUM_WIDTH-1:0] beat_sums;
+  logic [127:0]           mantissas;
 
-  assign beat_push = stage2_valid && !skid_valid;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      beat <= 2'd0;
-    end else if (beat_push) begin
-      beat <= beat + 2'd1;
+  always_comb begin
+    beat_sums = '0;
+    for (int b = 0; b < 3; b++) begin
+      beat_sums = beat_sums | ({(8*SUM_WIDTH){shift_select[b]}} & site_sums[8*SUM_WIDTH*b +: 8*SUM_WIDTH]);
     end
   end
 
-  always_comb begin
-    case (beat)
-      2'd0:    beat_data = mantissas[127:0];
-      2'd1:    beat_data = mantissas[255:128];
-      2'd2:    beat_data = mantissas[383:256];
-      default: beat_data = {120'd0, exponent_out};
-    endcase
-  end
+  hxe_renorm_shift #(
+    .COUNT       (8),
+    .WIDTH       (SUM_WIDTH),
+    .SHIFT_WIDTH (6)
+  ) u_shift (
+    .clk       (clk),
+    .advance   (shift_advance),
+    .values    (beat_sums),
+    .shift     (beat_shift),
+    .clear     (beat_clear),
+    .saturate  (beat_saturate),
+    .mantissas (mantissas)
+  );
+
+  logic [127:0] beat_data;
+
+  assign beat_data = (beat == 2'd3) ? {120'd0, exponent_out} : mantissas;
 
   // ----------------------------------------------------------------------
   // Output skid buffer

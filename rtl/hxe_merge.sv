@@ -26,7 +26,8 @@ module hxe_merge (
   output logic         odd_we,
   output logic [5:0]   odd_addr,
   output logic [511:0] odd_wdata,
-  output logic         site_done
+  output logic         site_done,
+  input  logic         site_taken
 );
 
   // ======================================================================
@@ -436,16 +437,28 @@ module hxe_merge (
   logic [3:0]             hold_upper;
   logic [3:0]             hold_negate;
   logic signed [9:0]      hold_exponent;
+  logic [6:0]             outstanding_sites;
 
   // The next site takes four cycles to assemble after a start, so the spin
   // stage has always reached its last phase when a site is ready.
-  assign site_start = assembly_full & record_full[start_record];
+  assign site_start = assembly_full & record_full[start_record] & ~outstanding_sites[6];
 
+  // A site is counted at its start, since nothing after the start stalls.
+  // Holding the count below 64 keeps the odd write of site s until the
+  // clover engine has read site s of the previous application.
   always_ff @(posedge clk) begin
     if (reset) begin
-      start_record <= 1'b0;
-    end else if (site_start) begin
-      start_record <= ~start_record;
+      start_record      <= 1'b0;
+      outstanding_sites <= 7'd0;
+    end else begin
+      if (site_start) begin
+        start_record <= ~start_record;
+      end
+      if (site_start && !site_taken) begin
+        outstanding_sites <= outstanding_sites + 7'd1;
+      end else if (!site_start && site_taken) begin
+        outstanding_sites <= outstanding_sites - 7'd1;
+      end
     end
   end
 
@@ -501,7 +514,7 @@ module hxe_merge (
   logic [5:0][19:0]      shift_local;
   logic [3:0][5:0][19:0] shift_halo;
   logic                  shift_valid;
-  logic [1:0]            shift_phase;
+  logic                  shift_last;
   logic signed [9:0]     shift_exponent;
 
   always_ff @(posedge clk) begin
@@ -594,14 +607,16 @@ module hxe_merge (
   always_ff @(posedge clk) begin
     if (reset) begin
       shift_valid <= 1'b0;
+      shift_last  <= 1'b0;
     end else begin
       shift_valid <= spin_active;
+      shift_last  <= spin_active & (spin_phase == 2'd3);
     end
   end
 
+  // the exponent stays until the width stage has taken it
   always_ff @(posedge clk) begin
-    if (spin_active) begin
-      shift_phase    <= spin_phase;
+    if (spin_active && spin_phase == 2'd3) begin
       shift_exponent <= hold_exponent;
     end
   end
@@ -610,10 +625,17 @@ module hxe_merge (
   // Spin sums
   // ======================================================================
 
-  logic [5:0][21:0]  spin_sum;
-  logic [24*22-1:0]  site_sum;
-  logic              sum_valid;
-  logic signed [9:0] sum_exponent;
+  // The sums pass down a chain of five spin registers. When spin 3 of a
+  // site enters, the first four hold the whole site for the width stage,
+  // and each spin reaches the last one in the cycle the shift stage takes
+  // it, so neither stage needs a select.
+
+  logic [5:0][21:0]       spin_sum;
+  logic                   chain_clock;
+  logic [4:0][5:0][21:0]  sum_chain;
+  logic                   sum_valid;
+  logic                   normalise_active;
+  logic [1:0]             normalise_phase;
 
   function automatic logic [21:0] widen(input logic [19:0] value);
     return {{2{value[19]}}, value};
@@ -627,71 +649,121 @@ module hxe_merge (
                        + widen(shift_halo[3][i]);
   end
 
-  for (genvar s = 0; s < 4; s++) begin : g_spin_sum
-    logic             group_clock;
-    logic [5:0][21:0] group;
+  // A site moves the chain on every cycle from its first sum to its last
+  // shift, so its spins keep their places whatever the next site does.
+  hxe_clock_gate u_chain_gate (
+    .clk         (clk),
+    .enable      (shift_valid | sum_valid | normalise_active),
+    .test_enable (scan_en),
+    .gated_clk   (chain_clock)
+  );
+
+  always_ff @(posedge chain_clock) begin
+    sum_chain[0] <= spin_sum;
+    for (int k = 1; k < 5; k++) begin
+      sum_chain[k] <= sum_chain[k - 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sum_valid        <= 1'b0;
+      normalise_active <= 1'b0;
+      normalise_phase  <= 2'd0;
+    end else begin
+      sum_valid <= shift_last;
+      if (sum_valid) begin
+        normalise_active <= 1'b1;
+        normalise_phase  <= 2'd0;
+      end else if (normalise_active) begin
+        normalise_active <= normalise_phase != 2'd3;
+        normalise_phase  <= normalise_phase + 2'd1;
+      end
+    end
+  end
+
+  // ======================================================================
+  // Renormalisation
+  // ======================================================================
+
+  logic [5:0][4:0] normalise_shift;
+  logic [5:0]      normalise_clear;
+  logic [5:0]      normalise_saturate;
+  logic [7:0]      normalise_exponent;
+  logic [95:0]     mantissas;
+
+  // chain registers 3 down to 0 hold spins 0 to 3
+  hxe_renorm_width #(
+    .COUNT     (24),
+    .WIDTH     (22),
+    .EXP_WIDTH (10),
+    .COPIES    (6)
+  ) u_width (
+    .clk          (clk),
+    .advance      (sum_valid),
+    .values       ({sum_chain[0], sum_chain[1], sum_chain[2], sum_chain[3]}),
+    .exponent     (shift_exponent),
+    .shift        (normalise_shift),
+    .clear        (normalise_clear),
+    .saturate     (normalise_saturate),
+    .exponent_out (normalise_exponent)
+  );
+
+  hxe_renorm_shift #(
+    .COUNT (6),
+    .WIDTH (22)
+  ) u_shift (
+    .clk       (clk),
+    .advance   (normalise_active),
+    .values    (sum_chain[4]),
+    .shift     (normalise_shift),
+    .clear     (normalise_clear),
+    .saturate  (normalise_saturate),
+    .mantissas (mantissas)
+  );
+
+  // ======================================================================
+  // Odd write
+  // ======================================================================
+
+  // Spins 0 to 2 wait in their own registers for spin 3, which is written
+  // straight from the shift stage.
+
+  logic [2:0][95:0] held_mantissas;
+  logic [7:0]       write_exponent;
+  logic             write_valid;
+  logic [5:0]       write_site;
+
+  for (genvar s = 0; s < 3; s++) begin : g_held
+    logic        held_clock;
+    logic [95:0] held;
 
     hxe_clock_gate u_gate (
       .clk         (clk),
-      .enable      (shift_valid & (shift_phase == 2'(s))),
+      .enable      (normalise_active & (normalise_phase == 2'(s + 1))),
       .test_enable (scan_en),
-      .gated_clk   (group_clock)
+      .gated_clk   (held_clock)
     );
 
-    always_ff @(posedge group_clock) begin
-      group <= spin_sum;
+    always_ff @(posedge held_clock) begin
+      held <= mantissas;
     end
 
-    assign site_sum[132*s +: 132] = group;
+    assign held_mantissas[s] = held;
+  end
+
+  always_ff @(posedge clk) begin
+    if (normalise_active && normalise_phase == 2'd3) begin
+      write_exponent <= normalise_exponent;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      sum_valid <= 1'b0;
+      write_valid <= 1'b0;
+      write_site  <= 6'd0;
     end else begin
-      sum_valid <= shift_valid & (shift_phase == 2'd3);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (shift_valid && shift_phase == 2'd3) begin
-      sum_exponent <= shift_exponent;
-    end
-  end
-
-  // ======================================================================
-  // Renormalisation and odd write
-  // ======================================================================
-
-  logic         normalise_valid;
-  logic         write_valid;
-  logic [5:0]   write_site;
-  logic [383:0] mantissas;
-  logic [7:0]   exponent_out;
-
-  // Sites are at least four cycles apart, so both stages advance on a
-  // site and on the cycle after it.
-  hxe_renorm #(
-    .COUNT     (24),
-    .WIDTH     (22),
-    .EXP_WIDTH (10)
-  ) u_renorm (
-    .clk          (clk),
-    .advance      (sum_valid | normalise_valid),
-    .values       (site_sum),
-    .exponent     (sum_exponent),
-    .mantissas    (mantissas),
-    .exponent_out (exponent_out)
-  );
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      normalise_valid <= 1'b0;
-      write_valid     <= 1'b0;
-      write_site      <= 6'd0;
-    end else begin
-      normalise_valid <= sum_valid;
-      write_valid     <= normalise_valid;
+      write_valid <= normalise_active & (normalise_phase == 2'd3);
       if (write_valid) begin
         write_site <= write_site + 6'd1;
       end
@@ -700,7 +772,7 @@ module hxe_merge (
 
   assign odd_we    = write_valid;
   assign odd_addr  = write_site;
-  assign odd_wdata = {120'd0, exponent_out, mantissas};
+  assign odd_wdata = {120'd0, write_exponent, mantissas, held_mantissas};
   assign site_done = write_valid;
 
 endmodule

@@ -92,6 +92,39 @@ module orsay_hxe #(
   logic         run;
   logic [7:0]   boundary_sign;
 
+  // ======================================================================
+  // Port handshakes
+  // ======================================================================
+
+  // run falls one edge before the synchronised reset rises, so every core
+  // handshake is closed before and during reset, and both sides of each
+  // port see the same transfers.
+  logic         gather_send_valid;
+  logic         gather_send_ready;
+  logic         gather_tx_valid;
+  logic         gather_tx_ready;
+  logic         rx_rx_valid;
+  logic         rx_rx_ready;
+  logic         merge_hop_sum_valid;
+  logic         merge_hop_sum_ready;
+  logic         clover_out_valid;
+  logic         clover_out_ready;
+  logic         dma_port_valid;
+  logic         dma_port_ready;
+
+  assign gather_send_valid   = ni_send_valid & run;
+  assign ni_send_ready       = gather_send_ready & run;
+  assign ni_tx_valid         = gather_tx_valid & run;
+  assign gather_tx_ready     = ni_tx_ready & run;
+  assign rx_rx_valid         = ni_rx_valid & run;
+  assign ni_rx_ready         = rx_rx_ready & run;
+  assign merge_hop_sum_valid = hop_sum_valid & run;
+  assign hop_sum_ready       = merge_hop_sum_ready & run;
+  assign hop_out_valid       = clover_out_valid & run;
+  assign clover_out_ready    = hop_out_ready & run;
+  assign dma_port_valid      = dma_valid & run;
+  assign dma_ready           = dma_port_ready & run;
+
   // gather
   logic         gather_even_ce;
   logic [5:0]   gather_even_addr;
@@ -121,6 +154,7 @@ module orsay_hxe #(
   logic [5:0]   merge_odd_addr;
   logic [511:0] merge_odd_wdata;
   logic         site_done;
+  logic         site_taken;
 
   // clover engine
   logic         clover_odd_ce;
@@ -172,10 +206,10 @@ module orsay_hxe #(
     .reset      (reset),
     .run        (run),
     .scan_en    (scan_en),
-    .send_valid (ni_send_valid),
-    .send_ready (ni_send_ready),
-    .tx_valid   (ni_tx_valid),
-    .tx_ready   (ni_tx_ready),
+    .send_valid (gather_send_valid),
+    .send_ready (gather_send_ready),
+    .tx_valid   (gather_tx_valid),
+    .tx_ready   (gather_tx_ready),
     .tx_data    (ni_tx_data),
     .even_ce    (gather_even_ce),
     .even_addr  (gather_even_addr),
@@ -189,8 +223,8 @@ module orsay_hxe #(
     .reset           (reset),
     .run             (run),
     .scan_en         (scan_en),
-    .rx_valid        (ni_rx_valid),
-    .rx_ready        (ni_rx_ready),
+    .rx_valid        (rx_rx_valid),
+    .rx_ready        (rx_rx_ready),
     .rx_data         (ni_rx_data),
     .halo_we         (rx_halo_we),
     .halo_addr       (rx_halo_addr),
@@ -210,8 +244,8 @@ module orsay_hxe #(
     .reset         (reset),
     .run           (run),
     .scan_en       (scan_en),
-    .hop_sum_valid (hop_sum_valid),
-    .hop_sum_ready (hop_sum_ready),
+    .hop_sum_valid (merge_hop_sum_valid),
+    .hop_sum_ready (merge_hop_sum_ready),
     .hop_sum_data  (hop_sum_data),
     .boundary_sign (boundary_sign),
     .slot_full     (slot_full),
@@ -225,7 +259,8 @@ module orsay_hxe #(
     .odd_we        (merge_odd_we),
     .odd_addr      (merge_odd_addr),
     .odd_wdata     (merge_odd_wdata),
-    .site_done     (site_done)
+    .site_done     (site_done),
+    .site_taken    (site_taken)
   );
 
   hxe_clover #(
@@ -236,6 +271,7 @@ module orsay_hxe #(
     .run          (run),
     .scan_en      (scan_en),
     .site_done    (site_done),
+    .site_taken   (site_taken),
     .odd_ce       (clover_odd_ce),
     .odd_addr     (clover_odd_addr),
     .odd_gnt      (clover_odd_gnt),
@@ -243,8 +279,8 @@ module orsay_hxe #(
     .clover_ce    (clover_clover_ce),
     .clover_addr  (clover_clover_addr),
     .clover_rdata (clover_clover_rdata),
-    .out_valid    (hop_out_valid),
-    .out_ready    (hop_out_ready),
+    .out_valid    (clover_out_valid),
+    .out_ready    (clover_out_ready),
     .out_data     (hop_out_data)
   );
 
@@ -253,8 +289,8 @@ module orsay_hxe #(
     .reset          (reset),
     .run            (run),
     .scan_en        (scan_en),
-    .dma_valid      (dma_valid),
-    .dma_ready      (dma_ready),
+    .dma_valid      (dma_port_valid),
+    .dma_ready      (dma_port_ready),
     .dma_addr       (dma_addr),
     .dma_data       (dma_data),
     .even_we        (dma_even_we),
