@@ -35,7 +35,7 @@ no output depends combinationally on an input. In particular a ready output
 does not depend on the valid input of the same cycle, and a valid output
 does not depend on the ready input of the same cycle.
 
-The parameter ``CLOVER_LANES`` (2, 3 or 4, default 3) sets the throughput
+The parameter ``CLOVER_LANES`` (2, 3 or 4, default 2) sets the throughput
 of the clover engine and the value of ``CAPABILITY[3:0]``. No port changes
 with it.
 
@@ -270,7 +270,7 @@ first egress flit                   valid at most 7 cycles after the request is
                                     accepted
 clover results, sustained           one site (four hop_out beats) every
                                     72 / ``CLOVER_LANES`` cycles on average
-                                    (24 at three lanes), with hop sums and halo
+                                    (36 at two lanes), with hop sums and halo
                                     flits ahead of the clover engine and
                                     ``hop_out_ready`` high
 ingress                             one flit per cycle
@@ -347,7 +347,7 @@ offset name           type reset value  content
 0x00   ID             RO   0x48584531   identifier ("HXE1" in ASCII)
 0x04   CAPABILITY     RO   0x0040A00n   [3:0] ``CLOVER_LANES``, [15:8] 160 halo
                                         slots, [23:16] 64 sites per parity.
-                                        0x0040A003 at three lanes.
+                                        0x0040A002 at two lanes.
 0x08   BOUNDARY_SIGN  RW   0x00000000   [7:0] bit f negates the remote term of
                                         face f (specification, section 4.3)
 0x0C   COMMAND        WO   0x00000000   [0] write 1 to clear the four error

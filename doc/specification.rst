@@ -494,8 +494,12 @@ while it waits for this.
 10.4 hxe_clover (u_clover), hxe_cmac (u_lane[k])
 -----------------------------------------------
 
-Parameter ``CLOVER_LANES`` (2, 3 or 4). Lane k computes rows k,
-k + CLOVER_LANES, ... of the twelve output rows, six products per row.
+Parameter ``CLOVER_LANES`` (2, 3 or 4, set to 2 at the top). Lane k
+computes rows k, k + CLOVER_LANES, ... of the twelve output rows, six
+products per row, so a site takes 72 / CLOVER_LANES cycles: 36 at two
+lanes. The lane count was chosen from the placed cell counts of the first
+trial layouts, 52,868 cells at two lanes and 55,652 at three, against the
+planned 50,000 (runs/2026-12-21-lanes.rst).
 
 ===================== ===== ===== ==========================================
 port                  dir   width meaning
@@ -562,7 +566,7 @@ hxe_reset_sync               2-stage reset synchroniser, active-high output
 11 Top-level ports
 ==================
 
-``orsay_hxe #(parameter int CLOVER_LANES = 3)``. Every port is registered
+``orsay_hxe #(parameter int CLOVER_LANES = 2)``. Every port is registered
 at the block edge; valid/ready pairs have a two-entry skid buffer.
 
 ================= ===== ===== ======= =========================================

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------
 
 module orsay_hxe #(
-  parameter int CLOVER_LANES = 3
+  parameter int CLOVER_LANES = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
