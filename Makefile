@@ -117,7 +117,7 @@ bench:
 # ======================================================================
 
 ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) early
