@@ -31,3 +31,7 @@ PNR_UNMATCHED = STA-036[0-9]|STA-0471
 
 # Equivalence of the placed netlist against the RTL
 EQUIV_RUN = tools/eqcheck.py
+
+# Four-state simulation of one bench run: poppy compiles and runs at once
+# and exits 1 on an error or a failed assertion.
+FOURSTATE_RUN = poppy sim --timescale 1ns/1ps --top
