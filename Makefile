@@ -22,7 +22,7 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 export DESIGN NUM_THREADS RTL_FILES SDC_FILE SDC_DIR
 export RESULTS_DIR = $(BUILD_DIR)
 
-.PHONY: all model cases bench synth floorplan place early equivalence check-floorplan picture ci clean FORCE
+.PHONY: all model cases bench synth floorplan place early equivalence check-floorplan picture fourstate ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -111,6 +111,26 @@ cases:
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only bench
+
+# Every bench run in the four-state simulator, from X: no control output
+# may be unknown after reset (the bench fails on it).
+BENCH_TOP      = $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
+BENCH_SOURCES  = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+BENCH_RUNS     = $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+LOCAL_MODELS   = tb/models/fakeram7_64x256.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/cells/ICGx1_ASAP7_75t_L.sv
+
+fourstate:
+	@mkdir -p $(BUILD_DIR)/fourstate
+	@for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  log=$(BUILD_DIR)/fourstate/$$(echo $$run | tr '+=,' '__-').log; \
+	  if $(FOURSTATE_RUN) $(BENCH_TOP) $(BENCH_SOURCES) $(LOCAL_MODELS) $$args +period_ns=1.142 > $$log 2>&1 \
+	     && tail -n 1 $$log | grep -q "^BENCH PASS"; then \
+	    echo "Four-state: $$run pass"; \
+	  else \
+	    echo "Four-state: $$run FAIL ($$log)"; exit 1; \
+	  fi; \
+	done
 
 # ======================================================================
 # Continuous integration
