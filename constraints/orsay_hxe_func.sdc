@@ -141,12 +141,20 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 # Test ports
 # ======================================================================
 
-# The chains' ports stand beside the DMA pins on the south edge and take
-# the DMA budget. In this mode scan_en is low, so these paths carry no
-# function; they are timed so that every endpoint stays constrained.
-set scan_core_inputs  [get_ports {scan_in[*]}]
-set scan_core_outputs [get_ports {scan_out[*]}]
+# The chains' ports stand beside the DMA pins on the south edge. In this
+# mode scan_en is low, so these paths carry no function; they are timed
+# so that every endpoint stays constrained, the core_clk chains with the
+# DMA budget and the hclk chain (bit 18) with the AHB budget.
+set scan_core_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17]}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17]}]
 set_input_delay  {*}$core -max 460 $scan_core_inputs
 set_input_delay  {*}$core -min   0 $scan_core_inputs
 set_output_delay {*}$core -max 460 $scan_core_outputs
 set_output_delay {*}$core -min   0 $scan_core_outputs
+
+set scan_ahb_input  [get_ports {scan_in[18]}]
+set scan_ahb_output [get_ports {scan_out[18]}]
+set_input_delay  {*}$ahb -max 2500 $scan_ahb_input
+set_input_delay  {*}$ahb -min    0 $scan_ahb_input
+set_output_delay {*}$ahb -max 2500 $scan_ahb_output
+set_output_delay {*}$ahb -min    0 $scan_ahb_output

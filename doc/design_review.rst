@@ -100,7 +100,9 @@ named by its plusargs (``signoff/orsay_hxe.toml``, ``design.json``).
        walker-driven macro pins had no hold credit.
      - minor
      - The even spinor macros stay at nominal and the walker is scheduled
-       at -60 ps; the hold buffers on its 16 macro pins are budgeted.
+       at -60 ps; the hold buffers on the 12 macro pins it drives (six
+       address pins of each even macro; the enables come from an
+       unscheduled register) are budgeted.
      - Hold-buffer report (after the clock tree; not yet built).
    * - R8
      - Macro pins were taken to be on the short edge. Every signal pin is

@@ -208,7 +208,7 @@ North and south pins are on M5.
    * - ``dma_*``, ``core_clk``, ``core_rst_n``, ``scan_*``
      - south
      - within the band's extent
-     - 307
+     - 311
    * - ``ahb_*``, ``hclk``
      - east
      - along the edge

@@ -16,7 +16,13 @@ of 64 even and 64 odd sites. It sends the even face sites to the network as
 spin-projected half-spinors, merges the remote hop terms that come back into
 the local hop sums of the odd sites, and applies the inverted clover term to
 every odd site. It is one flat ASAP7 block, ``orsay_hxe``, clocked at
-875 MHz (1142 ps), with eleven SRAM macros.
+875 MHz (1142 ps), with eleven SRAM macros and about 53,000 placed
+cells (52,868 in run 4, an estimate).
+
+The block is hardened as one flat level. At this size a partition would add
+abstracts, a budget split and a flat-timing step without shortening any
+run, and the skew schedule of section 13 needs the SRAM clock pins and the
+lane registers in one tree.
 
 One operator application runs as follows.
 
@@ -33,6 +39,41 @@ One operator application runs as follows.
    on ``hop_out`` for the second hop.
 6. Once the merge has read all 160 halo slots, the block pulses
    ``ni_halo_credit`` and the next exchange may be delivered.
+
+Figures marked as estimates rest on the typical-only SRAM views or on a
+trial placement, and each names the run that gave it (*Orsay-HXE runs*,
+section 1). Run 4 is the trial placement at two lanes (*Run 4: trial
+placement at two lanes*). Run 4 figures that its record does not list were
+read from its placed database by timing queries with ideal clocks.
+
+1.1 Names
+---------
+
+The names below are fixed, because the sign-off limits use them. Any new
+port takes the prefix of its interface.
+
+================================ ===================================================
+item                             name
+================================ ===================================================
+level and top module             ``orsay_hxe``
+sign-off configuration           ``signoff/orsay_hxe.toml``, which includes
+                                 ``signoff/orsay_hxe.limits.toml``
+clocks (SDC names, source ports) ``core_clk``, ``hclk``, ``scan_clk``
+modes                            ``func`` (functional), ``shift`` (scan shift)
+port prefixes                    ``hop_`` west, ``ni_`` north, ``dma_`` south,
+                                 ``ahb_`` east
+resets                           ``core_rst_n`` (core_clk domain, asynchronous,
+                                 synchronised inside), ``ahb_hresetn`` (hclk
+                                 domain, released on hclk by the fabric), both
+                                 active low
+test ports                       ``scan_mode``, ``scan_en``, ``scan_in[18:0]``,
+                                 ``scan_out[18:0]``
+sizing parameter                 ``CLOVER_LANES`` (3 planned, 2 to 4 accepted,
+                                 2 built)
+bench figures                    ``FIGURE clover_site_cycles``,
+                                 ``FIGURE clover_lanes``,
+                                 ``FIGURE egress_latency_cycles``
+================================ ===================================================
 
 2 Lattice and site numbering
 ============================
@@ -82,9 +123,9 @@ The gather sends flit k (k = 0..159) with slot index k. Slot k names an odd
 site of the receiving block. The even site sent is the block's own site with
 the same coordinates except on the face's axis, where the coordinate is the
 opposite boundary (column "remote site sent"). The parity of that site is
-even. The network interface routes a flit by its slot range: faces 0, 2, 4
-and 6 go to the neighbour in the positive direction of mu, faces 1, 3, 5 and
-7 to the neighbour in the negative direction.
+even. The network interface routes a flit by its slot range. Faces 0, 2, 4
+and 6 go to the neighbour in the positive direction of mu, and faces 1, 3,
+5 and 7 to the neighbour in the negative direction.
 
 3 Data formats
 ==============
@@ -97,13 +138,15 @@ has one shared 8-bit two's complement exponent e, and a component's value
 is m * 2^e. The zero spinor has every component 0 and e = -128. Every
 non-zero result has e in -127..127.
 
-A spinor has 24 components: component k = 6*s + 2*c + r for spin s (0..3),
-colour c (0..2) and r = 0 real, 1 imaginary. A half-spinor has the
-12 components of spins 0 and 1 in the same order. The complex component
-3*s + c is called psi[s][c] below.
+A spinor has 24 components. Component k = 6*s + 2*c + r holds spin s
+(0..3), colour c (0..2) and r = 0 for the real part or 1 for the imaginary
+part. A half-spinor has the 12 components of spins 0 and 1 in the same
+order. The complex component 3*s + c is called psi[s][c] below.
 
 3.2 Spinor word (spinor banks, 512 bits)
 ----------------------------------------
+
+The spinor word is laid out as follows.
 
 =========== ==========================
 bits        content
@@ -127,6 +170,8 @@ checkerboard order 0..63 in every operator application.
 3.4 Halo flit (256 bits, egress and ingress)
 --------------------------------------------
 
+The halo flit is laid out as follows.
+
 =========== ====================================================
 bits        content
 =========== ====================================================
@@ -146,7 +191,8 @@ block 1 on spins 2 and 3 (components 6..11). Within a block, row and column
 j = 3*(s mod 2) + c.
 
 A site has twelve 128-bit words, seen as 96 16-bit fields
-F[n] = word (n >> 3), bits 16*(n mod 8)+15 : 16*(n mod 8).
+F[n] = word (n >> 3), bits 16*(n mod 8)+15 : 16*(n mod 8). The fields hold
+the following.
 
 ================== ============================================================
 fields             content
@@ -181,8 +227,9 @@ Every unit ends with the same renormalisation of exact integers v_i
 - For s <= 0, m_i = v_i * 2^(-s), exactly.
 - For s > 0, m_i = floor((v_i + 2^(s-1)) / 2^s), rounding half up, and a
   result of 32768 is saturated to 32767.
-- The exponent is E + s. Above 127 it is set to 127 and every component is
-  saturated: positive to 32767, negative to -32767, zero stays 0. Below
+- The exponent is E + s. Above 127 it is set to 127 and every rounded
+  component m_i is saturated by its sign. A positive one becomes 32767, a
+  negative one -32767, and a component that rounded to 0 stays 0. Below
   -127 the result is the zero spinor.
 
 4.2 Spin projection (gather)
@@ -191,7 +238,7 @@ Every unit ends with the same renormalisation of exact integers v_i
 For face f with axis mu and sigma as in 2.1, the half-spinor is
 h[0] = psi[0] + sigma*a0*psi[p0] and h[1] = psi[1] + sigma*a1*psi[p1]
 (per colour), with the exact 17-bit sums renormalised at the spinor's
-exponent, N = 12.
+exponent, N = 12. The partners and factors are listed below.
 
 ====== ===== ===== ===== =====
 axis   p0    a0    p1    a1
@@ -205,9 +252,9 @@ t      2     1     3     1
 4.3 Reconstruction (merge)
 --------------------------
 
-A received half-spinor h of face f is expanded to four spins:
-spins 0 and 1 are h[0] and h[1], and spins 2 and 3 follow the table. The
-values are exact 17-bit integers at the flit's exponent. When bit f of
+A received half-spinor h of face f is expanded to four spins. Spins 0 and 1
+are h[0] and h[1], and spins 2 and 3 follow the table below. The values are
+exact 17-bit integers at the flit's exponent. When bit f of
 ``BOUNDARY_SIGN`` is set, every component of the term is negated.
 
 ====== ====================== ======================
@@ -238,22 +285,36 @@ are renormalised together at exponent e_psi + e_C.
 5 Memories
 ==========
 
-========= ====================== ================== ========================= ============== ==============
-bank      macros                 instances          organisation              writers        readers
-========= ====================== ================== ========================= ============== ==============
-even      2 x fakeram7_64x256    u_even0, u_even1   64 sites x 512 bits       DMA            gather
-odd       2 x fakeram7_64x256    u_odd0, u_odd1     64 sites x 512 bits       merge, DMA     clover engine
-clover    3 x fakeram_256x128    u_clover0..2       256 rows x 384 bits       DMA            clover engine
-halo      4 x fakeram_256x64     u_halo0..3         256 slots x 256 bits      halo receiver  merge
-========= ====================== ================== ========================= ============== ==============
+The eleven macros are the kit's ASAP7 fake SRAMs, each behind a wrapper.
+They cover 13,246.8 um2 and are organised in four banks as follows.
+
+========= ==================== ============== ================ ======================== ============== ==============
+bank      macros               size (um)      instances        organisation             writers        readers
+========= ==================== ============== ================ ======================== ============== ==============
+even      2 x fakeram7_64x256  33.25 x 46.8   u_even0, u_even1 64 sites x 512 bits,     DMA            gather
+                                                               392 used
+odd       2 x fakeram7_64x256  33.25 x 46.8   u_odd0, u_odd1   64 sites x 512 bits      merge, DMA     clover engine
+clover    3 x fakeram_256x128  16.72 x 84     u_clover0..2     256 rows x 384 bits      DMA            clover engine
+halo      4 x fakeram_256x64   16.72 x 42     u_halo0..3       256 slots x 256 bits,    halo receiver  merge
+                                                               160 used per exchange
+========= ==================== ============== ================ ======================== ============== ==============
 
 Read data is valid in the cycle after a read (``ce`` high, ``we`` low) and
 is captured in that cycle. A macro's read data is not defined in any other
-cycle. Macro word bits are the flit or spinor bits in order (halo macro k
-holds flit bits 64k+63:64k).
+cycle, and the kit's model drives X then. Macro word bits are the flit or
+spinor bits in order (halo macro k holds flit bits 64k+63:64k). The
+testbench uses the project's own behavioural model of each macro kind,
+because the kit ships only a stub of the 64x256 and its other models OR
+their writes.
+
+Each macro has a typical Liberty view only (218 ps clock to output, 50 ps
+setup and hold). The constraints derate its delays by 10% each way and grow
+its setup and hold checks by 10%, so every timing figure that rests on
+these views is an estimate.
 
 Every macro is single-ported. In each cycle each bank has one owner, taken
-by fixed priority. A loser keeps its request and is served in a later cycle.
+by the fixed priority below. A loser keeps its request and is served in a
+later cycle.
 
 ========= ======================================== =========================
 bank      priority, highest first                   loser
@@ -264,23 +325,25 @@ clover    clover read, DMA write                    DMA write waits
 halo      receiver write, merge read                merge read waits
 ========= ======================================== =========================
 
-Accesses to one address take effect in cycle order: a read returns every
-write of earlier cycles. DMA writes into a bank while a unit reads or
-writes the same site have a free order; software avoids them.
+Accesses to one address take effect in cycle order, and a read returns
+every write of earlier cycles. The order of a DMA write and a unit's access
+to the same site is free, and software avoids such pairs (*Orsay-HXE port
+and register interface*, section 8.6).
 
 6 DMA address map
 =================
 
-``dma_addr`` is 10 bits wide and counts 256-bit words.
+``dma_addr`` is 10 bits wide and counts 256-bit words. The map is listed
+below.
 
 ============= ============================================================
 address       target
 ============= ============================================================
-0x000-0x07F   even bank: site = addr[6:1], half = addr[0] (macro 0 or 1)
-0x080-0x0FF   odd bank: site = addr[6:1], half = addr[0]
-0x100-0x2FF   clover bank: site = (addr - 0x100) >> 3, pair j = addr[2:0];
-              j = 0..5 writes word 2j (data bits 127:0) and word 2j+1
-              (bits 255:128); j = 6, 7 are unmapped
+0x000-0x07F   even bank, site = addr[6:1], half = addr[0] (macro 0 or 1)
+0x080-0x0FF   odd bank, site = addr[6:1], half = addr[0]
+0x100-0x2FF   clover bank, site = (addr - 0x100) >> 3, pair j = addr[2:0].
+              Pair j = 0..5 writes word 2j (data bits 127:0) and word
+              2j+1 (bits 255:128), and j = 6 and 7 are unmapped.
 0x300-0x3FF   unmapped
 ============= ============================================================
 
@@ -293,11 +356,11 @@ A write to an unmapped address is accepted, dropped and counted in
 Each slot is EMPTY, FULL or READ. The receiver and the merge keep the
 states as follows.
 
-- Receiver stage 1 checks a flit: slot index below 160, parity equal to the
-  expected exchange parity, and slot EMPTY (and not the slot being written
-  by stage 2). A failing flit is dropped and counts in exactly one of
-  ``ERR_RANGE``, ``ERR_PARITY`` or ``ERR_DUPLICATE``, checked in that
-  order. A passing flit moves to stage 2.
+- Receiver stage 1 checks a flit for a slot index below 160, a parity equal
+  to the expected exchange parity, and an EMPTY slot that is not the slot
+  being written by stage 2. A failing flit is dropped and counts in exactly
+  one of ``ERR_RANGE``, ``ERR_PARITY`` or ``ERR_DUPLICATE``, checked in
+  that order. A passing flit moves to stage 2.
 - Receiver stage 2 writes the flit into the halo bank and sets the slot
   FULL at the end of that cycle.
 - The merge reads a slot only while it is FULL, and sets it READ in the
@@ -306,19 +369,19 @@ states as follows.
   merge.
 - ``exchange_done`` is a register, high in the cycle after the 160th
   granted read. At the end of that cycle every slot returns to EMPTY and
-  the expected parity toggles; ``ni_halo_credit`` is high for one cycle,
-  in the next cycle.
+  the expected parity toggles. ``ni_halo_credit`` is high for one cycle, in
+  the next cycle.
 - Stage 1 checks against the registered slot states and parity, so a flit
   of the next exchange is dropped up to and including the
   ``exchange_done`` cycle and accepted from the credit cycle on.
-- The receiver never stalls the ingress: ``ni_rx_ready`` is high from the
+- The receiver never stalls the ingress. ``ni_rx_ready`` is high from the
   first configuration snapshot after core reset, since each stage
   finishes in one cycle.
 
 The expected parity is 0 after core reset. The network interface holds one
 exchange credit after reset and delivers the flits of one exchange only
 while it holds a credit. A flit of the next exchange that arrives before the
-credit carries the wrong parity and is dropped and counted; the network
+credit carries the wrong parity and is dropped and counted. The network
 interface must not do this, since that flit is lost.
 
 A dropped flit is not replaced. The merge then waits at the site that
@@ -329,9 +392,10 @@ from a good one, so the network interface must deliver every flit of
 exchange n, repeats included, before the credit that ends exchange n + 1.
 A core reset of one block alone restarts its parities at 0 while its
 neighbours keep counting, so the node resets the engines of a partition
-together (doc/integration.rst).
+together (*Orsay-HXE integration notes*, section 9.1).
 
-The halo slot protocol is model-checked in Murphi (doc/protocol_models.rst).
+The halo slot protocol is model-checked in Murphi (*Halo slot protocol
+models*).
 
 The gather's egress parity is 0 after core reset and toggles at the end of
 each send.
@@ -339,7 +403,8 @@ each send.
 8 Configuration and status registers
 ====================================
 
-The AHB-Lite slave decodes ``ahb_haddr[7:0]``; word accesses only.
+The AHB-Lite slave decodes ``ahb_haddr[7:0]`` and takes word accesses only.
+The registers are listed below.
 
 ========= ================ ==== ===========================================
 offset    name             type content
@@ -348,7 +413,7 @@ offset    name             type content
 0x04      CAPABILITY       RO   [3:0] CLOVER_LANES, [15:8] 160 halo slots,
                                 [23:16] 64 sites per parity
 0x08      BOUNDARY_SIGN    RW   [7:0] negate the remote term of face f
-0x0C      COMMAND          WO   [0] write 1 to clear the error counters;
+0x0C      COMMAND          WO   [0] write 1 to clear the error counters,
                                 reads 0
 0x10      STATUS           RO   [0] core in reset, [1] configuration
                                 transfer pending, [2] send busy,
@@ -372,184 +437,546 @@ exchange, so a write during an exchange applies from the next one.
 9 Clocks, resets and test
 =========================
 
-========== ============== ======================================= ===========
-clock      period         domain                                  tree root
-========== ============== ======================================= ===========
-core_clk   1142 ps        all datapath logic and every SRAM        u_core_clock_mux
-hclk       5.0 ns         AHB-Lite slave and its registers         u_hclk_mux
-scan_clk   10 ns          scan shift only                          both muxes
-========== ============== ======================================= ===========
+9.1 Clocks and clock muxes
+--------------------------
 
-``scan_mode`` selects ``scan_clk`` at both clock muxes. ``scan_en`` is the
-test enable of every clock gate and holds every SRAM's ``ce`` low.
+The block has three clocks, listed below.
+
+========== ============== ======================================= ================
+clock      period         domain                                  tree root
+========== ============== ======================================= ================
+core_clk   1142 ps        all datapath logic and every SRAM       u_core_clock_mux
+hclk       5.0 ns         AHB-Lite slave and its registers,       u_hclk_mux
+                          asynchronous to core_clk
+scan_clk   10 ns          scan shift only                         both muxes
+========== ============== ======================================= ================
+
+The core_clk period is that of 875 MHz (1142.9 ps) rounded down. A clock
+mux wrapper (``hxe_clock_mux``) stands at the root of each tree and passes
+``scan_clk`` while ``scan_mode`` is high. The select is static in each
+mode, so the mux needs no glitch guard. In ``func`` the constraints hold
+``scan_mode``, ``scan_en`` and ``scan_clk`` at 0 by case analysis. In
+``shift`` they hold ``scan_mode`` and ``scan_en`` at 1, hold ``core_clk``
+and ``hclk`` at 0 and define ``scan_clk`` alone. The block has no divided
+or generated clock.
+
+9.2 Clock gates
+---------------
+
+Clock gates are the kit's ICG cell (``ICGx1_ASAP7_75t_L``) behind
+``hxe_clock_gate``, with the test enable on ``scan_en``, so every gated
+register is clocked while the chains shift. The RTL has 45 gates, all on
+core_clk. Each gates registers that load only on an event, namely the
+capture registers of the SRAM reads, the skid and buffer entries, the
+merge's term records and its hold, shift, chain and held registers, the
+clover engine's row bank and active operands, and the DMA stages. The hclk
+domain has none. A gate is not a sink of the tree. The registers behind it
+are, and the tree is balanced through the gate.
+
+9.3 Resets
+----------
+
+Resets are synchronous inside the block, because no ASAP7 scan flop has an
+asynchronous reset. Inside the core domain the reset is named ``reset`` and
+is active high.
 
 ``core_rst_n`` is sampled by a 2-stage synchroniser (``u_core_reset_sync``)
-followed by a register, whose output is the synchronous, active-high reset
-of the core domain; assertion and release both take three core_clk edges,
-so core_clk must run during reset. The port handshakes close one edge
-earlier, so no core port takes a transfer once the reset has been seen.
+followed by a register, whose output is the synchronous reset of the core
+domain. Assertion and release both take three core_clk edges, so core_clk
+must run during reset. The second stage's output is also used as an early
+copy (``reset_early``), which closes the port handshakes one edge earlier,
+so no core port takes a transfer once the reset has been seen. The path
+from the pin to the first stage is timed with a maximum delay of one
+core_clk period.
 
 ``ahb_hresetn`` is deasserted synchronously by the fabric and is the
 synchronous reset of the hclk domain directly, so the slave samples a
-transfer in the first cycle after it ends.
+transfer in the first cycle after it ends. It is timed with the AHB-Lite
+budget. Only its copy for the core domain passes a synchroniser.
+
+9.4 Configuration and status crossing
+-------------------------------------
 
 Configuration moves from hclk to core_clk as a snapshot (section 8
 fields), and status moves back the same way, by a level request and
-acknowledge through 2-stage synchronisers. The receiving side asks; the
+acknowledge through 2-stage synchronisers. The receiving side asks. The
 answering side loads its snapshot register and holds it until the request
 falls. After its own reset the answering side is not armed until it has
 seen the request low, and the asking side withdraws a request while it
-sees the other side not armed, then waits a settling time (31 core_clk or
-15 hclk cycles) before it asks again. So a reset of either domain alone,
-at any point of a transfer, never leaves the handshake hung or delivers a
-snapshot that changes under its capture. A write never waits for the
-core; a write during a transfer marks the snapshot for another transfer.
-After a core reset, ``run`` rises only on a snapshot whose transfer began
-after the core left reset, and every core port keeps its ready and valid
-outputs low until then.
+sees the other side not armed. It then waits a settling time (31 core_clk
+or 15 hclk cycles) before it asks again. A reset of either domain alone,
+at any point of a transfer, therefore never leaves the handshake hung or
+delivers a snapshot that changes under its capture. A write never waits
+for the core, and a write during a transfer marks the snapshot for another
+transfer. After a core reset, ``run`` rises only on a snapshot whose
+transfer began after the core left reset, and every core port keeps its
+ready and valid outputs low until then.
+
+The crossing paths have no hold check, since the two clocks are
+asynchronous. They are timed with a maximum delay of one core_clk period,
+which is enough because a snapshot is held for at least two cycles of the
+receiving clock before the synchronised request or acknowledge captures
+it.
+
+9.5 Scan
+--------
+
+Every flop is scanned, in 18 core_clk chains and one hclk chain
+(``scan_in[17:0]`` and ``scan_out[17:0]`` for core_clk, bit 18 for hclk),
+each at most 1,000 flops long (section 14.5). The chains are stitched by
+placement after the first global placement, so that neighbours in a chain
+share a tree branch. The walker registers form one contiguous segment of
+their chain, so the walker's offset crosses a chain once. No chain ends on
+a synchroniser's first stage. Every SRAM's ``ce`` is held low while
+``scan_en`` is high, so shifting writes no macro. The RTL ties
+``scan_out`` low, and the scan ports are listed as inserted in the sign-off
+configuration.
 
 10 Units
 ========
 
+The units and their depths are listed below. Each is a module of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 38 26
+
+   * - Unit
+     - Module (instance)
+     - Function
+     - Depth
+   * - face gather
+     - ``hxe_gather`` (``u_gather``)
+     - face-site walker with parity-dependent strides, even spinor read,
+       spin projection, renormalisation, three-entry egress buffer
+     - walker loop of one cycle, first flit 6 cycles after the request is
+       accepted
+   * - halo receiver
+     - ``hxe_halo_rx`` (``u_halo_rx``)
+     - ingress register, flit checks, halo write, slot states
+     - 2 stages to the SRAM write
+   * - merge
+     - ``hxe_merge`` (``u_merge``)
+     - hop-sum skid buffer and assembly, halo reads (1 to 4 per site),
+       reconstruction, exponent alignment, addition, renormalisation, odd
+       spinor write
+     - 13 cycles from a site's last beat to its odd write, one site per
+       4 cycles
+   * - clover engine
+     - ``hxe_clover`` (``u_clover``), ``hxe_cmac``
+       (``u_clover.g_lane[k].u_lane``)
+     - odd spinor and clover reads, entry selection, ``CLOVER_LANES``
+       complex multiply-accumulate lanes, row bank, site renormalisation,
+       output skid buffer
+     - operand, 2 multiply stages, 40-bit accumulate loop of one cycle,
+       width and shift stages, one site per 72 / ``CLOVER_LANES`` cycles
+   * - DMA fill
+     - ``hxe_dma`` (``u_dma``)
+     - port skid buffer, address decode, write staging to every bank
+     - 3 register stages, write at the third edge after acceptance
+   * - configuration
+     - ``hxe_ahb`` (``u_ahb``), ``hxe_cdc`` (``u_cdc``)
+     - AHB-Lite slave and registers on hclk, snapshot transfers of
+       configuration and status, status counters
+     - zero wait states, 2-stage synchronisers
+   * - renormaliser
+     - ``hxe_renorm``, ``hxe_renorm_width``, ``hxe_renorm_shift``
+     - section 4.1 as a width stage and a shift stage, with one copy of
+       the shift for each group of values
+     - 2 stages
+   * - wrappers
+     - ``hxe_sram_*``, ``hxe_clock_gate``, ``hxe_clock_mux``,
+       ``hxe_sync``, ``hxe_reset_sync``
+     - one per macro kind and per special cell
+     -
+
+The clover engine is the largest unit and sets the size. Each lane performs
+one complex 16x16 multiply-accumulate per cycle, so one odd site
+(72 complex products) takes 72 / ``CLOVER_LANES`` cycles. The lane's
+accumulate loop is one cycle, the 40-bit add and its clear mux only, and
+everything else in the lane is pipelined around it.
+
 Inside the core domain every unit has ``clk``, ``reset`` (synchronous,
 active high), ``run`` (configuration has arrived since the last reset) and
 ``scan_en`` (clock gate test enable). A bank request (``*_ce``, ``*_we``,
-``*_addr``, ``*_wdata``) is a register output. ``*_gnt`` inputs come from
-the bank muxes in ``orsay_hxe`` and are combinational from the winners'
-requests.
+``*_addr``, ``*_wdata``) is driven from registers, the DMA's clover write
+enables through one AND gate. ``*_gnt`` inputs come from the bank muxes in
+``orsay_hxe`` and are combinational from the winners' requests
+(section 10.8).
+
+In the pipeline tables below, edge 0 is the rising edge named above each
+table, and the registers of a row take their values at the edge in its
+first column. Cycle k is the cycle that ends at edge k.
 
 10.1 hxe_gather (u_gather)
 --------------------------
 
-===================== ===== ===== ==========================================
-port                  dir   width meaning
-===================== ===== ===== ==========================================
-send_valid            in    1     ni_send_valid
-send_ready            out   1     ni_send_ready: run, idle, not in reset
-tx_valid              out   1     ni_tx_valid
-tx_ready              in    1     ni_tx_ready
-tx_data               out   256   ni_tx_data
-even_ce               out   1     read of the even bank (highest priority)
-even_addr             out   6     site
-even_rdata            in    512   read data, the cycle after even_ce
-busy                  out   1     a send is in progress
-tx_parity             out   1     parity of the next or current send
-===================== ===== ===== ==========================================
+The gather's ports are listed below.
 
-The walker's address, parity, face and count registers form a loop of one
-cycle. The first flit is valid at most 7 cycles after the request is
-accepted, with ``tx_ready`` high.
+===================== ====== ===== ==========================================
+port                  dir    width meaning
+===================== ====== ===== ==========================================
+send_valid            in     1     ni_send_valid
+send_ready            out    1     ni_send_ready: run, idle, not in reset
+tx_valid              out    1     ni_tx_valid
+tx_ready              in     1     ni_tx_ready
+tx_data               out    256   ni_tx_data
+even_ce               out    1     read of the even bank (highest priority)
+even_addr             out    6     site
+even_rdata            in     512   read data, the cycle after even_ce
+busy                  out    1     a send is in progress
+tx_parity             out    1     parity of the next or current send
+===================== ====== ===== ==========================================
+
+The walker's address, parity, face and count registers (6, 1, 3 and
+8 bits) form a loop of one cycle. They step at every read, and only
+``even_ce`` and ``reset`` enter the loop from outside, each straight from
+its flop. The stride depends on the face, the slot and the parity, and the
+first site of each face comes from a table. The walker rests at slot 0
+(address 3, parity 1) after reset and after each send. The first flit is
+valid at most 7 cycles after the request is accepted, with ``tx_ready``
+high.
+
+The pipeline of one send is listed below, with edge 0 at the acceptance of
+the request and an empty egress buffer.
+
+====== ==================== =================================================
+edge   stage                registers loaded
+====== ==================== =================================================
+0      accept               ``busy``, ``walking`` and ``even_ce`` (the read
+                            of slot 0)
+1      read                 both even macros read the walker's address, the
+                            walker steps, the read tags (slot, projection
+                            controls) are loaded
+2      capture              392 bits of read data, straight from the macros
+                            into a clock-gated register
+3      projection, width    the 17-bit projected sums pass the
+                            renormaliser's width stage (shift, clear and
+                            saturate flags, exponent)
+4      shift                mantissas of the half-spinor
+5      push                 the flit enters the egress buffer, so
+                            ``ni_tx_valid`` is high in cycle 6
+6      first transfer       earliest transfer of flit 0 on the egress
+====== ==================== =================================================
+
+The read, projection and shift stages advance together whenever the third
+entry of the egress buffer is empty. A read is issued only if the buffer
+will be empty after the pop of that cycle, because a read is committed two
+cycles before its data reaches the stages. With ``tx_ready`` high the gather
+sends one flit per cycle, and the 160th flit transfers at edge 165. ``busy``
+is high from the cycle after the acceptance through the cycle in which the
+160th flit is transferred. ``send_ready`` is high again in the next cycle,
+and the egress parity toggles at the same edge as the last transfer.
 
 10.2 hxe_halo_rx (u_halo_rx)
 ----------------------------
 
-===================== ===== ===== ==========================================
-port                  dir   width meaning
-===================== ===== ===== ==========================================
-rx_valid, rx_ready    in/out 1    ni_rx_valid, ni_rx_ready
-rx_data               in    256   ni_rx_data
-halo_we               out   1     stage 2 write (wins the halo bank)
-halo_addr             out   8     slot
-halo_wdata            out   256   flit
-slot_full             out   160   slot is FULL (register)
-consume_valid         in    1     merge reads consume_slot this cycle
-consume_slot          in    8     slot read by the merge
-exchange_done         in    1     all 160 slots READ
-expected_parity       out   1     parity of the exchange being received
-error_range           out   1     one-cycle pulse per dropped flit
-error_duplicate       out   1     one-cycle pulse per dropped flit
-error_parity          out   1     one-cycle pulse per dropped flit
-===================== ===== ===== ==========================================
+The receiver's ports are listed below.
+
+===================== ====== ===== ==========================================
+port                  dir    width meaning
+===================== ====== ===== ==========================================
+rx_valid, rx_ready    in/out 1     ni_rx_valid, ni_rx_ready
+rx_data               in     256   ni_rx_data
+halo_we               out    1     stage 2 write (wins the halo bank)
+halo_addr             out    8     slot
+halo_wdata            out    256   flit, bits 255:209 zero
+slot_full             out    160   slot is FULL (register)
+consume_valid         in     1     merge reads consume_slot this cycle
+consume_slot          in     8     slot read by the merge
+exchange_done         in     1     all 160 slots READ
+expected_parity       out    1     parity of the exchange being received
+error_range           out    1     one-cycle pulse per dropped flit
+error_duplicate       out    1     one-cycle pulse per dropped flit
+error_parity          out    1     one-cycle pulse per dropped flit
+===================== ====== ===== ==========================================
+
+The pipeline of one flit is listed below, with edge 0 at its transfer on
+the ingress.
+
+====== ==================== =================================================
+edge   stage                registers loaded
+====== ==================== =================================================
+0      ingress register     flit bits 208:0, clock-gated by ``rx_valid``
+1      stage 1              range, parity and duplicate checks, giving the
+                            stage 2 write registers or one error pulse
+2      stage 2              the halo bank write and the slot's FULL flag,
+                            the error counter in ``u_cdc``
+====== ==================== =================================================
+
+The slot states are 160 FULL flags (``slot_full``) and 160 READ flags. A
+consume moves a FULL slot to READ. ``exchange_done`` clears every flag and
+toggles the expected parity, and it wins over a write or a consume in the
+same cycle. Stage 1 takes the ingress register in every cycle and stage 2
+always wins the bank, so the receiver has no stall and needs no second skid
+entry. ``rx_ready`` is ``run``, registered.
 
 10.3 hxe_merge (u_merge)
 ------------------------
 
-===================== ===== ===== ==========================================
-port                  dir   width meaning
-===================== ===== ===== ==========================================
-hop_sum_valid/ready   in/out 1    hop_sum_valid, hop_sum_ready
-hop_sum_data          in    128   hop_sum_data
-boundary_sign         in    8     BOUNDARY_SIGN (core copy)
-slot_full             in    160   from u_halo_rx
-halo_ce               out   1     read of the halo bank
-halo_addr             out   8     slot read
-halo_gnt              in    1     low while u_halo_rx writes
-halo_rdata            in    256   flit, the cycle after a granted read
-consume_valid         out   1     granted read this cycle
-consume_slot          out   8     its slot
-exchange_done         out   1     one-cycle pulse: all 160 slots read
-odd_we                out   1     write of a whole 512-bit site (wins the odd bank)
-odd_addr              out   6     site
-odd_wdata             out   512   spinor word
-site_done             out   1     pulse in the cycle of each site's odd write
-site_taken            in    1     from u_clover: a site was read from the odd bank
-===================== ===== ===== ==========================================
+The merge's ports are listed below.
 
-The merge counts the sites it has started and the clover engine has not
-yet taken, from 0 after core reset, and starts a site only while the count
-is below 64. So it never writes site s of the next application before the
-clover engine has read site s of the current one; ``hop_sum_ready`` is low
-while it waits for this.
+===================== ====== ===== ==========================================
+port                  dir    width meaning
+===================== ====== ===== ==========================================
+hop_sum_valid/ready   in/out 1     hop_sum_valid, hop_sum_ready
+hop_sum_data          in     128   hop_sum_data
+boundary_sign         in     8     BOUNDARY_SIGN (core copy)
+slot_full             in     160   from u_halo_rx
+halo_ce               out    1     read of the halo bank
+halo_addr             out    8     slot read
+halo_gnt              in     1     low while u_halo_rx writes
+halo_rdata            in     256   flit, the cycle after a granted read
+consume_valid         out    1     granted read this cycle
+consume_slot          out    8     its slot
+exchange_done         out    1     one-cycle pulse: all 160 slots read
+odd_we                out    1     write of a whole 512-bit site (wins the odd bank)
+odd_addr              out    6     site
+odd_wdata             out    512   spinor word
+site_done             out    1     pulse in the cycle of each site's odd write
+site_taken            in     1     from u_clover: a site was read from the odd bank
+===================== ====== ===== ==========================================
 
-10.4 hxe_clover (u_clover), hxe_cmac (u_lane[k])
------------------------------------------------
+Hop-sum beats enter a two-entry skid buffer. An 8-bit beat count from core
+reset marks beat 0 of each application, which takes ``BOUNDARY_SIGN``.
+Beats 0 to 2 of a site are assembled into three 128-bit registers and
+beat 3 gives the local exponent. Beat 0 of the next site may enter as the
+held site starts.
+
+The halo reads follow the sites in order and, within a site, the faces in
+axis order x, y, z, t. The t term exists for every site and is always read
+last, so the read of slot 159 is the 160th. A candidate slot register walks
+this sequence. A read is issued when the candidate slot is FULL, the read
+request register is free or granted, and, for a site's first read, the next
+of the two term records is free. The read is listed below with edge 0 at its
+issue.
+
+====== ==================== =================================================
+edge   stage                registers loaded
+====== ==================== =================================================
+0      request              ``halo_ce`` and ``halo_addr``, held while
+                            ``halo_gnt`` is low
+1      read                 the halo bank reads if granted (``consume_valid``
+                            high in cycle 1), the slot becomes READ
+2      capture              200 bits of the flit, clock-gated
+3      record               the term, its presence, its face side and the
+                            site's largest halo exponent
+====== ==================== =================================================
+
+A site starts (cycle S) when its local sum is assembled, its term record
+is full (the t term has landed) and fewer than 64 sites are outstanding.
+The site's pipeline is listed below, with edge 0 at the transfer of its
+last hop-sum beat and its slots already FULL, so that S is cycle 2.
+
+====== ==================== =================================================
+edge   stage                registers loaded
+====== ==================== =================================================
+0      skid buffer          beat 3
+1      assembly             beats 0 to 2 and the local exponent
+2      site start           hold registers: local sum, four terms, drops
+                            E - e saturated at 31, negate flags, presence,
+                            E - 3
+3-6    spin alignment       one spin per cycle, six components of the local
+                            sum and of every term, reconstructed by
+                            section 4.3, negated and shifted to E with three
+                            guard bits, absent terms zero
+4-7    spin sums            six five-term sums (22 bits) enter a chain of
+                            five spin registers
+8      width stage          ``hxe_renorm_width`` over the 24 sums, six
+                            copies of the shift
+9-12   shift stage          ``hxe_renorm_shift`` of six values, one spin per
+                            cycle, spins 0 to 2 held
+13     odd write            the 512-bit word (spin 3 straight from the shift
+                            stage), ``site_done`` high in cycle 13
+====== ==================== =================================================
+
+Nothing after the site start stalls, and the spin stage takes one site per
+four cycles. The merge counts the sites it has started and the clover
+engine has not yet taken, from 0 after core reset, and starts a site only
+while the count is below 64. So it never writes site s of the next
+application before the clover engine has read site s of the current one,
+and ``hop_sum_ready`` is low while it waits for this. ``hop_sum_ready``
+also falls when the skid buffer holds two beats, which happens while the
+assembly holds a site that waits for its halo terms. ``exchange_done`` is
+registered at the granted read of slot 159 and is high in the next cycle.
+
+10.4 hxe_clover (u_clover), hxe_cmac (u_clover.g_lane[k].u_lane)
+----------------------------------------------------------------
 
 Parameter ``CLOVER_LANES`` (2, 3 or 4, set to 2 at the top). Lane k
 computes rows k, k + CLOVER_LANES, ... of the twelve output rows, six
-products per row, so a site takes 72 / CLOVER_LANES cycles: 36 at two
+products per row, so a site takes 72 / CLOVER_LANES cycles, 36 at two
 lanes. The lane count was chosen from the placed cell counts of the first
 trial layouts, 52,868 cells at two lanes and 55,652 at three, against the
-planned 50,000 (runs/2026-12-21-lanes.rst).
+planned 50,000 (run 2, *Run 2: cell counts by lane count*). The engine's
+ports are listed below.
 
-===================== ===== ===== ==========================================
-port                  dir   width meaning
-===================== ===== ===== ==========================================
-site_done             in    1     from u_merge: one more site is in the odd bank
-site_taken            out   1     odd-bank read of a site granted this cycle
-odd_ce                out   1     read of the odd bank
-odd_addr              out   6     site
-odd_gnt               in    1     low while the merge writes
-odd_rdata             in    512   spinor word, the cycle after a granted read
-clover_ce             out   1     read of the three clover macros (highest)
-clover_addr           out   8     row 4*site + q
-clover_rdata          in    384   words 3q..3q+2, the cycle after clover_ce
-out_valid/ready       out/in 1    hop_out_valid, hop_out_ready
-out_data              out   128   hop_out_data
-===================== ===== ===== ==========================================
+===================== ====== ===== ==========================================
+port                  dir    width meaning
+===================== ====== ===== ==========================================
+site_done             in     1     from u_merge: one more site is in the odd bank
+site_taken            out    1     odd-bank read of a site granted this cycle
+odd_ce                out    1     read of the odd bank
+odd_addr              out    6     site
+odd_gnt               in     1     low while the merge writes
+odd_rdata             in     512   spinor word, the cycle after a granted read
+clover_ce             out    1     read of the three clover macros (highest)
+clover_addr           out    8     row 4*site + q
+clover_rdata          in     384   words 3q..3q+2, the cycle after clover_ce
+out_valid/ready       out/in 1     hop_out_valid, hop_out_ready
+out_data              out    128   hop_out_data
+===================== ====== ===== ==========================================
+
+A 7-bit count of ``site_done`` pulses less the sites fetched lets site s be
+fetched after s + 1 pulses. The four clover rows of a site are read on
+consecutive cycles, and the odd word is requested with the first row and
+held until granted. Each read lands in clock-gated capture registers with
+nothing in front of them (1,552 bits, since words 5 and 11, the other zero
+fields and bits 511:392 of the spinor word are not kept). The captured site
+then moves into the active operand registers in one cycle, with e_psi + e_C,
+which frees the capture registers for the next site.
+
+Each lane selects its matrix entry, conjugate flag and spinor component
+through a 36-, 24- or 18-way mux on (group, column) at 2, 3 or 4 lanes. A
+lane (``hxe_cmac``) has the four stages below. The product
+(a + ib)(c + id) takes three multiplications, k1 = c(a + b), k2 = a(d - c)
+and k3 = b(c + d), with real part k1 - k3 and imaginary part k1 + k2. A
+conjugated entry uses k1 = c(a - b) and a real part k1 + k3, so b is never
+negated and the product is exact for b = -32768.
+
+====== ==================== =================================================
+stage  name                 registers loaded
+====== ==================== =================================================
+1      operands             a, b, c and the 17-bit pre-sums a +- b, d - c,
+                            c + d
+2      partial products     six 17x9 products on the byte halves of c, a, b
+3      complex product      real and imaginary parts (33 bits), zero while
+                            the lane is idle
+4      accumulate           sum <= clear ? product : sum + product, 40 bits
+                            each, clear at column 0 of each row
+====== ==================== =================================================
+
+The site's pipeline is listed below, with edge 0 at the merge's odd write
+of the site (``site_done`` high in cycle 0) and an idle engine. T stands
+for 72 / CLOVER_LANES.
+
+=========== ==================== ============================================
+edge        stage                registers loaded
+=========== ==================== ============================================
+0           site credit          the count of sites written
+1           fetch                clover row 4s and the odd word requested
+2-5         read                 rows 4s..4s+3, one per cycle, and the odd
+                                 word at edge 2 unless the merge writes
+3-6         capture              rows and spinor, straight from the macros
+7           switch               active operands, e_psi + e_C
+8..7+T      issue                lane operands, one column per cycle
+11..10+T    lanes                accumulators, each row group's sums enter
+                                 the row bank four cycles after its last
+                                 issue
+12+T        width stage          ``hxe_renorm_width`` over the 24 sums,
+                                 eight copies of the shift
+13+T..15+T  shift stage          beats 0 to 2, one per cycle (beat 3 is the
+                                 exponent from the width stage)
+14+T        output               beat 0 in the head of the two-entry skid
+                                 buffer, ``hop_out_valid`` high in the next
+                                 cycle
+15+T        first transfer       earliest transfer of beat 0, edge 51 at two
+                                 lanes, 39 at three, 33 at four
+=========== ==================== ============================================
+
+A site starts (switches in) only when its reads are captured, the lanes
+are idle or on their last step, no earlier site waits in the row bank or
+the output stages, and the output skid buffer is empty. Once started a site
+never stalls, because the lanes and the accumulate loop have no enable. A
+site that the lanes finish then finds room for its three shifted beats
+(the beat register and both skid entries), so it leaves the row bank
+before the next site writes its first rows there, whatever ``out_ready``
+does. A beat is pushed only while the second skid entry is free, so
+``out_ready`` reaches flops and one clock-gate enable only. The next site
+switches in at the last issue step of the one before, which gives one site
+per T cycles with ``hop_out_ready`` high.
 
 10.5 hxe_dma (u_dma)
 --------------------
 
-===================== ===== ===== ==========================================
-port                  dir   width meaning
-===================== ===== ===== ==========================================
-dma_valid/ready       in/out 1    dma_valid, dma_ready
-dma_addr, dma_data    in    10,256
-even_we               out   1     write one macro of the even bank
-even_half             out   1     macro 0 or 1
-even_addr, even_wdata out   6,256
-even_gnt              in    1     low while the gather reads
-odd_we, odd_half,     out         as for even
-odd_addr, odd_wdata
-odd_gnt               in    1     low while the merge or clover uses the bank
-clover_we             out   3     write of clover macro m
-clover_addr           out   24    row for macro m at bits 8m+7:8m
-clover_wdata          out   384   word for macro m at bits 128m+127:128m
-clover_gnt            in    1     low while the clover engine reads
-error_unmapped        out   1     one-cycle pulse per unmapped write
-===================== ===== ===== ==========================================
+The DMA unit's ports are listed below.
+
+===================== ====== ===== ==========================================
+port                  dir    width meaning
+===================== ====== ===== ==========================================
+dma_valid/ready       in/out 1     dma_valid, dma_ready
+dma_addr              in     10    dma_addr
+dma_data              in     256   dma_data
+even_we               out    1     write one macro of the even bank
+even_half             out    1     macro 0 or 1
+even_addr             out    6     site
+even_wdata            out    256   half word
+even_gnt              in     1     low while the gather reads
+odd_we, odd_half      out    1     as for even
+odd_addr              out    6     as for even
+odd_wdata             out    256   as for even
+odd_gnt               in     1     low while the merge or clover uses the bank
+clover_we             out    3     write of clover macro m
+clover_addr           out    24    row for macro m at bits 8m+7:8m
+clover_wdata          out    384   word for macro m at bits 128m+127:128m
+clover_gnt            in     1     low while the clover engine reads
+error_unmapped        out    1     one-cycle pulse per unmapped write
+===================== ====== ===== ==========================================
+
+The pipeline of one write is listed below, with edge 0 at its acceptance.
+
+====== ==================== =================================================
+edge   stage                registers loaded
+====== ==================== =================================================
+0      head                 address and data in the head register, or in
+                            the skid register while the head is held
+1      stage 1              decoded target, site, half, clover write
+                            enables, rows and halves, and the data
+2      stage 2              the target bank's request register
+3      write                the macro write, if the bank grants it
+====== ==================== =================================================
+
+A bank's stage 2 holds while its grant is low, stage 1 holds while its
+target's stage 2 is held, and the head holds while stage 1 holds. A write
+that arrives while the head is held waits in the skid register, and
+``dma_ready`` falls from the next cycle once the skid register is full.
+``dma_ready`` comes from a flop. An unmapped write leaves the head at once,
+never stalls and pulses ``error_unmapped`` in cycle 2. Order is kept within
+a bank and not across banks, since each bank has its own stage 2.
 
 10.6 hxe_ahb (u_ahb), hxe_cdc (u_cdc)
 -------------------------------------
 
-``hxe_ahb`` holds the AHB-Lite slave and the hclk registers.
+``hxe_ahb`` holds the AHB-Lite slave and the hclk registers. It samples an
+address phase at an hclk edge with ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` high, decodes it in that cycle and registers the outcome.
+A read loads ``ahb_hrdata`` at the address-phase edge and drives it in the
+data phase. A write raises a flag at that edge and takes ``ahb_hwdata`` at
+the end of the data phase, and a read right behind a write to
+``BOUNDARY_SIGN`` sees the new value through a bypass. A refused access
+gives the two-cycle ERROR response of section 8. Every good access has zero
+wait states. ``STATUS[1]`` reads 1 from the data phase of a write on,
+before the snapshot is marked.
+
 ``hxe_cdc`` holds the snapshot transfers, the status counters of the core
 domain (fed by the error pulses, ``exchange_done``, ``busy`` and the
-parities) and the synchronisers. It gives the core ``run``,
-``boundary_sign``.
+parities) and six 2-stage synchronisers (``hxe_sync``). It gives the core
+``run`` and ``boundary_sign``. The configuration snapshot is 9 bits (the
+clear flag and ``BOUNDARY_SIGN``), answered on hclk and asked for by the
+core. The status snapshot is 84 bits (the core's run state, the five
+counters and status bits 2 to 4), answered on core_clk and asked for by
+hclk. Snapshot registers have no reset. One transfer takes an hclk cycle to
+capture, up to three core_clk edges through the synchroniser and one to
+take in, and its acknowledge returns in up to three hclk edges. That is
+about 25 ns for a round trip, within the crossing time of 16 hclk cycles
+(*Orsay-HXE port and register interface*, section 6.4). ``run`` is the
+registered run state ANDed with the inverse of ``reset_early``, so it falls
+one edge before the synchronised reset rises.
 
 10.7 Wrappers
 -------------
+
+The wrappers are listed below.
 
 ============================ ==================================================
 module                       content
@@ -559,15 +986,65 @@ hxe_sram_256x128             fakeram_256x128, ce gated by scan_en
 hxe_sram_256x64              fakeram_256x64, ce gated by scan_en
 hxe_clock_gate               ICG cell, enable, test enable on scan_en
 hxe_clock_mux                clock select (clk0 when select low)
-hxe_sync                     2-stage synchroniser
-hxe_reset_sync               2-stage reset synchroniser, active-high output
+hxe_sync                     2-stage synchroniser, no reset
+hxe_reset_sync               2-stage reset synchroniser and a register,
+                             active-high output and early copy
 ============================ ==================================================
+
+10.8 Bank muxes and port handshakes (orsay_hxe)
+-----------------------------------------------
+
+The top holds the bank muxes. Each is combinational from the request
+registers of the units, and each grant is the inverse of the requests of
+the higher-priority users, so a grant settles in the cycle of the request
+and a loser's request register holds. The muxes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Bank
+     - Chip enable of macro m
+     - Write enable of macro m
+     - Address and write data
+   * - even
+     - gather read, or DMA write of half m
+     - DMA write of half m while the gather does not read
+     - gather address while it reads, else DMA, DMA data
+   * - odd
+     - merge write, clover read, or DMA write of half m
+     - merge write, or granted DMA write of half m
+     - merge, else clover engine, else DMA, merge word half m or DMA data
+   * - clover
+     - clover read, or DMA write of macro m
+     - DMA write of macro m while the engine does not read
+     - engine row while it reads, else DMA row m, DMA word m
+   * - halo
+     - receiver write or merge read (all four macros)
+     - receiver write
+     - receiver slot while it writes, else merge slot, flit bits
+       64m+63:64m
+
+Every core valid/ready port is closed by ``run`` at the top. Each valid or
+ready output is the unit's register ANDed with ``run``, and each valid or
+ready input reaches the unit ANDed with ``run``, so both sides of a port see
+the same transfers and none takes place before the configuration has arrived
+or after ``run`` falls, one edge before the synchronised reset rises.
+``ni_halo_credit`` is a register of ``run`` AND ``exchange_done``. The data
+outputs (``hop_out_data``, ``ni_tx_data``) come straight from unit
+registers. ``run`` is itself decided by registers, so no input reaches an
+output within a cycle.
 
 11 Top-level ports
 ==================
 
 ``orsay_hxe #(parameter int CLOVER_LANES = 2)``. Every port is registered
-at the block edge; valid/ready pairs have a two-entry skid buffer.
+at the block edge. The hop-sum and DMA inputs have a two-entry skid buffer.
+``ni_rx`` has one register, because its receiver takes a flit in every
+cycle. The egress has a three-entry buffer, because the gather commits an
+even bank read two cycles before its data reaches the pipeline and full
+rate needs the third entry. The clover output has a two-entry skid buffer.
+The ports are listed below.
 
 ================= ===== ===== ======= =========================================
 port              dir   width clock   meaning
@@ -611,3 +1088,596 @@ ahb_hreadyout     out   1     hclk
 ahb_hrdata        out   32    hclk
 ahb_hresp         out   1     hclk
 ================= ===== ===== ======= =========================================
+
+The budgets of these ports are given in section 14.3 and their edges in
+section 12.6.
+
+12 Floorplan
+============
+
+12.1 Outline
+------------
+
+The core is 1.2 times as wide as it is tall and sized for 53% utilisation,
+counting standard cells, well taps and macros over the core area. Its area
+is the synthesized cell area, with each flop counted at the size of its
+scan twin, plus the macro area, divided by 0.53. Height and width follow
+from the aspect ratio and are rounded to the 0.27 um rows and the 0.054 um
+sites. The core stands 2.16 um inside the die, a multiple of the row height
+and of the M4 pitch. The table below gives the plan's estimate and the
+outline of run 4, which is fixed at RTL freeze from the trial placement's
+cell area.
+
+============================ ===================== =================================
+item                         plan                  run 4 (estimate)
+============================ ===================== =================================
+cell area                    about 7,400 um2       9,168.3 um2 at synthesis
+macro area                   13,246.8 um2          13,246.8 um2
+core area                    about 38,960 um2      42,275.3 um2
+core                         about 216 x 180 um    225.288 x 187.650 um (4,172
+                                                   sites, 695 rows), 1.201:1
+die                          about 220 x 184 um    229.608 x 191.970 um
+utilisation after placement  53%                   53.9% (9,421.9 um2 of cells,
+                                                   125.7 um2 of taps)
+============================ ===================== =================================
+
+12.2 Macros
+-----------
+
+Every signal pin of a macro lies on M4 along its long west edge (in R0),
+so macros are placed R0 (pins west) or MY (pins east), never turned by
+90 degrees. The macros stand in the west and east thirds of the core and
+the logic in the middle third, under the M7 band, as sketched below (north
+at the top).
+
+::
+
+ +--------------------------------------------------------------------+
+ | ni_rx_*, ni_halo_credit      ni_send_*, ni_tx_*                    |
+ | [H0>  <H1]        |                  |                 <E0]        |
+ | [H2>  <H3] halo   |   gather         |   walker        <E1] even   |
+ | receiver          |                  |                      ahb_*  |
+ hop_sum_* -> merge  |   clover lanes   |              registers, CDC |
+ | [O0>              |                  |                             |
+ | [O1> odd          |                  |  <C0]  [C1>  <C2]  clover   |
+ hop_out_* <- output |   DMA staging    |                             |
+ |                   dma_*, core_clk, core_rst_n, scan                |
+ +--------------------------------------------------------------------+
+   west third          middle third: M7 band           east third
+
+Each bank sits where its data enters or leaves. The halo bank stands in
+two mirrored pairs by the ingress pins, where the receiver writes it, with
+the merge beside it. The odd spinor pair faces east toward the merge,
+which writes it, and the lanes, which read it. The even spinor pair faces
+west toward the gather by the egress pins. The clover bank stands 84 um
+tall against the south edge, with u_clover0 facing the lanes and u_clover1
+and u_clover2 as a mirrored pair around a channel, since three macros
+cannot all face the logic. The DMA and clock pins in the middle of the
+south edge reach every bank. Macros stand flush with the core edge where
+they have no pins in front of them. Run 4 placed the macros as follows
+(lower-left corner in die coordinates).
+
+============ ======== =================== ============ ==============================
+instance     orient   lower left (um)     pins face    neighbour across the pins
+============ ======== =================== ============ ==============================
+u_odd1       MY       2.160, 2.160        east         logic (merge, lanes)
+u_odd0       MY       2.160, 48.960       east         logic
+u_halo2      MY       2.160, 105.792      east         u_halo3 across the channel
+u_halo3      R0       27.000, 105.792     west         u_halo2 across the channel
+u_halo0      MY       2.160, 147.792      east         u_halo1 across the channel
+u_halo1      R0       27.000, 147.792     west         u_halo0 across the channel
+u_even1      R0       194.184, 96.192     west         logic (gather)
+u_even0      R0       194.184, 142.992    west         logic (gather)
+u_clover0    R0       161.568, 2.160      west         logic (lanes)
+u_clover1    MY       178.308, 2.160      east         u_clover2 across the channel
+u_clover2    R0       210.708, 2.160      west         u_clover1 across the channel
+============ ======== =================== ============ ==============================
+
+12.3 Channels and blockages
+---------------------------
+
+The pin counts set the channels. A 64x256 has 521 signal pins along
+46.8 um, a 256x128 has 267 along 84 um and a 256x64 has 139 along 42 um.
+A channel between two facing pin edges must take every pin net of both out
+vertically on M3 and M5 (27.8 and 20.8 tracks per um). The flow gives those
+nets 70% of the tracks, about 34 nets per um, and leaves the rest to the
+logic placed there. The table below gives each pair.
+
+=============================== ============ ===================== ===================
+pair                            pin nets     channel needed        run 4 (estimate)
+=============================== ============ ===================== ===================
+two 256x64 (each halo pair)     278          8.2 um                8.12 um
+u_clover1 and u_clover2         534          15.7 um               15.68 um
+two 64x256 (not used)           1,042        21.4 um at every      not paired
+                                             track, 30.6 um at 70%
+=============================== ============ ===================== ===================
+
+A mirrored 64x256 pair would need at least 21 um before any logic, so the
+spinor pairs are stacked with their pins toward the logic. The halo channel
+of run 4 is 0.05 um under the share, because the flow rounds macro
+positions to the site grid, and holds its 278 nets at 70.4% of the tracks.
+
+Each macro column is 177.6 um tall (two 64x256 and two 256x64 in the west,
+two 64x256 and one 256x128 in the east) against the core height of 187.65
+um. The 10 um left over stands as one open corridor in each column, between
+u_odd0 and u_halo2 and between the clover bank and u_even1 (10.03 um once
+the macros are snapped to the M4 pitch). It opens the south end of the halo
+channels and the north end of the clover channel to the logic. Gaps under 10
+um between macro backs, or between a macro back and the core edge, are
+closed to placement by blockages (7 in run 4). The rows are cut under the
+blockages, rows stay 2.16 um (x) and 1.08 um (y) from every macro, and a row
+piece without a well tap is removed, because a cell there would be out of
+reach of every tap (taps every 25 um).
+
+12.4 Logic placement
+--------------------
+
+The placer puts each unit's registers as listed below (10th to 90th
+percentile of the register positions in run 4, estimate). The lanes stand
+under the band, west of u_clover0, the gather between the even bank and the
+band, the receiver by the halo bank and the ingress pins, and the merge
+between the halo and odd banks by the hop-sum pins.
+
+============================== ================= =================
+unit                           x (um)            y (um)
+============================== ================= =================
+gather                         154 to 188        139 to 186
+halo receiver                  21 to 115         135 to 184
+merge                          48 to 93          87 to 179
+clover lanes                   85 to 124         13 to 58
+clover capture and operands    43 to 199         7 to 63
+DMA                            63 to 199         39 to 101
+AHB slave and crossings        168 to 207        22 to 103
+============================== ================= =================
+
+The placement density is 0.60 in the densest bins. The logic fills about a
+third of the area between the macros, so this keeps the data paths compact
+without crowding the channels.
+
+12.5 M7 band and routing layers
+-------------------------------
+
+The node's torus bus passes over the block on M7. A third of the M7 tracks
+is reserved for it as one vertical band over the middle third of the core
+width, where no macro stands. At run 4's outline the band runs from x =
+77.256 um to 152.352 um in die coordinates (75.096 um, 1,173 tracks at the
+64 nm M7 pitch), over the full height of the die. A routing obstruction on
+M7 covers it, and the block places no M7 wire or via (V6, V7) in it. M7 is
+vertical, so the band removes vertical capacity only. Buses that cross the
+band east to west use M6, M4 and M2, and vertical routes inside it use M5
+and M3. Cells are placed under the band.
+
+Signal routing uses M2 to M7 (``routing.top_layer = M7``), M1 carries the
+cell pins and M8 and M9 carry power only. Clock nets are estimated on M5
+and M6. Routing has not yet been run, so congestion and the band's effect
+on the 256-bit buses are not yet measured.
+
+12.6 Pins
+---------
+
+The pins are placed by interface on the edges below. West and east pins are
+on M6, which passes over the macros that stand against those edges, and
+north and south pins on M5, at least two tracks apart. The positions within
+each range are set by the pin placer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 46 12
+
+   * - Ports
+     - Edge
+     - Range (run 4)
+     - Pins
+   * - ``hop_*``
+     - west
+     - the whole edge
+     - 260
+   * - ``ni_rx_*``, ``ni_halo_credit``
+     - north
+     - from the west end to the east edge of the band (0 to 152.35 um),
+       over the halo bank and the receiver
+     - 259
+   * - ``ni_tx_*``, ``ni_send_*``
+     - north
+     - from the west edge of the band to the east end (77.26 to
+       229.61 um), over the gather and the even bank
+     - 260
+   * - ``dma_*``, ``core_clk``, ``core_rst_n``, ``scan_clk``,
+       ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - within the band (77.26 to 152.35 um)
+     - 311
+   * - ``ahb_*``, ``hclk``
+     - east
+     - the whole edge
+     - 84
+
+The 1,174 pins all stood on their sides in run 4. The south range holds
+782 pin positions for its 311 pins.
+
+12.7 Power grid
+---------------
+
+The block has one supply pair, VDD and VSS, in one voltage domain. The grid
+is listed below from the cells up (widths, spacings and pitches in um, one
+pitch per VDD and VSS pair).
+
+====== ========== ====== ======= ====== ========================================
+layer  direction  width  spacing pitch  extent
+====== ========== ====== ======= ====== ========================================
+M1, M2 horizontal 0.018          0.54   rails along the cell rows
+M5     vertical   0.12   0.072   10.8   straps over the whole core
+M6     horizontal 0.288  0.096   10.8   straps over the whole core
+M7     vertical   0.544  0.192   21.6   straps outside the band only
+M8     horizontal 1.6    1.0     21.6   mesh over the whole core
+M9     vertical   1.6    1.0     21.6   mesh over the whole core, supply pins
+====== ========== ====== ======= ====== ========================================
+
+The rails join the M5 straps through via stacks, and the M5 to M9 layers
+are joined at their crossings. The vias from M6 to M7 and from M8 to M9
+use a wider cut pitch, because the default arrays break the V6 and V8
+spacing rules. The macros' supply pins are M4 rails across their width,
+joined to the M5 straps that pass over them. The M5 and M6 straps run
+through the band as everywhere else. Only the M7 straps and their V6 and V7
+stacks stop at the band's edges, so the cells under the band are fed
+sideways on M5 and M6. The plan took at most 36 um for this feed. At
+run 4's outline the nearest M7 straps stand at x = 70.0 um and 156.4 um, so
+a cell at the middle of the band is fed over about 43 um from the nearest
+M7 strap (estimate, run 4).
+
+The static IR drop is at most 3% per rail, counting 4 mW for each 64x256
+and 256x128 macro and 2 mW for each 256x64 (36 mW for the eleven macros).
+It is fed at bump points on M9 whose pattern the integration notes state
+(*Orsay-HXE integration notes*, section 8.2), not over every strap. The
+drop has not yet been analysed.
+
+13 Clock tree and skew schedule
+===============================
+
+13.1 Clock tree
+---------------
+
+The core_clk tree starts at ``u_core_clock_mux`` and drives 15,177 flops,
+the clock pins of the eleven macros and 45 clock gates (run 4). The hclk
+tree starts at ``u_hclk_mux`` and drives 153 flops. In shift mode both
+trees run on ``scan_clk`` through the muxes. The targets at the unscheduled
+core_clk flops are at most 350 ps of insertion delay and at most 80 ps of
+skew, at the slow corner. The clock trees are routed on M5 and M6 with a
+double-width rule, which the flow's wire model for clock nets reflects.
+
+The tree builder does not read clock latencies set on pins. The scheduled
+sinks are therefore taken off the tree before clock tree synthesis and
+joined afterwards at a tree level whose arrival matches the plan, with
+delay cells to trim.
+
+13.2 Schedule
+-------------
+
+The schedule is listed below. An offset is the arrival at a sink minus the
+mean arrival at the unscheduled core_clk flops, at the slow corner. It must
+stay within 150 ps of nominal and within 20 ps of its plan. Offsets are
+planned, measured and held to these targets at the slow corner, where the
+requirements set them. An offset built from tree buffers scales with cell
+delay (BUFx4 LVT 43 ps at SS against 25 ps at FF, finding R2 of the
+*Orsay-HXE design review*), so it shrinks at FF to about 0.55 of its SS
+value. The fast-corner hold budget uses that scaled value, which the offset
+report also lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 12 26 26
+
+   * - Group
+     - Sinks
+     - Offset (SS, FF about)
+     - Earns
+     - Pays
+   * - clover SRAM
+     - the clock pins of u_clover0, u_clover1 and u_clover2
+     - -80 ps, -45 ps
+     - setup on the clover reads into the clover engine's capture
+       registers, and hold at the 414 clover SRAM inputs
+     - setup on the clover SRAM input paths, which start at staging
+       registers next to the macros
+   * - walker
+     - every register of the gather's one-cycle address loop (address,
+       parity, face and count, 18 flops)
+     - -60 ps, -35 ps
+     - setup on the next address into the even spinor macros, which stay at
+       nominal
+     - hold on the 12 walker-driven address pins of the even macros and on
+       the walker's outputs to unscheduled registers, and setup on its
+       control inputs
+
+The other eight macros stay at nominal. The registers of a one-cycle loop
+always move together. The accumulate loop of each lane stays unscheduled.
+The schedule is carried in the functional constraints as ideal latencies on
+the scheduled clock pins, read only while the clock tree is not built. The
+clock tree that realises it is not yet built, so no offset has been
+measured, and every run 4 figure in this section rests on the ideal
+latencies. The shift-mode constraints carry no ideal latencies.
+
+13.3 Credit after CRPR
+----------------------
+
+An offset is credited only after common path pessimism removal, with the
+5% derate applied to the divergent branches. A path between a scheduled
+sink and an unscheduled register whose branches part at the root therefore
+gains the offset less 5% of the sum of the two branches on the side that
+the offset helps, and loses the offset plus that amount on the side that
+pays. For an 80 ps offset on a 300 ps tree, with branches of 220 and
+300 ps, the credit is 80 - 0.05 x (220 + 300) = 54 ps and the cost 106 ps.
+For the walker's 60 ps, with branches of 240 and 300 ps, the credit is
+33 ps and the cost 87 ps. A later divergence point shortens the branches
+and brings both nearer the offset. At FF the tree is about 0.55 as long,
+so the clover group's 45 ps gives about 31 ps of hold at its inputs and
+the walker's 35 ps costs about 50 ps of hold at its address pins. The
+budgets of section 14 take these values.
+
+13.4 Clover SRAM offset
+-----------------------
+
+A macro's clock pin carries a fixed internal delay (240 ps at the derated
+typical view) before its read data leaves, so the requirements name the
+clover reads for scheduled latency. Moving the three clover macros' clock
+80 ps early launches their reads early and moves the capture of their
+inputs early by the same amount.
+
+The offset earns 80 ps (54 ps after CRPR) on every read path from the
+clover macros, the 384 bits of each row into the clover engine's capture
+registers. It also earns hold at the 414 clover macro inputs (128 data,
+8 address, chip and write enable on each), whose capture moves about 45 ps
+early at FF. That covers the shortfall of a staging flop at FF
+(section 14.4), so these pins need no hold buffer. It pays 80 ps (106 ps
+after CRPR) of setup on the clover macro input paths, which start at the
+clover engine's fetch registers and at the DMA's clover stage and pass the
+bank mux. The read paths lose 80 ps of hold, which the macro's clock to
+output (196 ps at the early derate) covers.
+
+In run 4, with ideal clocks, the clover read paths have +860.8 ps of setup
+slack with the offset and the input paths +579.1 ps. At FF, with the
+-45 ps value, the worst hold slack at the clover inputs is +26.1 ps and no
+pin is short, against 390 pins short without the offset (estimate,
+run 4). Because the reads land in capture registers with no logic in front
+of them, the read paths need no setup credit at this floorplan, and the
+offset's worth at run 4 is the hold at the 414 inputs.
+
+13.5 Walker offset
+------------------
+
+The gather's next address depends on the current address and the parity,
+and it must reach the spinor macros across the block within a cycle. The
+walker's 18 registers are the whole one-cycle loop, so moving them
+together 60 ps early launches the address early without changing the
+loop's own paths.
+
+The offset earns 60 ps (33 ps after CRPR) on the address into the 12
+address pins of u_even0 and u_even1 (six on each, through the bank mux),
+which stay at nominal. Their chip and write enables come from the gather's
+``even_ce`` register and the DMA, which are unscheduled. It pays hold on
+those 12 pins (one or two hold buffers each at FF), hold on the walker's
+outputs to unscheduled registers (the read tags, the send control and the
+flop that follows the walker's segment in its scan chain), and setup on
+its inputs, which are only ``even_ce`` and ``reset``, each straight from
+its flop.
+
+In run 4, with ideal clocks, the address path has +797.8 ps of setup slack
+with the offset, because the gather stands beside the even bank. The
+12 pins have +2.1 ps of hold at SS and -31.2 ps at FF with the -35 ps
+value, against +3.8 ps at FF without the offset. The scan path out of the
+walker's segment has -3.2 ps at SS and -10.1 ps at FF, and the walker's
+inputs keep +510.5 ps of setup (estimate, run 4). The offset is kept at
+its plan until the clock tree run measures it.
+
+13.6 Loops
+----------
+
+The walker is the only scheduled loop, and its four registers carry one
+offset. The accumulate loop of each lane (``sum_real`` and ``sum_imag``,
+80 flops per lane) stays unscheduled with the lane's other registers. A
+one-cycle loop launches and captures on one branch and gains nothing from an
+offset of its own, and moving it whole would only shift slack between its
+input paths and its output paths. In run 4 the loop's worst path,
+the 40-bit add with its clear mux, has +124.7 ps of setup slack at SS
+(estimate, run 4).
+
+14 Timing budgets and margins
+=============================
+
+14.1 Stage budget
+-----------------
+
+A core_clk stage at the slow corner (SS, 0.63 V, 100 C) has 1142 ps.
+Setup uncertainty takes 35 ps, an LVT scan flop about 70 ps clock to output
+and 25 ps setup, and the 5% derate about 50 ps, which leaves about 950 ps
+for logic and wire. The trial placement must reach a worst setup slack of
+-57 ps (5% of the period) or better, with scan flops, clock gates, derates
+and uncertainty in, before the flow goes further. Run 4 reached +58.9 ps
+with no negative slack, on the lanes' first multiply stage. The gather's
+renormaliser width stage follows at +73.4 ps (estimate, run 4).
+
+14.2 SRAM paths
+---------------
+
+An SRAM read path starts at the macro's clock pin and takes 240 ps inside
+the macro at the derated view (218 ps typical plus 10%). Less the 35 ps
+uncertainty and the 25 ps setup of the capture flop, it leaves about 842 ps
+for wire and buffers to the first register, and the capture registers of
+every bank have no logic in front of them. An SRAM input path ends at a 55
+ps setup check (50 ps plus 10%), which leaves about 980 ps for logic and
+wire after a staging flop's clock to output. The table below gives run 4's
+worst setup slacks with ideal clocks and the schedule of section 13
+(estimate, run 4, typical SRAM views).
+
+======= =================== ===================
+bank    read path (ps)      input path (ps)
+======= =================== ===================
+even    +817.3              +623.6
+odd     +834.6              +430.8
+clover  +860.8 (-80 ps)     +579.1 (-80 ps)
+halo    +817.9              +620.4
+======= =================== ===================
+
+14.3 Port budgets
+-----------------
+
+A port path counts from the mean clock arrival at the registers. The budget
+is the input delay and the output delay at the pins, the minimum delay is
+0, each input is driven by a BUFx2 LVT cell and each output drives 5 fF.
+The budgets apply in ``func`` only. The time left to the block is one
+period less the setup uncertainty and the budget. Inputs also lose the
+capture flop's setup (about 25 ps) and outputs the launch flop's clock to
+output (about 70 ps), both under the 5% derate. The table below gives each
+interface with run 4's worst setup slack at ideal clocks (estimate,
+run 4).
+
+================== ====== ======== ======== ============== ============== ==============
+interface          edge   clock    budget   left           after setup or run 4 slack
+                                                           clock to       in, out
+                                                           output
+================== ====== ======== ======== ============== ============== ==============
+hop engine         west   core_clk 515 ps   592 ps         about 540 ps   +236.0 ps,
+                                                           in, 495 ps out +257.9 ps
+network interface  north  core_clk 625 ps   482 ps         about 435 ps   +298.4 ps,
+                                                           in, 390 ps out +187.1 ps
+DMA                south  core_clk 460 ps   647 ps         about 590 ps   +413.9 ps,
+                                                           in, 550 ps out +354.9 ps
+AHB-Lite           east   hclk     2.5 ns   2.35 ns        about 2.2 ns   +1732.7 ps,
+                                                                          +2167.5 ps
+================== ====== ======== ======== ============== ============== ==============
+
+Port registers are placed at their pins and carry no scheduled offset. An
+input passes the handshake's ``run`` gate and the skid or buffer control
+before its first register, about 330 ps on the hop-sum valid in run 4. An
+output passes one or two gates after its register, because each valid and
+ready output is ANDed with ``run``. The worst network-interface output
+(``ni_rx_ready``) spends 295 ps from the ``run`` register to the pin in
+run 4, which leaves 187 ps. The parent closes hold on the block's outputs
+and the block on its inputs against the same mean arrival (*Orsay-HXE
+integration notes*, section 5).
+
+14.4 Hold at the SRAM inputs
+----------------------------
+
+Each SRAM input needs 55 ps of hold (50 ps plus 10%) and the 8 ps hold
+uncertainty, so its data must not change for 63 ps after the macro's clock
+arrival. A staging scan flop launched from the same arrival gives about 74
+ps at SS and needs nothing. At FF it gives about 39 ps, so each of the 1,766
+SRAM input pins needs about one hold buffer (HB2 or HB3, 29 to 37 ps at FF).
+That is about 150 um2, 2% of the planned cell area, and it grows with any
+skew between the staging flop and the macro. The clover offset removes the
+buffers at the 414 clover inputs, and the walker offset adds one or two at
+each of its 12 address pins. The hold repair must be allowed the HB cells,
+which the flow's cell list now excludes with every xp67 cell. The pins and
+run 4's shortfalls at FF are listed below, with ideal clocks and the FF
+offsets of section 13.2 (estimate, run 4).
+
+========= ======= ====== ==================== =====================
+bank      inputs  timed  short, with offsets  short, without
+========= ======= ====== ==================== =====================
+even      528     528    242                  232
+odd       528     528    258                  258
+clover    414     414    0                    390
+halo      296     249    200                  200
+total     1,766   1,719  700 (5.4 ns in all)  1,080 (11.0 ns)
+========= ======= ====== ==================== =====================
+
+47 data inputs of u_halo3 hold flit bits 255:209, which are tied to zero,
+and have no timed path. In run 4 a staging flop beside its macro gives
+44 ps at FF. At one HB3 (0.087 um2) per short pin, the 700 pins take about
+61 um2, 0.6% of run 4's cell area and well under the limit of 10%
+(942 um2). Scan shift paths and the port registers take the rest of the
+budget. The chains are stitched by placement so that neighbours share a
+tree branch. In run 4 no scan input is short of hold at FF with ideal
+clocks in either mode, apart from the flop after the walker's segment in
+``func``.
+
+14.5 Scan chains
+----------------
+
+The 18 core_clk chains of at most 1,000 flops hold up to 18,000 flops. The
+first full-size synthesis at three lanes gave 17,208 core_clk flops, which
+16 chains could not hold (finding R11 of the *Orsay-HXE design review*) and
+18 chains hold at 956 each, with about 5% of room per chain. At two lanes
+run 4 has 15,177 core_clk flops in chains of 843 or 844 and 153 hclk flops
+in one chain. Four lanes (16,132 registers in run 2) would still fit. One
+load of the longest chain takes 844 shift cycles, 8.44 us at 100 MHz.
+
+14.6 Throughput and latency
+---------------------------
+
+The clover engine sets the throughput at one odd site per
+72 / ``CLOVER_LANES`` cycles, 36 at two lanes, so an operator application
+of 64 sites takes 2,304 cycles (2.63 us) in steady state. The goal is
+clover cycles per site times lanes at most 72, and the bench measures
+36 x 2 = 72. The other units run faster. The merge takes one site per four
+cycles, the hop-sum port one beat per cycle, the ingress and the merge's
+halo reads one flit per cycle, and the gather one flit per cycle with
+``ni_tx_ready`` high.
+
+The first egress flit must be valid at most 7 cycles after a send request
+is accepted, because the exchange sits on the solver's critical path. The
+gather counts 6 (section 10.1). The flit is valid in cycle 6 and can
+transfer at edge 6, one cycle inside the bound. The bench measures 6.
+
+With both units idle and the slots FULL, a site's first result beat can
+transfer 64 cycles after its last hop-sum beat at two lanes, 13 in the
+merge and 51 in the clover engine (52 at three lanes, 46 at four). A DMA
+write is in its bank at the third edge after its acceptance unless its
+bank is busy.
+
+15 Verification and sign-off
+============================
+
+The specification and the reference model come before the RTL. The model is
+bit-exact for projection, reconstruction, exponent alignment, the clover
+product and renormalisation, and writes the test vectors with its
+generator committed (*Orsay-HXE reference model*). The self-checking
+testbench drives the four interfaces and compares against those vectors.
+One run is the sustained workload, a full operator application with
+back-to-back hop sums, which prints the three FIGURE lines of section 1.1.
+The halo slot protocol (receiver, merge, exchange credit and the next
+exchange) is model-checked in Murphi, once as messages and once as the
+receiver and merge pipelines reading and writing the slot flags cycle by
+cycle (*Halo slot protocol models*).
+
+The targets are listed below. Timing is signed off at SS (0.63 V, 100 C)
+with OCV, and hold also at FF.
+
+================================== ===============================================
+target                             value
+================================== ===============================================
+core_clk, hclk, scan_clk periods   1142 ps, 5.0 ns, 10 ns
+setup uncertainty                  35 ps on core_clk and scan_clk, 150 ps on hclk
+hold uncertainty                   8 ps
+derates                            5% on cells and nets, 10% on the SRAM views
+port budgets, drivers and loads    section 14.3
+insertion delay at unscheduled     at most 350 ps
+core_clk flops
+skew among unscheduled flops       at most 80 ps
+scheduled offsets                  within 150 ps of nominal and 20 ps of plan
+hold buffers                       under 10% of cell area
+SLVT cells                         at most 25% of cells, LVT unrestricted
+outline                            1.2:1, wider than tall, at 53% utilisation
+edges                              hop engine west, network interface north, DMA
+                                   south, AHB-Lite east
+layers                             signals M1 to M7 with a third of M7 reserved,
+                                   M8 and M9 for power
+static IR drop                     at most 3% per rail with the macro powers of
+                                   section 12.7
+clover MAC cycles                  cycles per site times lanes at most 72
+egress latency                     at most 7 cycles
+macro area                         at least 13,246 um2
+================================== ===============================================
+
+The locked sign-off limits hold the periods, uncertainties, port budgets,
+the driver and load of every port, the 3% drop, the layer limit, the macro
+powers and the last three goals. The project's own scripts measure what the
+sign-off command does not. These are utilisation, aspect ratio, insertion
+delay and skew at unscheduled flops, planned against achieved offsets,
+hold-buffer area, the SLVT share, the M7 band, pin edges and scan chains.
+Run 4 passed the floorplan and scan check on its 9 targets, the early
+sign-off items and the equivalence of the placed netlist with the RTL, a
+proof that leaves the RTL's unknown values free. The clock tree, hold
+repair, routing, extraction, sign-off timing, power, drop, DRC and LVS have
+not yet been run.

@@ -69,3 +69,84 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement"
+
+# ======================================================================
+# Crossings
+# ======================================================================
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stage1_q"]
+reason = "the core reset is asynchronous and enters only the core reset synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.config_request", "u_cdc.config_ack", "u_cdc.config_armed",
+          "u_cdc.status_request", "u_cdc.status_ack", "u_cdc.status_armed"]
+reason = "request, acknowledge and armed levels of the two snapshot transfers, each through a 2-stage hxe_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.config_snapshot"]
+to     = ["u_cdc.boundary_sign_q", "u_cdc.clear_counters"]
+reason = "the configuration snapshot is held while the core's request is up and is captured on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.status_snapshot"]
+reason = "the status snapshot is held while the hclk side's request is up and is captured on the synchronised acknowledge"
+
+# ======================================================================
+# Structure
+# ======================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["ni_tx_data[209]", "ni_tx_data[210]", "ni_tx_data[211]",
+          "ni_tx_data[212]", "ni_tx_data[213]", "ni_tx_data[214]",
+          "ni_tx_data[215]", "ni_tx_data[216]", "ni_tx_data[217]",
+          "ni_tx_data[218]", "ni_tx_data[219]", "ni_tx_data[220]",
+          "ni_tx_data[221]", "ni_tx_data[222]", "ni_tx_data[223]",
+          "ni_tx_data[224]", "ni_tx_data[225]", "ni_tx_data[226]",
+          "ni_tx_data[227]", "ni_tx_data[228]", "ni_tx_data[229]",
+          "ni_tx_data[230]", "ni_tx_data[231]", "ni_tx_data[232]",
+          "ni_tx_data[233]", "ni_tx_data[234]", "ni_tx_data[235]",
+          "ni_tx_data[236]", "ni_tx_data[237]", "ni_tx_data[238]",
+          "ni_tx_data[239]", "ni_tx_data[240]", "ni_tx_data[241]",
+          "ni_tx_data[242]", "ni_tx_data[243]", "ni_tx_data[244]",
+          "ni_tx_data[245]", "ni_tx_data[246]", "ni_tx_data[247]",
+          "ni_tx_data[248]", "ni_tx_data[249]", "ni_tx_data[250]",
+          "ni_tx_data[251]", "ni_tx_data[252]", "ni_tx_data[253]",
+          "ni_tx_data[254]", "ni_tx_data[255]"]
+reason = "bits 255:209 of an egress flit are zero by the flit format"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]",
+          "ni_rx_data[209]", "ni_rx_data[210]", "ni_rx_data[211]",
+          "ni_rx_data[212]", "ni_rx_data[213]", "ni_rx_data[214]",
+          "ni_rx_data[215]", "ni_rx_data[216]", "ni_rx_data[217]",
+          "ni_rx_data[218]", "ni_rx_data[219]", "ni_rx_data[220]",
+          "ni_rx_data[221]", "ni_rx_data[222]", "ni_rx_data[223]",
+          "ni_rx_data[224]", "ni_rx_data[225]", "ni_rx_data[226]",
+          "ni_rx_data[227]", "ni_rx_data[228]", "ni_rx_data[229]",
+          "ni_rx_data[230]", "ni_rx_data[231]", "ni_rx_data[232]",
+          "ni_rx_data[233]", "ni_rx_data[234]", "ni_rx_data[235]",
+          "ni_rx_data[236]", "ni_rx_data[237]", "ni_rx_data[238]",
+          "ni_rx_data[239]", "ni_rx_data[240]", "ni_rx_data[241]",
+          "ni_rx_data[242]", "ni_rx_data[243]", "ni_rx_data[244]",
+          "ni_rx_data[245]", "ni_rx_data[246]", "ni_rx_data[247]",
+          "ni_rx_data[248]", "ni_rx_data[249]", "ni_rx_data[250]",
+          "ni_rx_data[251]", "ni_rx_data[252]", "ni_rx_data[253]",
+          "ni_rx_data[254]", "ni_rx_data[255]",
+          "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]",
+          "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]",
+          "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]",
+          "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]",
+          "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]",
+          "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
+          "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]",
+          "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "a slave treats SEQ as NONSEQ, ingress flit bits 255:209 are ignored by format, and no register is wider than 8 bits"
