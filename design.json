@@ -72,7 +72,8 @@
       "+test=halo_errors",
       "+test=edge",
       "+test=ahb_errors",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/specification.rst",
