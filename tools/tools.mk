@@ -35,3 +35,7 @@ EQUIV_RUN = tools/eqcheck.py
 # Four-state simulation of one bench run: poppy compiles and runs at once
 # and exits 1 on an error or a failed assertion.
 FOURSTATE_RUN = poppy sim --timescale 1ns/1ps --top
+
+# Simulation of a layout netlist with the kit cells' functional models:
+# specify blocks are left out, so the run has no cell delays.
+NETLIST_SIM_RUN = $(SIM_EXE) sim --timescale 1ns/1ps -nospecify --top
