@@ -22,7 +22,7 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 export DESIGN NUM_THREADS RTL_FILES SDC_FILE SDC_DIR
 export RESULTS_DIR = $(BUILD_DIR)
 
-.PHONY: all model cases bench synth floorplan place early equivalence check-floorplan picture fourstate ci clean FORCE
+.PHONY: all model cases bench synth floorplan place early equivalence check-floorplan picture fourstate scan-shift ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -119,18 +119,48 @@ BENCH_SOURCES  = $(shell python3 -c "import json; d = json.load(open('design.jso
 BENCH_RUNS     = $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
 LOCAL_MODELS   = tb/models/fakeram7_64x256.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/cells/ICGx1_ASAP7_75t_L.sv
 
-fourstate:
+# Kit cells modelled from their slow-corner Liberty functions, for the
+# local simulations of RTL that instantiates them and of netlists
+KIT_CELL_MODELS = $(BUILD_DIR)/kit_cells/cells.v
+
+$(KIT_CELL_MODELS): flow/kit_cells.tcl flow/settings/platform.tcl
+	@mkdir -p $(@D)
+	KIT_CELL_MODELS=$@ yosys -q -c flow/kit_cells.tcl > $(@D)/cells.log 2>&1 || (tail -20 $(@D)/cells.log; exit 1)
+
+fourstate: $(KIT_CELL_MODELS)
 	@mkdir -p $(BUILD_DIR)/fourstate
 	@for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | tr ',' ' '); \
 	  log=$(BUILD_DIR)/fourstate/$$(echo $$run | tr '+=,' '__-').log; \
-	  if $(FOURSTATE_RUN) $(BENCH_TOP) $(BENCH_SOURCES) $(LOCAL_MODELS) $$args +period_ns=1.142 > $$log 2>&1 \
+	  if $(FOURSTATE_RUN) $(BENCH_TOP) $(BENCH_SOURCES) $(LOCAL_MODELS) $(KIT_CELL_MODELS) $$args +period_ns=1.142 > $$log 2>&1 \
 	     && tail -n 1 $$log | grep -q "^BENCH PASS"; then \
 	    echo "Four-state: $$run pass"; \
 	  else \
 	    echo "Four-state: $$run FAIL ($$log)"; exit 1; \
 	  fi; \
 	done
+
+# ======================================================================
+# Scan shift
+# ======================================================================
+
+# Every chain of the placed netlist is shifted from an unknown state, with
+# the kit cells modelled from their slow-corner Liberty functions. Another
+# netlist or chain list can be given to see the test fail.
+SCAN_NETLIST     ?= $(BUILD_DIR)/3_place.v
+SCAN_CHAIN_LIST  ?= $(BUILD_DIR)/3_scan_chains.txt
+SCAN_SHIFT_DIR   ?= $(BUILD_DIR)/scan_shift
+
+scan-shift: $(SCAN_NETLIST) $(KIT_CELL_MODELS)
+	@mkdir -p $(SCAN_SHIFT_DIR)
+	@if $(NETLIST_SIM_RUN) scan_shift_tb tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) $(KIT_CELL_MODELS) $(LOCAL_MODELS) \
+	     +chains=$(SCAN_CHAIN_LIST) > $(SCAN_SHIFT_DIR)/shift.log 2>&1 \
+	   && tail -n 1 $(SCAN_SHIFT_DIR)/shift.log | grep -q "^SCAN PASS"; then \
+	  grep "^scan:" $(SCAN_SHIFT_DIR)/shift.log; \
+	else \
+	  grep "SCAN FAIL\|^scan:" $(SCAN_SHIFT_DIR)/shift.log | head -25; \
+	  echo "Scan shift: FAIL ($(SCAN_SHIFT_DIR)/shift.log)"; exit 1; \
+	fi
 
 # ======================================================================
 # Continuous integration

@@ -83,7 +83,7 @@ set core [at_mean_arrival core_clk]
 
 # Hop engine, west edge, adjacent
 set hop_inputs  [get_ports {hop_sum_valid hop_sum_data[*] hop_out_ready}]
-set hop_outputs [get_ports {hop_sum_ready hop_out_valid hop_out_data[*]}]
+set hop_outputs [get_ports {hop_sum_ready hop_out_valid hop_out_data[*] hop_core_reset}]
 set_input_delay  {*}$core -max 515 $hop_inputs
 set_input_delay  {*}$core -min   0 $hop_inputs
 set_output_delay {*}$core -max 515 $hop_outputs
@@ -91,7 +91,7 @@ set_output_delay {*}$core -min   0 $hop_outputs
 
 # Network interface, north edge, across the tile
 set ni_inputs  [get_ports {ni_tx_ready ni_rx_valid ni_rx_data[*] ni_send_valid}]
-set ni_outputs [get_ports {ni_tx_valid ni_tx_data[*] ni_rx_ready ni_send_ready ni_halo_credit}]
+set ni_outputs [get_ports {ni_tx_valid ni_tx_data[*] ni_rx_ready ni_send_ready ni_halo_credit ni_core_reset}]
 set_input_delay  {*}$core -max 625 $ni_inputs
 set_input_delay  {*}$core -min   0 $ni_inputs
 set_output_delay {*}$core -max 625 $ni_outputs

@@ -138,3 +138,59 @@ named by its plusargs (``signoff/orsay_hxe.toml``, ``design.json``).
        ``scan_out[18:0]``), which leaves about 5% of room per chain.
      - The scan stitch stage (``flow/3_scan_stitch.tcl``) and the
        floorplan check's chain test (count, length, walker segment).
+
+3 Second review
+===============
+
+A second reading of the plan against the requirements gave the cases
+below. Each held for the plan as written; the table gives the fix and the
+run that shows it on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - DMA writes stand in the DMA's stages for several cycles after
+       acceptance, and the gather wins the even bank. A send requested
+       just after the last fill beat read the old spinor of the first face
+       site, and a site's clover read could likewise miss a clover word
+       still on its way. The DMA port has no completion signal.
+     - serious
+     - The DMA reports accepted writes still on their way to the even and
+       the clover bank. ``ni_send_ready`` stays low while an even-bank
+       write is on its way, and the clover engine starts a site's reads
+       only when no clover-bank write is, so every read sees the writes
+       accepted before it began.
+     - Bench run ``test=dma_order``: even-bank writes with the send request
+       in the next cycle, and clover words written just before their
+       site is read, each checked against the model.
+   * - R13
+     - A core reset alone in mid-exchange cleared the slot flags while the
+       network interface, not reset, delivered the rest of the exchange and
+       waited for a credit that could never come; the hop engine likewise
+       kept counting beats from the middle of a site.
+     - serious
+     - New outputs ``ni_core_reset`` and ``hop_core_reset``, high while the
+       core is in reset or unconfigured. On their rise the network
+       interface discards the exchange and the partial send and regains
+       one credit at parity 0, and the hop engine restarts at beat 0 of
+       site 0; the node restarts the application on every engine.
+     - Bench run ``test=core_reset``: reset after 80 of 160 flits and in
+       the middle of a site, neighbours restarting on the two outputs, then
+       a full application checked against the model.
+   * - R14
+     - With a slot emptied by the merge's read, a late repeat of its flit
+       matched the parity and was written, so the next exchange's flit for
+       that slot was dropped as a duplicate and stale data was used.
+     - serious
+     - Already in the design: slots are EMPTY, FULL or READ, and a READ
+       slot drops a repeat until the exchange ends (found by the protocol
+       models first).
+     - Bench run ``test=halo_errors``: every slot repeated after the merge
+       has read it, ``ERR_DUPLICATE`` checked, results checked.

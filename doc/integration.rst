@@ -306,9 +306,11 @@ halo buffer holds one exchange only.
   holds the exchange credit. It spends the credit on the first flit of an
   exchange and regains it when ``ni_halo_credit`` is high. It may offer the
   next exchange from the cycle of that pulse.
-- It holds one credit after each core reset of the block. Its credit state
-  is reset with ``core_rst_n``, and the flits of an exchange that the reset
-  interrupted are discarded.
+- It holds one credit after each core reset of the block. The block tells
+  it by ``ni_core_reset``, which is high while the block's core is in reset
+  or not yet configured: on its rise the network interface discards the
+  queued flits of the exchange in progress and the partial send it was
+  receiving, and regains the credit.
 - It must not offer a flit of the next exchange before the credit. Such a
   flit carries the wrong parity and is dropped, so that exchange cannot end
   unless the flit is offered again.
@@ -339,27 +341,28 @@ slots     sent to neighbour
 ========= ==================
 
 The block counts exchanges from core reset for its egress and ingress
-parities. Each engine that exchanges halos with this one must therefore be
-at an even count of exchanges when this block leaves core reset. In practice
-the engines of the torus are reset together, with their network interfaces
-and hop engines. A core reset also ends a send early, so the network
+parities. Each engine that exchanges halos with this one must therefore
+restart its count when this block leaves core reset. When ``ni_core_reset``
+rises, the node abandons the application on every engine that takes part
+in it and restarts them together, since the flits of the abandoned exchange
+are lost on every link. A core reset also ends a send early, so the network
 interface discards the flits of a send that has fewer than 160.
 
 9.2 Hop engine
 --------------
 
 The block counts hop-sum beats from core reset and has no framing signal,
-so the hop engine restarts at beat 0 of site 0 with each core reset. The
-hop engine offers the first beat of site s of an application only after the
-first ``hop_out`` beat of site s of the previous application has been
-transferred (interface document, section 8.6). ``BOUNDARY_SIGN`` is taken
+so the hop engine restarts at beat 0 of site 0 whenever ``hop_core_reset``
+rises, and discards the result beats still owed. The merge itself waits
+until the clover engine has read a site of the previous application before
+it writes that site again (interface document, section 8.6). ``BOUNDARY_SIGN`` is taken
 at the first beat of each application (interface document, section 8.7).
 
 9.3 DMA
 -------
 
-The DMA port has no completion signal. A write is in its bank at most
-16 core_clk cycles after it is accepted, unless it or an earlier write waits
-for the even bank during a send. The DMA engine writes the even bank only
-between sends and keeps the ordering rules of the interface document,
-section 8.6.
+The DMA port has no completion signal and needs none: a send, and each
+site's clover reads, wait until every DMA write to their bank accepted
+before them has reached it (interface document, section 8.6). The DMA
+engine writes a site's clover words for the next application only after
+that site's first result beat of the current one.

@@ -48,37 +48,19 @@ with it.
 The clock, reset and test ports are listed below. Their use is described in
 the integration notes (*Orsay-HXE integration notes*).
 
-============= ==== ===== ======== ==============================================
-port          dir  width clock    meaning
-============= ==== ===== ======== ==============================================
-core_clk      in   1     (clock)  core clock, 1142 ps period
-core_rst_n    in   1     async    core reset, active low, synchronised inside
-hclk          in   1     (clock)  AHB clock, 5.0 ns period, asynchronous to
-                                  core_clk
-scan_clk      in   1     (clock)  scan shift clock, 10 ns period
-scan_mode     in   1     static   high selects scan_clk for both clock trees,
-                                  low in functional operation
-scan_en       in   1     scan_clk shift enable, low in functional operation
-scan_in       in   19    scan_clk chain inputs, bits 17:0 for the core_clk
-                                  chains and bit 18 for the hclk chain
-scan_out      out  19    scan_clk chain outputs, in the same order
-============= ==== ===== ======== ==============================================
-
-2.2 Hop engine
---------------
-
-The hop engine ports carry one 128-bit beat per transfer in each direction.
-
-============= ==== ===== ======== ==============================================
-port          dir  width clock    meaning
-============= ==== ===== ======== ==============================================
-hop_sum_valid in   1     core_clk a local hop-sum beat is offered
-hop_sum_ready out  1     core_clk the block takes the beat
-hop_sum_data  in   128   core_clk hop-sum beat (specification, section 3.3)
-hop_out_valid out  1     core_clk a clover result beat is offered
-hop_out_ready in   1     core_clk the hop engine takes the beat
-hop_out_data  out  128   core_clk result beat (specification, section 3.3)
-============= ==== ===== ======== ==============================================
+============== ==== ===== ======== =============================================
+port           dir  width clock    meaning
+============== ==== ===== ======== =============================================
+hop_sum_valid  in   1     core_clk a local hop-sum beat is offered
+hop_sum_ready  out  1     core_clk the block takes the beat
+hop_sum_data   in   128   core_clk hop-sum beat (specification, section 3.3)
+hop_out_valid  out  1     core_clk a clover result beat is offered
+hop_out_ready  in   1     core_clk the hop engine takes the beat
+hop_out_data   out  128   core_clk result beat (specification, section 3.3)
+hop_core_reset out  1     core_clk the block's core is in reset or not yet
+                                   configured; the hop engine starts the
+                                   application again (section 9.1)
+============== ==== ===== ======== =============================================
 
 2.3 Network interface
 ---------------------
@@ -99,6 +81,9 @@ ni_rx_ready    out  1     core_clk the block takes the flit
 ni_rx_data     in   256   core_clk ingress flit (specification, section 3.4)
 ni_halo_credit out  1     core_clk high for one cycle to return the exchange
                                    credit
+ni_core_reset  out  1     core_clk the block's core is in reset or not yet
+                                   configured; the network interface starts
+                                   the exchange again (section 9.1)
 ============== ==== ===== ======== =============================================
 
 2.4 DMA
@@ -227,7 +212,10 @@ Bits 255:209 of an ingress flit are ignored.
 ----------------
 
 ``ni_send_ready`` is high when the core is out of reset, the configuration
-has arrived and no send is in progress. A request accepted at an edge
+has arrived, no send is in progress and no DMA write to the even bank that
+has been accepted is still on its way to the bank (at most three cycles
+once the bank is free). A send therefore reads every even-bank word that
+DMA accepted before the cycle in which the request is accepted. A request accepted at an edge
 starts a send of 160 flits. ``ni_send_ready`` is low at every edge from the
 one after the acceptance up to and including the edge that transfers the
 last flit of that send. Unless a reset intervenes, it is high again within
@@ -565,22 +553,22 @@ notes, section 9.1).
 8.6 Successive uses of a site
 -----------------------------
 
-The block does not order a DMA write or a hop-sum beat against an earlier
-use of the same site by a unit. The neighbouring units keep the rules below,
-which are stated at the ports.
+The block orders DMA writes before the reads that begin after them, and
+the merge's writes after the clover engine's reads, as follows.
 
-- An even bank word for a send is accepted by DMA at least 16 cycles
-  before the send request is accepted, and after the last flit of the
-  previous send has been transferred.
-- The clover words of site s for an application are accepted by DMA after
-  the first ``hop_out`` beat of site s of the previous application has
-  been transferred, and at least 16 cycles before the first hop-sum beat of
-  site s of the application that uses them is offered.
-- The first hop-sum beat of site s of an application is offered only after
-  the first ``hop_out`` beat of site s of the previous application has been
-  transferred. Otherwise the merge can overwrite odd site s before the
-  clover engine has read it. This holds naturally when each application
-  takes the results of the previous one as its input.
+- A send request waits (``ni_send_ready`` low) while a DMA write to the
+  even bank accepted before it is on its way, so the send reads every such
+  write. DMA writes to the even bank accepted during a send have a free
+  order against that send's reads.
+- The clover engine starts reading a site's clover words only when no
+  accepted DMA write to the clover bank is on its way, so the site sees
+  every clover word accepted before its reads began. The clover words of
+  site s for an application are written after the first ``hop_out`` beat
+  of site s of the previous application has been transferred, since the
+  earlier words may still be needed until then.
+- The merge does not write odd site s of an application before the clover
+  engine has read site s of the previous application; ``hop_sum_ready``
+  stays low while it waits.
 
 8.7 Configuration written in mid-operation
 ------------------------------------------
@@ -661,6 +649,22 @@ a fresh configuration snapshot. The core readies stay low until the
 snapshot has arrived, which is within the crossing time after the rise if
 ``ahb_hresetn`` is high, and within the crossing time after ``ahb_hresetn``
 rises otherwise. ``ni_halo_credit`` is not pulsed when the reset ends.
+
+``ni_core_reset`` and ``hop_core_reset`` rise at the edge after the ports
+close (edge 3 above) and fall at the edge after the ports open again. They
+are also high from power-up until the first configuration has arrived.
+Because the block's halo slots, parities and hop-sum count restart, its
+neighbours must restart too.
+
+- On a rise of ``ni_core_reset`` the network interface abandons the send
+  it is receiving and the exchange it is delivering: it discards the
+  queued flits of that exchange, holds one credit again, and sends the
+  next exchange with parity 0. The node must abandon the application on
+  every engine that takes part in it, since their flits of the abandoned
+  exchange are lost too (*Orsay-HXE integration notes*, section 9.1).
+- On a rise of ``hop_core_reset`` the hop engine abandons the application:
+  it discards the result beats still owed, and offers beat 0 of site 0 of
+  a new application once the ports are open.
 
 9.2 AHB reset alone
 -------------------

@@ -326,9 +326,16 @@ halo      receiver write, merge read                merge read waits
 ========= ======================================== =========================
 
 Accesses to one address take effect in cycle order, and a read returns
-every write of earlier cycles. The order of a DMA write and a unit's access
-to the same site is free, and software avoids such pairs (*Orsay-HXE port
-and register interface*, section 8.6).
+every write of earlier cycles. DMA writes wait in the DMA's stages for up
+to three cycles, or longer while their bank is taken, so the block orders
+them before the reads that begin after their acceptance. The DMA reports
+an accepted write to the even or the clover bank that has not yet reached
+it (``even_pending``, ``clover_pending``). While ``even_pending`` is high
+the top holds ``ni_send_ready`` low, so a send reads every even-bank word
+accepted before it; while ``clover_pending`` is high the clover engine
+starts no site's reads. DMA writes accepted during a send or during a
+site's reads have a free order against them (*Orsay-HXE port and register
+interface*, section 8.6).
 
 6 DMA address map
 =================
@@ -815,6 +822,7 @@ ports are listed below.
 port                  dir    width meaning
 ===================== ====== ===== ==========================================
 site_done             in     1     from u_merge: one more site is in the odd bank
+dma_pending           in     1     from u_dma: a clover-bank write is on its way
 site_taken            out    1     odd-bank read of a site granted this cycle
 odd_ce                out    1     read of the odd bank
 odd_addr              out    6     site
@@ -921,6 +929,8 @@ clover_addr           out    24    row for macro m at bits 8m+7:8m
 clover_wdata          out    384   word for macro m at bits 128m+127:128m
 clover_gnt            in     1     low while the clover engine reads
 error_unmapped        out    1     one-cycle pulse per unmapped write
+even_pending          out    1     an accepted even-bank write is on its way
+clover_pending        out    1     an accepted clover-bank write is on its way
 ===================== ====== ===== ==========================================
 
 The pipeline of one write is listed below, with edge 0 at its acceptance.
@@ -1063,6 +1073,7 @@ hop_sum_data      in    128   core
 hop_out_valid     out   1     core    clover result beat valid
 hop_out_ready     in    1     core
 hop_out_data      out   128   core
+hop_core_reset    out   1     core    core in reset or not configured
 ni_tx_valid       out   1     core    egress flit valid
 ni_tx_ready       in    1     core
 ni_tx_data        out   256   core
@@ -1072,6 +1083,7 @@ ni_rx_data        in    256   core
 ni_send_valid     in    1     core    send request
 ni_send_ready     out   1     core
 ni_halo_credit    out   1     core    one-cycle exchange credit
+ni_core_reset     out   1     core    core in reset or not configured
 dma_valid         in    1     core    DMA write valid
 dma_ready         out   1     core
 dma_addr          in    10    core

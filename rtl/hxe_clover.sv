@@ -12,6 +12,7 @@ module hxe_clover #(
   input  logic         scan_en,
 
   input  logic         site_done,
+  input  logic         dma_pending,
 
   output logic         odd_ce,
   output logic [5:0]   odd_addr,
@@ -110,7 +111,9 @@ module hxe_clover #(
   logic       odd_loaded;
   logic       next_valid;
 
-  assign fetch_start = run && (sites_pending != 7'd0) && (!fetching || switch_site);
+  // A site's clover rows are read only once no accepted DMA write to the
+  // clover bank is still on its way, so the site sees every such write.
+  assign fetch_start = run && (sites_pending != 7'd0) && (!fetching || switch_site) && !dma_pending;
   assign next_valid  = clover_loaded && odd_loaded;
 
   always_ff @(posedge clk) begin

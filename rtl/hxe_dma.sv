@@ -31,7 +31,10 @@ module hxe_dma (
   output logic [383:0] clover_wdata,
   input  logic         clover_gnt,
 
-  output logic         error_unmapped
+  output logic         error_unmapped,
+
+  output logic         even_pending,
+  output logic         clover_pending
 );
 
   localparam int EVEN   = 0;
@@ -266,5 +269,28 @@ module hxe_dma (
       clover_wdata[128*m +: 128] <= stage1_clover_high[m] ? stage1_data[255:128] : stage1_data[127:0];
     end
   end
+
+  // ======================================================================
+  // Writes on their way
+  // ======================================================================
+
+  // An accepted write is on its way to its bank until its request is
+  // granted. The gather and the clover engine wait for these flags, so a
+  // send or a site read sees every write accepted before it began.
+  logic skid_even;
+  logic skid_clover;
+
+  assign skid_even   = skid_addr[9:7] == 3'b000;
+  assign skid_clover = (skid_addr[9] ^ skid_addr[8]) & (skid_addr[2:1] != 2'b11);
+
+  assign even_pending = (skid_valid & skid_even)
+                      | (head_valid & head_target[EVEN])
+                      | (stage1_valid & stage1_target[EVEN])
+                      | stage2_valid[EVEN];
+
+  assign clover_pending = (skid_valid & skid_clover)
+                        | (head_valid & head_target[CLOVER])
+                        | (stage1_valid & stage1_target[CLOVER])
+                        | stage2_valid[CLOVER];
 
 endmodule

@@ -23,6 +23,7 @@ module orsay_hxe #(
   output logic         hop_out_valid,
   input  logic         hop_out_ready,
   output logic [127:0] hop_out_data,
+  output logic         hop_core_reset,
 
   output logic         ni_tx_valid,
   input  logic         ni_tx_ready,
@@ -33,6 +34,7 @@ module orsay_hxe #(
   input  logic         ni_send_valid,
   output logic         ni_send_ready,
   output logic         ni_halo_credit,
+  output logic         ni_core_reset,
 
   input  logic         dma_valid,
   output logic         dma_ready,
@@ -98,7 +100,11 @@ module orsay_hxe #(
 
   // run falls one edge before the synchronised reset rises, so every core
   // handshake is closed before and during reset, and both sides of each
-  // port see the same transfers.
+  // port see the same transfers. A send request also waits while an
+  // accepted DMA write to the even bank is on its way, so the send reads
+  // every write accepted before it.
+  logic         dma_even_pending;
+  logic         dma_clover_pending;
   logic         gather_send_valid;
   logic         gather_send_ready;
   logic         gather_tx_valid;
@@ -112,8 +118,8 @@ module orsay_hxe #(
   logic         dma_port_valid;
   logic         dma_port_ready;
 
-  assign gather_send_valid   = ni_send_valid & run;
-  assign ni_send_ready       = gather_send_ready & run;
+  assign gather_send_valid   = ni_send_valid & run & ~dma_even_pending;
+  assign ni_send_ready       = gather_send_ready & run & ~dma_even_pending;
   assign ni_tx_valid         = gather_tx_valid & run;
   assign gather_tx_ready     = ni_tx_ready & run;
   assign rx_rx_valid         = ni_rx_valid & run;
@@ -271,6 +277,7 @@ module orsay_hxe #(
     .run          (run),
     .scan_en      (scan_en),
     .site_done    (site_done),
+    .dma_pending  (dma_clover_pending),
     .site_taken   (site_taken),
     .odd_ce       (clover_odd_ce),
     .odd_addr     (clover_odd_addr),
@@ -307,7 +314,9 @@ module orsay_hxe #(
     .clover_addr    (dma_clover_addr),
     .clover_wdata   (dma_clover_wdata),
     .clover_gnt     (dma_clover_gnt),
-    .error_unmapped (error_unmapped)
+    .error_unmapped (error_unmapped),
+    .even_pending   (dma_even_pending),
+    .clover_pending (dma_clover_pending)
   );
 
   hxe_ahb #(
@@ -386,6 +395,24 @@ module orsay_hxe #(
   end
 
   assign ni_halo_credit = halo_credit_q;
+
+  // ======================================================================
+  // Core reset to the neighbours
+  // ======================================================================
+
+  // High from the cycle after the ports close for a core reset until they
+  // open again, so the network interface and the hop engine abandon the
+  // application and start again from its beginning.
+  logic ni_core_reset_q;
+  logic hop_core_reset_q;
+
+  always_ff @(posedge core_clock) begin
+    ni_core_reset_q  <= ~run;
+    hop_core_reset_q <= ~run;
+  end
+
+  assign ni_core_reset  = ni_core_reset_q;
+  assign hop_core_reset = hop_core_reset_q;
 
   // ======================================================================
   // Bank arbitration

@@ -3,9 +3,9 @@
 .. First early sign-off run of the constraints
 .. ======================================================================
 
-========================================
+=========================================
 Run 3: first early run of the constraints
-========================================
+=========================================
 
 1 What was run
 ==============
