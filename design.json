@@ -73,7 +73,8 @@
       "+test=edge",
       "+test=ahb_errors",
       "+test=protocol",
-      "+test=scan_mode"
+      "+test=scan_mode",
+      "+test=dma_order"
     ]
   },
   "spec": "doc/specification.rst",

@@ -48,6 +48,27 @@ with it.
 The clock, reset and test ports are listed below. Their use is described in
 the integration notes (*Orsay-HXE integration notes*).
 
+============= ==== ===== ======== ==============================================
+port          dir  width clock    meaning
+============= ==== ===== ======== ==============================================
+core_clk      in   1     (clock)  core clock, 1142 ps period
+core_rst_n    in   1     async    core reset, active low, synchronised inside
+hclk          in   1     (clock)  AHB clock, 5.0 ns period, asynchronous to
+                                  core_clk
+scan_clk      in   1     (clock)  scan shift clock, 10 ns period
+scan_mode     in   1     static   high selects scan_clk for both clock trees,
+                                  low in functional operation
+scan_en       in   1     scan_clk shift enable, low in functional operation
+scan_in       in   19    scan_clk chain inputs, bits 17:0 for the core_clk
+                                  chains and bit 18 for the hclk chain
+scan_out      out  19    scan_clk chain outputs, in the same order
+============= ==== ===== ======== ==============================================
+
+2.2 Hop engine
+--------------
+
+The hop engine ports carry one 128-bit beat per transfer in each direction.
+
 ============== ==== ===== ======== =============================================
 port           dir  width clock    meaning
 ============== ==== ===== ======== =============================================
@@ -213,13 +234,15 @@ Bits 255:209 of an ingress flit are ignored.
 
 ``ni_send_ready`` is high when the core is out of reset, the configuration
 has arrived, no send is in progress and no DMA write to the even bank that
-has been accepted is still on its way to the bank (at most three cycles
-once the bank is free). A send therefore reads every even-bank word that
+has been accepted is still on its way to the bank. Such a write reaches the
+bank at the third edge after its acceptance when the DMA's stages are
+free, and later while a write ahead of it waits for its own bank. A send therefore reads every even-bank word that
 DMA accepted before the cycle in which the request is accepted. A request accepted at an edge
 starts a send of 160 flits. ``ni_send_ready`` is low at every edge from the
 one after the acceptance up to and including the edge that transfers the
 last flit of that send. Unless a reset intervenes, it is high again within
-two cycles after that edge. ``STATUS[2]`` shows the send as busy over the
+two cycles after that edge, or once the even-bank writes accepted during
+the send have reached the bank, whichever is later. ``STATUS[2]`` shows the send as busy over the
 same interval, delayed by the crossing time (section 6.4).
 
 The flits of a send carry the egress parity in bit 208. The egress parity
@@ -651,7 +674,8 @@ snapshot has arrived, which is within the crossing time after the rise if
 rises otherwise. ``ni_halo_credit`` is not pulsed when the reset ends.
 
 ``ni_core_reset`` and ``hop_core_reset`` rise at the edge after the ports
-close (edge 3 above) and fall at the edge after the ports open again. They
+close (edge 3 above) and fall at the edge at which the ports open again, so
+they are low in every cycle in which the ports are open. They
 are also high from power-up until the first configuration has arrived.
 Because the block's halo slots, parities and hop-sum count restart, its
 neighbours must restart too.
@@ -712,6 +736,9 @@ reset.
    * - ``hop_sum_ready``, ``hop_out_valid``, ``ni_send_ready``,
        ``ni_tx_valid``, ``ni_rx_ready``, ``ni_halo_credit``, ``dma_ready``
      - low
+     - as in normal operation
+   * - ``ni_core_reset``, ``hop_core_reset``
+     - high
      - as in normal operation
    * - ``hop_out_data``, ``ni_tx_data``
      - not specified
