@@ -18,6 +18,7 @@ SDC_FILE       ?= constraints/$(DESIGN)_func.sdc
 SDC_DIR        ?= /opt/signoff
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+GDS_PYTHON     ?= $(or $(PYTHON_EXE),python3)
 
 export DESIGN NUM_THREADS RTL_FILES SDC_FILE SDC_DIR
 export RESULTS_DIR = $(BUILD_DIR)
@@ -54,6 +55,16 @@ $(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_SCRIPTS) $(FLOW_SETTINGS) $(SDC_FILE),$(BUILD_DIR)/1_synth.v))
 $(eval $(call content_stamp,place,$(PLACE_SCRIPTS) $(FLOW_SETTINGS) $(SDC_FILE),$(BUILD_DIR)/2_floorplan.odb))
 
+CORNER_SETTINGS = flow/load_corners.tcl flow/settings/platform.tcl flow/settings/floorplan.tcl tools/tools.mk
+CTS_SCRIPTS     = flow/4_cts.tcl flow/clock_sinks.tcl flow/settings/cts.tcl flow/settings/place.tcl
+ROUTE_SCRIPTS   = flow/5_route.tcl flow/settings/route.tcl flow/settings/cts.tcl flow/settings/place.tcl
+FINAL_SCRIPTS   = flow/6_final.tcl flow/settings/route.tcl
+
+$(eval $(call content_stamp,cts,$(CTS_SCRIPTS) $(CORNER_SETTINGS) $(SDC_FILE),$(BUILD_DIR)/3_place.odb))
+$(eval $(call content_stamp,route,$(ROUTE_SCRIPTS) $(CORNER_SETTINGS) $(SDC_FILE),$(BUILD_DIR)/4_cts.odb))
+$(eval $(call content_stamp,final,$(FINAL_SCRIPTS) $(CORNER_SETTINGS) $(SDC_FILE),$(BUILD_DIR)/5_route.odb))
+$(eval $(call content_stamp,gds,flow/merge_gds.py,$(BUILD_DIR)/6_final.def))
+
 # ======================================================================
 # Flow
 # ======================================================================
@@ -80,6 +91,53 @@ $(BUILD_DIR)/3_place.odb: $(STAMP_DIR)/place.sum
 	$(call layout_stage,3_place)
 
 $(BUILD_DIR)/3_place.def $(BUILD_DIR)/3_place.v: $(BUILD_DIR)/3_place.odb
+
+# Stages after placement print their own summary lines
+define routed_stage
+	$(PNR_RUN) flow/$(1).tcl > $(BUILD_DIR)/$(1).log 2>&1 || (tail -20 $(BUILD_DIR)/$(1).log; exit 1)
+	@if grep -E "$(PNR_UNMATCHED)" $(BUILD_DIR)/$(1).log; then rm -f $@; exit 1; fi
+	@grep -h "^$(2):" $(BUILD_DIR)/$(1).log
+endef
+
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+final: $(BUILD_DIR)/6_final.def
+gds: $(BUILD_DIR)/6_final.gds
+
+$(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sum
+	$(call routed_stage,4_cts,CTS)
+
+$(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/route.sum
+	$(call routed_stage,5_route,Route)
+
+$(BUILD_DIR)/6_final.def: $(STAMP_DIR)/final.sum
+	$(call routed_stage,6_final,Final)
+
+$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.def
+
+# The kit ships no layout of the fake SRAMs, so they stay empty cells.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+$(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds.sum
+	$(GDS_PYTHON) flow/merge_gds.py --def $(BUILD_DIR)/6_final.def \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	        $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	        $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	  --empty 'fakeram*' --out $@
+
+# Insertion, skew, offsets and hold-buffer area of the final layout
+clock-report: $(BUILD_DIR)/6_final.def
+	$(PNR_RUN) flow/report_clocks.tcl 2>&1 | tee $(BUILD_DIR)/clock_report.log | sed -n '/^Clock report of/,$$p'
+	@grep -q "^Clock report: pass" $(BUILD_DIR)/clock_report.log
+
+# The whole sign-off: the command on the final layout and the project's
+# own clock report
+signoff: $(BUILD_DIR)/6_final.gds
+	$(MAKE) clock-report
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	$(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_floorplan.log | grep "^Floorplan check"

@@ -9,8 +9,8 @@ patience = 3
 
 [files]
 synth = "build/orsay_hxe/1_synth.v"
-def   = "build/orsay_hxe/3_place.def"
-gds   = "build/orsay_hxe/final/orsay_hxe.gds"
+def   = "build/orsay_hxe/6_final.def"
+gds   = "build/orsay_hxe/6_final.gds"
 
 # ======================================================================
 # Modes

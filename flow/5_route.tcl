@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------
+# 5_route.tcl
+# Global and detailed routing
+# ----------------------------------------------------------------------
+
+set stage_input $::env(RESULTS_DIR)/4_cts.odb
+source flow/load_corners.tcl
+source flow/settings/place.tcl
+source flow/settings/cts.tcl
+source flow/settings/route.tcl
+
+set_routing_layers -signal $SIGNAL_ROUTE_LAYERS -clock $CLOCK_ROUTE_LAYERS
+foreach {layers share} $GLOBAL_ROUTE_ADJUSTMENTS {
+  set_global_routing_layer_adjustment $layers $share
+}
+
+# ======================================================================
+# Global route
+# ======================================================================
+
+# An overflow stops the stage here, before the detailed router spends
+# an hour on it; the congestion report shows where.
+global_route -congestion_report_file $results_dir/5_route_congestion.rpt
+
+estimate_parasitics -global_routing
+puts [format "Route: global, setup WNS %.1f ps, TNS %.1f ps at SS" \
+  [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow]]
+puts [format "Route: global, hold WNS %.1f ps, TNS %.1f ps at FF" \
+  [sta::worst_slack -min -scene fast] [sta::total_negative_slack -min -scene fast]]
+
+# ======================================================================
+# Detailed route
+# ======================================================================
+
+file delete $results_dir/5_route_drc.rpt
+detailed_route -output_drc $results_dir/5_route_drc.rpt \
+  -bottom_routing_layer $ROUTE_BOTTOM_LAYER -top_routing_layer $ROUTE_TOP_LAYER \
+  -droute_time_limit $DETAILED_ROUTE_TIME_LIMIT -verbose 1
+
+# ======================================================================
+# Repair on extracted wires
+# ======================================================================
+
+# The estimates of placement and global route read hold at the SRAM
+# inputs better than extraction does, so hold is repaired once more on
+# extracted wires, with the HB cells freed again.
+unset_dont_use $HOLD_CELLS
+repair_routed_timing -extract_args [list -ext_model_file $RCX_RULES] \
+  -setup_margin $CTS_SETUP_MARGIN -hold_margin $HOLD_SLACK_MARGIN
+set_dont_use $HOLD_CELLS
+puts [format "Route: repaired, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
+  [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
+
+file delete $results_dir/5_route_drc.rpt
+detailed_route -check_only -output_drc $results_dir/5_route_drc.rpt
+set violations 0
+if {[file exists $results_dir/5_route_drc.rpt]} {
+  set file [open $results_dir/5_route_drc.rpt]
+  set violations [regexp -all -line {^violation type:} [read $file]]
+  close $file
+}
+puts "Route: detailed, $violations violations"
+
+write_db $results_dir/5_route.odb

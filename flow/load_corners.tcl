@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------
+# load_corners.tcl
+# Checkpoint with slow and fast views, after the tree
+# ----------------------------------------------------------------------
+# Sourced at the start of the stages from the clock tree on. The stage
+# sets stage_input to the checkpoint of the stage before. Setup is
+# judged at the slow corner and hold at the fast one, so both views are
+# loaded into one session.
+
+source flow/settings/platform.tcl
+source flow/settings/floorplan.tcl
+
+set design      $::env(DESIGN)
+set results_dir $::env(RESULTS_DIR)
+set_thread_count $::env(NUM_THREADS)
+
+# ======================================================================
+# Views
+# ======================================================================
+
+define_corners slow fast
+
+read_lef $TECH_LEF
+foreach lef [concat $SC_LEF $MACRO_LEFS] {
+  read_lef $lef
+}
+foreach lib $SLOW_LIB_FILES {
+  read_liberty -corner slow $lib
+}
+foreach lib $FAST_LIB_FILES {
+  read_liberty -corner fast $lib
+}
+
+# ======================================================================
+# Design
+# ======================================================================
+
+read_db $stage_input
+
+# The constraints take the tree's own arrivals once it stands: the ideal
+# latencies of the schedule drop out and the port budgets count from the
+# mean arrival. A stage that builds the tree reads them again after it.
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC_FILE)
+source $RC_FILE
+set_dont_use $DONT_USE_CELLS
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]

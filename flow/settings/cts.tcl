@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------------
+# cts.tcl
+# Clock tree, skew schedule and hold repair settings
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Tree
+# ======================================================================
+
+# SLVT buffers keep the core_clk insertion under 350 ps at SS; LVT ones
+# gave about 375 ps at the same skew. They add about 1.4% of the cells
+# to the SLVT share.
+set CTS_BUFFERS     {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set CTS_ROOT_BUFFER BUFx24_ASAP7_75t_SL
+
+# Slew aim at the register clock pins at SS and the tree's skew bound, in
+# ps. Sign-off holds the clock pins to 60 ps at the typical corner.
+set CTS_MAX_SLEW 50
+set CTS_MAX_SKEW 40
+
+# Clock trunks are routed on M5 and M6 at double width and spacing.
+# Double width halves the resistance of M5, and double spacing keeps the
+# capacitance near that of a single-width wire.
+#                      layer  resistance  capacitance (per um)
+set CLOCK_WIRE_RC     {M5     0.00965     0.1716}
+set CLOCK_ROUTE_LAYERS M5-M6
+set CLOCK_NDR_NAME     clock_double
+set CLOCK_NDR_LAYERS   {M5 M6}
+
+# ======================================================================
+# Skew schedule
+# ======================================================================
+
+# Sinks held off the tree and joined after it, with their offset at SS
+# against the mean arrival at the unscheduled core_clk flops, in ps.
+# Every SRAM clock pin is joined so: the tree builder would otherwise put
+# the macros on a tree of their own with arrivals far from the flops'.
+#                      group          offset  clock pins
+set CLOCK_SCHEDULE {
+                       clover_sram    -80     {u_clover0.u_macro/clk u_clover1.u_macro/clk u_clover2.u_macro/clk}
+                       walker         -60     {u_gather.walker_*/CLK}
+                       even_sram        0     {u_even0.u_macro/clk u_even1.u_macro/clk}
+                       odd_sram         0     {u_odd0.u_macro/clk u_odd1.u_macro/clk}
+                       halo_sram        0     {u_halo0.u_macro/clk u_halo1.u_macro/clk u_halo2.u_macro/clk u_halo3.u_macro/clk}
+}
+
+# Groups that the offset report holds to the plan
+set SCHEDULED_GROUPS {clover_sram walker}
+
+# Limits of the offsets at SS, in ps
+set OFFSET_PLAN_LIMIT    20
+set OFFSET_NOMINAL_LIMIT 150
+
+# The join aims within this much of the plan, in ps
+set JOIN_TOLERANCE 4
+
+# Cell that drives each joined group and repeats its way from the tap,
+# the distance between repeaters in um, and the cell that trims it
+set JOIN_DRIVER BUFx12f_ASAP7_75t_SL
+set JOIN_REACH  50
+set JOIN_TRIM   BUFx2_ASAP7_75t_SL
+
+# Taps tried for each group, nearest to the aim first
+set JOIN_TRIALS 8
+
+# ======================================================================
+# Timing repair after the tree
+# ======================================================================
+
+# The platform's dont-use pattern *xp* bars the HB delay cells, which the
+# hold budget assumes; they are freed for hold repair alone.
+set HOLD_CELLS {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Slack aims, in ps
+set CTS_SETUP_MARGIN 0
+set HOLD_SLACK_MARGIN 3
+
+# Hold buffers stay under this share of the cell area
+set HOLD_AREA_LIMIT 0.10
