@@ -1349,18 +1349,32 @@ drop has not yet been analysed.
 13.1 Clock tree
 ---------------
 
-The core_clk tree starts at ``u_core_clock_mux`` and drives 15,177 flops,
+The core_clk tree starts at the kit cell ``u_core_clock_mux.u_select`` and
+drives 15,177 flops,
 the clock pins of the eleven macros and 45 clock gates (run 4). The hclk
-tree starts at ``u_hclk_mux`` and drives 153 flops. In shift mode both
+tree starts at ``u_hclk_mux.u_select`` and drives 153 flops. In shift mode both
 trees run on ``scan_clk`` through the muxes. The targets at the unscheduled
 core_clk flops are at most 350 ps of insertion delay and at most 80 ps of
 skew, at the slow corner. The clock trees are routed on M5 and M6 with a
 double-width rule, which the flow's wire model for clock nets reflects.
 
-The tree builder does not read clock latencies set on pins. The scheduled
-sinks are therefore taken off the tree before clock tree synthesis and
-joined afterwards at a tree level whose arrival matches the plan, with
-delay cells to trim.
+The tree builder does not read clock latencies set on pins. All eleven
+SRAM clock pins and the walker's registers are therefore taken off the tree
+before clock tree synthesis and joined afterwards: the clover macros and
+the walker at a tree level whose slow-corner arrival matches their planned
+offset, the eight other macros at the mean, each on a driver of its own
+(the walker's 18 flops on one) trimmed with delay cells. The clock buffers
+are SLVT, since an LVT tree gave about 375 ps of insertion. Only the trunk
+nets take the double width and spacing; the leaf nets route as signals.
+
+The project's clock report judges insertion at the latest unscheduled
+flop and skew over all of them, each offset at every pin of its group, and
+the credit after CRPR against the unscheduled flop nearest the slow-corner
+mean, as the offset less 5% of both branches below their last shared
+clock pin. On the first routed layout (run 6) the insertion was 272.9 ps
+mean and 289.5 ps latest, the skew 30.1 ps, the clover offset -74.6 ps and
+the walker offset -61.2 ps at SS (-49.9 and -36.8 ps at FF), with credits
+of 62.5 and 48.2 ps at SS.
 
 13.2 Schedule
 -------------
@@ -1484,7 +1498,7 @@ its plan until the clock tree run measures it.
 13.6 Loops
 ----------
 
-The walker is the only scheduled loop, and its four registers carry one
+The walker is the only scheduled loop, and its four registers (18 flops) carry one
 offset. The accumulate loop of each lane (``sum_real`` and ``sum_imag``,
 80 flops per lane) stays unscheduled with the lane's other registers. A
 one-cycle loop launches and captures on one branch and gains nothing from an
@@ -1598,7 +1612,11 @@ total     1,766   1,719  700 (5.4 ns in all)  1,080 (11.0 ns)
 and have no timed path. In run 4 a staging flop beside its macro gives
 44 ps at FF. At one HB3 (0.087 um2) per short pin, the 700 pins take about
 61 um2, 0.6% of run 4's cell area and well under the limit of 10%
-(942 um2). Scan shift paths and the port registers take the rest of the
+(942 um2). That estimate proved low: on the first routed layout (run 6) the
+hold repair at FF put in 11,238 cells of 742.7 um2, 7.2% of the cell area,
+because the estimate left out about 960 input-port hold paths, whose
+minimum input delay is 0 against a clock that arrives 175 ps late at FF,
+and about 1,600 scan links. Scan shift paths and the port registers take the rest of the
 budget. The chains are stitched by placement so that neighbours share a
 tree branch. In run 4 no scan input is short of hold at FF with ideal
 clocks in either mode, apart from the flop after the walker's segment in
