@@ -225,7 +225,7 @@ scan-shift: $(SCAN_NETLIST) $(KIT_CELL_MODELS)
 # ======================================================================
 
 ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) early
