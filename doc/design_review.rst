@@ -51,9 +51,9 @@ named by its plusargs (``signoff/orsay_hxe.toml``, ``design.json``).
      - serious
      - Offsets are planned and judged at SS. The FF value (about 0.55 of
        SS) is listed in the offset report and used for the FF hold budget.
-     - Offset report at SS and FF after clock tree synthesis and after
-       routing, and signoff slack hold at FF (clock tree stage not yet
-       built).
+     - The clock report (``make clock-report``) on the routed layout,
+       run 6: offsets -74.6 and -61.2 ps at SS against -80 and -60, -49.9
+       and -36.8 ps at FF; signoff slack hold at FF in func, run 6.
    * - R3
      - With the AHB reset through a synchroniser, a transfer in the first
        cycle after release found the slave still in reset.
@@ -103,7 +103,8 @@ named by its plusargs (``signoff/orsay_hxe.toml``, ``design.json``).
        at -60 ps; the hold buffers on the 12 macro pins it drives (six
        address pins of each even macro; the enables come from an
        unscheduled register) are budgeted.
-     - Hold-buffer report (after the clock tree; not yet built).
+     - The clock report's hold-buffer figure, run 6 (7.2% of the cell
+       area, under the 10% limit).
    * - R8
      - Macro pins were taken to be on the short edge. Every signal pin is
        on M4 along the long west edge, so a mirrored 64x256 pair needs a
@@ -119,7 +120,9 @@ named by its plusargs (``signoff/orsay_hxe.toml``, ``design.json``).
      - minor
      - The budget was re-derived at about one hold buffer per SRAM input
        at FF; only the clover macros are scheduled.
-     - Hold-buffer report (after the clock tree; not yet built).
+     - The clock report's hold-buffer figure, run 6: the repair took
+       7.2% of the cell area, above the re-derived estimate, because input
+       ports and scan links need more than the SRAM inputs.
    * - R10
      - The odd spinor bank has three users and no rule for DMA against the
        merge, nor for a write and a read on one site.
