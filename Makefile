@@ -15,15 +15,16 @@ ifndef RTL_FILES
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
 SDC_FILE       ?= constraints/$(DESIGN)_func.sdc
+SHIFT_SDC_FILE ?= constraints/$(DESIGN)_shift.sdc
 SDC_DIR        ?= /opt/signoff
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 GDS_PYTHON     ?= $(or $(PYTHON_EXE),python3)
 
-export DESIGN NUM_THREADS RTL_FILES SDC_FILE SDC_DIR
+export DESIGN NUM_THREADS RTL_FILES SDC_FILE SHIFT_SDC_FILE SDC_DIR
 export RESULTS_DIR = $(BUILD_DIR)
 
-.PHONY: all model cases bench synth floorplan place early equivalence check-floorplan picture fourstate scan-shift ci clean FORCE
+.PHONY: all model cases bench synth floorplan place early equivalence check-floorplan check-final clock-report signoff picture fourstate scan-shift ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -48,7 +49,7 @@ FLOW_SETTINGS     = tools/tools.mk flow/load.tcl flow/check_stage.tcl \
                     flow/settings/platform.tcl flow/settings/floorplan.tcl
 FLOORPLAN_SCRIPTS = flow/2_floorplan.tcl flow/2_macros.tcl flow/2_tapcell.tcl flow/2_pins.tcl \
                     flow/2_pdn.tcl flow/2_scan_swap.tcl flow/settings/pdn.tcl
-PLACE_SCRIPTS     = flow/3_place.tcl flow/3_scan_stitch.tcl flow/2_pins.tcl \
+PLACE_SCRIPTS     = flow/3_place.tcl flow/3_scan_stitch.tcl flow/2_pins.tcl flow/port_buffers.tcl \
                     flow/settings/place.tcl flow/settings/scan.tcl
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk flow/settings/platform.tcl,))
@@ -58,11 +59,11 @@ $(eval $(call content_stamp,place,$(PLACE_SCRIPTS) $(FLOW_SETTINGS) $(SDC_FILE),
 CORNER_SETTINGS = flow/load_corners.tcl flow/settings/platform.tcl flow/settings/floorplan.tcl tools/tools.mk
 CTS_SCRIPTS     = flow/4_cts.tcl flow/clock_sinks.tcl flow/settings/cts.tcl flow/settings/place.tcl
 ROUTE_SCRIPTS   = flow/5_route.tcl flow/settings/route.tcl flow/settings/cts.tcl flow/settings/place.tcl
-FINAL_SCRIPTS   = flow/6_final.tcl flow/settings/route.tcl
+FINAL_SCRIPTS   = flow/6_final.tcl flow/settings/route.tcl flow/settings/place.tcl flow/port_buffers.tcl
 
-$(eval $(call content_stamp,cts,$(CTS_SCRIPTS) $(CORNER_SETTINGS) $(SDC_FILE),$(BUILD_DIR)/3_place.odb))
-$(eval $(call content_stamp,route,$(ROUTE_SCRIPTS) $(CORNER_SETTINGS) $(SDC_FILE),$(BUILD_DIR)/4_cts.odb))
-$(eval $(call content_stamp,final,$(FINAL_SCRIPTS) $(CORNER_SETTINGS) $(SDC_FILE),$(BUILD_DIR)/5_route.odb))
+$(eval $(call content_stamp,cts,$(CTS_SCRIPTS) $(CORNER_SETTINGS) $(SDC_FILE) $(SHIFT_SDC_FILE),$(BUILD_DIR)/3_place.odb))
+$(eval $(call content_stamp,route,$(ROUTE_SCRIPTS) $(CORNER_SETTINGS) $(SDC_FILE) $(SHIFT_SDC_FILE),$(BUILD_DIR)/4_cts.odb))
+$(eval $(call content_stamp,final,$(FINAL_SCRIPTS) $(CORNER_SETTINGS) $(SDC_FILE) $(SHIFT_SDC_FILE),$(BUILD_DIR)/5_route.odb))
 $(eval $(call content_stamp,gds,flow/merge_gds.py,$(BUILD_DIR)/6_final.def))
 
 # ======================================================================

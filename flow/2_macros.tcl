@@ -86,34 +86,36 @@ lassign [macro_size u_odd0]    spinor_width spinor_height
 lassign [macro_size u_halo0]   halo_width   halo_height
 lassign [macro_size u_clover0] clover_width clover_height
 
-set west_height [expr {2 * $spinor_height + 2 * $halo_height}]
-set east_height [expr {2 * $spinor_height + $clover_height}]
+set stack_gap $MACRO_STACK_GAP
+set west_height [expr {2 * $spinor_height + 2 * $halo_height + 2 * $stack_gap}]
+set east_height [expr {2 * $spinor_height + $clover_height + $stack_gap}]
 if {$west_height > $core_height || $east_height > $core_height} {
   error "Floorplan: macro columns of [format %.1f $west_height] and [format %.1f $east_height] um exceed the core height"
 }
 
 # Odd spinor bank, west edge, pins east to the merge and the lanes
 place_at u_odd1 0 0                 MY
-place_at u_odd0 0 $spinor_height    MY
+place_at u_odd0 0 [expr {$spinor_height + $stack_gap}] MY
 
 # Halo bank by the ingress, two mirrored pairs around their channels
 set halo_top [expr {$core_height - $halo_height}]
 set halo_right [expr {$halo_width + $halo_channel}]
 place_at u_halo0 0           $halo_top                           MY
 place_at u_halo1 $halo_right $halo_top                           R0
-place_at u_halo2 0           [expr {$halo_top - $halo_height}]   MY
-place_at u_halo3 $halo_right [expr {$halo_top - $halo_height}]   R0
+set halo_low [expr {$halo_top - $halo_height - $stack_gap}]
+place_at u_halo2 0           $halo_low                           MY
+place_at u_halo3 $halo_right $halo_low                           R0
 
 # Even spinor bank, east edge, pins west to the gather
 set even_left [site_floor [expr {$core_width - $spinor_width}]]
 place_at u_even0 $even_left [expr {$core_height - $spinor_height}]     R0
-place_at u_even1 $even_left [expr {$core_height - 2 * $spinor_height}] R0
+place_at u_even1 $even_left [expr {$core_height - 2 * $spinor_height - $stack_gap}] R0
 
 # Clover bank on the south edge, u_clover0 facing the lanes, u_clover1 and
 # u_clover2 facing each other across their channel
 set clover2_left [site_floor [expr {$core_width - $clover_width}]]
 set clover1_left [site_floor [expr {$clover2_left - $clover_channel - $clover_width}]]
-set clover0_left [site_floor [expr {$clover1_left - $clover_width}]]
+set clover0_left [site_floor [expr {$clover1_left - $stack_gap - $clover_width}]]
 place_at u_clover2 $clover2_left 0 R0
 place_at u_clover1 $clover1_left 0 MY
 place_at u_clover0 $clover0_left 0 R0

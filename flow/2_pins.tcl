@@ -25,10 +25,10 @@ set die_right  [expr {[$die_box xMax] / double($dbu)}]
 set_io_pin_constraint -region left:*   -pin_names [port_names {hop_*}]
 set_io_pin_constraint -region right:*  -pin_names [port_names {ahb_* hclk}]
 
-# Ingress to the halo bank at the north-west, egress from the gather at
-# the north-east, both reaching over the band
+# Ingress to the halo bank at the north-west, egress from the gather and
+# the core reset flag at the north-east, both reaching over the band
 set_io_pin_constraint -region top:0-$band_right           -pin_names [port_names {ni_rx_* ni_halo_credit}]
-set_io_pin_constraint -region top:$band_left-$die_right     -pin_names [port_names {ni_tx_* ni_send_*}]
+set_io_pin_constraint -region top:$band_left-$die_right     -pin_names [port_names {ni_tx_* ni_send_* ni_core_reset}]
 
 # DMA staging, clock, reset and scan in the middle of the south edge
 set_io_pin_constraint -region bottom:$band_left-$band_right \

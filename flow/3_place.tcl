@@ -22,6 +22,59 @@ global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
 source flow/3_scan_stitch.tcl
 
 # ======================================================================
+# Clock muxes beside their pins
+# ======================================================================
+
+# Global placement draws each mux towards its loads, which puts it near
+# the core centre. It is set on its pin here, legalised there and then
+# kept from moves, sizing and copies.
+set clock_muxes {}
+foreach {mux port} $CLOCK_MUXES {
+  set inst [$block findInst $mux]
+  if {$inst eq "NULL"} {
+    error "Place: no clock mux $mux"
+  }
+  set pin_box [[$block findBTerm $port] getBBox]
+  set core_box [$block getCoreArea]
+  set x [expr {min(max([$pin_box xMin], [$core_box xMin]), [$core_box xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core_box yMin]), [$core_box yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  lappend clock_muxes $inst
+}
+
+# ======================================================================
+# Port buffers
+# ======================================================================
+
+# Every port that switches gets its own buffer. buffer_ports leaves out
+# the ports that the mode holds constant (scan_en, scan_mode) and the
+# clocks, so those without a buffer are given one by insert_buffer; the
+# clock ports go straight to their mux beside the pin.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $PORT_BUFFER
+
+source flow/port_buffers.tcl
+
+set clock_ports [lmap {mux port} $CLOCK_MUXES { set port }]
+lappend clock_ports scan_clk
+set unbuffered [unbuffered_ports $clock_ports]
+foreach name $unbuffered {
+  set bterm [$block findBTerm $name]
+  set label [regsub -all {[^A-Za-z0-9_]} $name _]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads [lmap iterm [[$bterm getNet] getITerms] {
+      get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+    insert_buffer -buffer_cell $PORT_BUFFER -load_pins $loads \
+      -buffer_name port_$label -net_name port_$label
+  } else {
+    insert_buffer -buffer_cell $PORT_BUFFER -net [get_nets [[$bterm getNet] getName]] \
+      -buffer_name port_$label -net_name port_$label
+  }
+}
+puts "Place: [llength $unbuffered] port buffers added where buffer_ports left none"
+
+# ======================================================================
 # Repair and legal placement
 # ======================================================================
 
@@ -32,6 +85,11 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
+
+foreach inst $clock_muxes {
+  $inst setPlacementStatus FIRM
+  set_dont_touch [get_cells [$inst getName]]
+}
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -repair_tns $TNS_END_PERCENT
@@ -78,6 +136,14 @@ foreach inst [$block getInsts] {
   if {[string match SDFH* [$master getName]]} {
     incr flops
   }
+}
+set unbuffered [unbuffered_ports $clock_ports]
+puts "Place: [llength $unbuffered] ports without a buffer [lrange $unbuffered 0 9]"
+foreach inst $clock_muxes {
+  set pin_box [[$block findBTerm [lindex [dict get $CLOCK_MUXES [$inst getName]]]] getBBox]
+  lassign [$inst getLocation] x y
+  puts [format "Place: %s %.1f um from its pin" [$inst getName] \
+    [expr {(abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])) / double($dbu)}]]
 }
 puts [format "Place: %d cells (%d flops, %.1f%% SLVT), %.1f um2 of cells" \
   $cells $flops [expr {100.0 * $slvt_cells / $cells}] $cell_area]

@@ -42,6 +42,12 @@ foreach {group offset patterns} $CLOCK_SCHEDULE {
 # Each port net reaches only its clock mux beside the pin. The trees
 # start behind the muxes, since buffers on the port nets add two levels.
 set_cts_config -skip_nets {core_clk hclk}
+
+# The muxes stay as placed. The tree builder would otherwise copy the
+# hclk mux for each cluster of flops and build no hclk tree at all.
+foreach {mux port} $CLOCK_MUXES {
+  set_dont_touch [get_cells $mux]
+}
 clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
   -max_slew $CTS_MAX_SLEW -max_skew $CTS_MAX_SKEW \
   -no_timing -apply_ndr none
@@ -90,8 +96,42 @@ proc iterms_center {iterms} {
   list $x $y
 }
 
-# Nets of the core_clk tree that reach no register or macro directly,
-# with the arrival at their driver and its place
+# True for a clock net whose path back to the core_clk mux passes no
+# clock gate: a sink joined behind a gate would be clocked only when the
+# gate's enable is high.
+proc ungated_net {net} {
+  for {set step 0} {$step < 64} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    if {[string match *u_core_clock_mux.u_select [$inst getName]]} {
+      return 1
+    }
+    set net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "" || $net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# Nets of the ungated core_clk tree that reach no register or macro
+# directly, with the arrival at their driver and its place
 set taps {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -109,6 +149,7 @@ foreach net [$block getNets] {
   # The clock muxes are weak gates: a tap on their output would slow the
   # whole tree, so only the tree's own buffers drive taps
   if {!$inner || $output eq "" || ![string match clkbuf_* [[$output getInst] getName]]} continue
+  if {![ungated_net $net]} continue
   set pin [get_pins [[$output getInst] getName]/[[$output getMTerm] getName]]
   set arrival [clock_arrival_at $pin slow core_clk]
   if {$arrival eq ""} continue
@@ -245,8 +286,71 @@ proc trim_units {} {
   }
 }
 
+# ======================================================================
+# hclk tree against the core_clk tree
+# ======================================================================
+
+# In shift both trees run on scan_clk, and the hclk tree (153 flops) is
+# about 110 ps shorter than the core_clk tree. The scan_clk tree in
+# front of the muxes makes up most of it; delay cells in front of the
+# hclk root bring its mean scan_clk arrival within a few ps of that of
+# the core_clk flops, so that crossings and the AHB port budgets see one
+# insertion.
+set hclk_pins [all_registers -clock [get_clocks hclk] -edge_triggered -clock_pins]
+set hclk_mux [$block findInst [lindex $CLOCK_MUXES [expr {[lsearch -exact $CLOCK_MUXES hclk] - 1}]]]
+
+proc hclk_mux_net {} {
+  foreach iterm [$::hclk_mux getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+}
+
+# The mux itself stays untouched, so cells go in front of its loads
+proc hclk_mux_loads {} {
+  set loads {}
+  foreach iterm [[hclk_mux_net] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $loads
+}
+
+proc balance_hclk {} {
+  estimate_parasitics -placement
+  set aim [lindex [arrival_spread $::flop_pins shift_slow scan_clk] 1]
+  set arrival [lindex [arrival_spread $::hclk_pins shift_slow scan_clk] 1]
+  unset_dont_touch [get_cells -quiet hclk_trim*]
+  while {$arrival > $aim + $::HCLK_TOLERANCE} {
+    set trims [get_cells -quiet hclk_trim*]
+    if {![llength $trims]} break
+    remove_buffers [list [get_full_name [lindex $trims end]]]
+    estimate_parasitics -placement
+    set arrival [lindex [arrival_spread $::hclk_pins shift_slow scan_clk] 1]
+  }
+  while {$arrival < $aim - $::HCLK_TOLERANCE} {
+    begin_trial
+    insert_buffer -buffer_cell $::HCLK_TRIM -load_pins [hclk_mux_loads] \
+      -buffer_name hclk_trim -net_name hclk_trim
+    estimate_parasitics -placement
+    set trimmed [lindex [arrival_spread $::hclk_pins shift_slow scan_clk] 1]
+    if {$trimmed > $aim + $::HCLK_TOLERANCE && abs($trimmed - $aim) > abs($arrival - $aim)} {
+      end_trial -undo
+      break
+    }
+    end_trial -keep
+    set arrival $trimmed
+  }
+  set_dont_touch [get_cells -quiet hclk_trim*]
+  puts [format "CTS: hclk in shift %2d delay cells, mean %.1f ps against core_clk's %.1f ps at SS" \
+    [llength [get_cells -quiet hclk_trim*]] $arrival $aim]
+}
+
 detailed_placement
 trim_units
+balance_hclk
 
 # ======================================================================
 # Clock routing rule
@@ -282,6 +386,12 @@ puts "CTS: $trunks trunk nets on the $CLOCK_NDR_NAME rule"
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# The shift port budgets count from the mean scan_clk arrival too
+set_mode shift
+read_sdc $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_mode func
 estimate_parasitics -placement
 
 # ======================================================================
@@ -299,6 +409,7 @@ detailed_placement
 # Repair and legal placement move the tree a little, so the units are
 # trimmed again and the hold misses that this opens are repaired.
 trim_units
+balance_hclk
 detailed_placement
 estimate_parasitics -placement
 unset_dont_use $HOLD_CELLS
@@ -347,5 +458,10 @@ puts [format "CTS: setup WNS %.1f ps, TNS %.1f ps at SS" \
   [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow]]
 puts [format "CTS: hold WNS %.1f ps, TNS %.1f ps at FF" \
   [sta::worst_slack -min -scene fast] [sta::total_negative_slack -min -scene fast]]
+puts [format "CTS: shift, setup WNS %.1f ps at SS, hold WNS %.1f ps, TNS %.1f ps at FF" \
+  [sta::worst_slack -max -scene shift_slow] [sta::worst_slack -min -scene shift_fast] \
+  [sta::total_negative_slack -min -scene shift_fast]]
+lassign [arrival_spread $hclk_pins slow hclk] count hclk_mean
+puts [format "CTS: hclk at SS, mean %.1f ps" $hclk_mean]
 
 write_db $results_dir/4_cts.odb

@@ -27,6 +27,8 @@ puts [format "Route: global, setup WNS %.1f ps, TNS %.1f ps at SS" \
   [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow]]
 puts [format "Route: global, hold WNS %.1f ps, TNS %.1f ps at FF" \
   [sta::worst_slack -min -scene fast] [sta::total_negative_slack -min -scene fast]]
+puts [format "Route: global, shift hold WNS %.1f ps, TNS %.1f ps at FF" \
+  [sta::worst_slack -min -scene shift_fast] [sta::total_negative_slack -min -scene shift_fast]]
 
 # ======================================================================
 # Detailed route
@@ -50,6 +52,8 @@ repair_routed_timing -extract_args [list -ext_model_file $RCX_RULES] \
 set_dont_use $HOLD_CELLS
 puts [format "Route: repaired, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
   [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
+puts [format "Route: repaired, shift setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
+  [sta::worst_slack -max -scene shift_slow] [sta::worst_slack -min -scene shift_fast]]
 
 file delete $results_dir/5_route_drc.rpt
 detailed_route -check_only -output_drc $results_dir/5_route_drc.rpt

@@ -37,8 +37,14 @@ puts [format "Final: setup WNS %.1f ps, TNS %.1f ps at SS" \
   [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow]]
 puts [format "Final: hold WNS %.1f ps, TNS %.1f ps at FF" \
   [sta::worst_slack -min -scene fast] [sta::total_negative_slack -min -scene fast]]
+foreach scene {shift_slow shift_fast} {
+  puts [format "Final: %s, setup WNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $scene \
+    [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene] \
+    [sta::total_negative_slack -min -scene $scene]]
+}
 report_checks -path_delay max -scene slow -group_path_count 5 -format summary > $results_dir/6_final_setup.rpt
 report_checks -path_delay min -scene fast -group_path_count 5 -format summary > $results_dir/6_final_hold.rpt
+report_checks -path_delay min -scene shift_fast -group_path_count 5 -format summary > $results_dir/6_final_shift_hold.rpt
 
 set cells 0
 set cell_area 0.0
@@ -50,6 +56,12 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 puts [format "Final: %d cells, %.1f um2 of cells" $cells $cell_area]
+
+source flow/settings/place.tcl
+source flow/port_buffers.tcl
+set clock_ports [concat [lmap {mux port} $CLOCK_MUXES { set port }] scan_clk]
+set unbuffered [unbuffered_ports $clock_ports]
+puts "Final: [llength $unbuffered] ports without a buffer [lrange $unbuffered 0 9]"
 
 # ======================================================================
 # Views

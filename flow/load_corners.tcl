@@ -5,7 +5,7 @@
 # Sourced at the start of the stages from the clock tree on. The stage
 # sets stage_input to the checkpoint of the stage before. Setup is
 # judged at the slow corner and hold at the fast one, so both views are
-# loaded into one session.
+# loaded into one session, for the functional and the shift mode.
 
 source flow/settings/platform.tcl
 source flow/settings/floorplan.tcl
@@ -43,8 +43,18 @@ read_db $stage_input
 if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 1
 }
+set_mode func
 read_sdc $::env(SDC_FILE)
 source $RC_FILE
+
+# Scan shift is timed beside the functional mode, so that repairs see
+# its hold paths too. Its scenes must stand before its constraints are
+# read, because the port budgets look up the mean arrival in them.
+set_mode shift
+define_scene shift_slow -mode shift -liberty $SLOW_LIB_FILES
+define_scene shift_fast -mode shift -liberty $FAST_LIB_FILES
+read_sdc $::env(SHIFT_SDC_FILE)
+set_mode func
 set_dont_use $DONT_USE_CELLS
 
 set block [ord::get_db_block]

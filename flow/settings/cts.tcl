@@ -77,3 +77,12 @@ set HOLD_SLACK_MARGIN 3
 
 # Hold buffers stay under this share of the cell area
 set HOLD_AREA_LIMIT 0.10
+
+# ======================================================================
+# hclk tree in shift
+# ======================================================================
+
+# Delay cell in front of the hclk tree's root, and how close its mean
+# scan_clk arrival must come to that of the core_clk flops, in ps
+set HCLK_TRIM      BUFx2_ASAP7_75t_L
+set HCLK_TOLERANCE 6

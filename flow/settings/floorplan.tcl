@@ -25,6 +25,12 @@ set MACRO_CHANNEL_LAYERS      {M3 M5}
 # Gaps between macro backs narrower than this are closed to placement
 set MACRO_BACK_GAP_LIMIT 10.0
 
+# Macros that stand back to back or one above the other keep this gap,
+# in um (eight rows, 45 M4 pitches). Abutted or nearly abutted edges
+# left M4 spacing faults and a short in the seam, and no room to reach
+# the pins at the corners.
+set MACRO_STACK_GAP 2.16
+
 # Rows stay this far from every macro edge.
 set MACRO_ROWS_HALO_X 2.16
 set MACRO_ROWS_HALO_Y 1.08

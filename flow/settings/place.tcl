@@ -15,3 +15,17 @@ set CLOCK_WIRE_LAYERS  M5-M6
 # Setup repair at the slow corner aims this far past zero slack, in ps
 set SETUP_SLACK_MARGIN 0
 set TNS_END_PERCENT    100
+
+# ======================================================================
+# Ports and clock muxes
+# ======================================================================
+
+# Buffer between each port that switches and its logic
+set PORT_BUFFER BUFx4_ASAP7_75t_L
+
+# Clock muxes placed beside their functional clock pin
+#                      mux                          pin
+set CLOCK_MUXES {
+                       u_core_clock_mux.u_select    core_clk
+                       u_hclk_mux.u_select          hclk
+}
