@@ -134,15 +134,27 @@ clock-report: $(BUILD_DIR)/6_final.def
 	$(PNR_RUN) flow/report_clocks.tcl 2>&1 | tee $(BUILD_DIR)/clock_report.log | sed -n '/^Clock report of/,$$p'
 	@grep -q "^Clock report: pass" $(BUILD_DIR)/clock_report.log
 
-# The whole sign-off: the command on the final layout and the project's
-# own clock report
+# The whole sign-off: the project's own checks on the placed and the
+# final layout (floorplan, SLVT share, clock report, scan shift through
+# the final netlist), then the sign-off command. Every step runs, and
+# the target fails at the end if any of them failed.
 signoff: $(BUILD_DIR)/6_final.gds
-	$(MAKE) clock-report
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	@failed=""; \
+	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) check-final || failed="$$failed check-final"; \
+	$(MAKE) clock-report || failed="$$failed clock-report"; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_DIR)/6_final.v SCAN_SHIFT_DIR=$(BUILD_DIR)/scan_shift_final || failed="$$failed scan-shift"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
-	$(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_floorplan.log | grep "^Floorplan check"
+	$(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_floorplan.log | grep "^  \(pass\|FAIL\|info\)\|^Floorplan check"
 	@grep -q "^Floorplan check: pass" $(BUILD_DIR)/check_floorplan.log
+
+# The same targets on the final layout, fill in
+check-final: $(BUILD_DIR)/6_final.odb
+	CHECK_INPUT=$(BUILD_DIR)/6_final.odb $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_final.log | grep "^  \(pass\|FAIL\|info\)\|^Floorplan check"
+	@grep -q "^Floorplan check: pass" $(BUILD_DIR)/check_final.log
 
 early: $(BUILD_DIR)/3_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def

@@ -3,7 +3,10 @@
 # Placed design against the floorplan and scan targets
 # ----------------------------------------------------------------------
 # Reads the placed checkpoint (or CHECK_INPUT) and the flow settings,
-# prints one line for each target and exits 1 if any is missed.
+# prints one line for each target and exits 1 if any is missed. The
+# outline is sized at placement, so utilisation is judged on a database
+# without fill; on the final database (with fill cells) it is printed
+# for information and the other targets are judged.
 
 if {[info exists ::env(CHECK_INPUT)]} {
   set stage_input $::env(CHECK_INPUT)
@@ -13,6 +16,7 @@ if {[info exists ::env(CHECK_INPUT)]} {
 source flow/load.tcl
 source flow/settings/place.tcl
 source flow/settings/scan.tcl
+source flow/settings/checks.tcl
 
 set failures 0
 proc verdict {name passed detail} {
@@ -45,13 +49,23 @@ foreach inst [$block getInsts] {
 # ======================================================================
 
 set used_area 0.0
+set fill_cells 0
 foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]] || [string match DECAP* [[$inst getMaster] getName]]} {
+    incr fill_cells
+    continue
+  }
   set box [$inst getBBox]
   set used_area [expr {$used_area + double([$box dx]) * [$box dy]}]
 }
 set utilisation [expr {100.0 * $used_area / (double([$core_box dx]) * [$core_box dy])}]
-verdict utilisation [expr {abs($utilisation - $CORE_UTILIZATION) <= 2.0}] \
-  [format "%.1f%% of the core, target %d +-2" $utilisation $CORE_UTILIZATION]
+if {$fill_cells} {
+  puts [format "  info  %-22s %.1f%% of the core without fill; the outline is judged at placement" \
+    utilisation $utilisation]
+} else {
+  verdict utilisation [expr {abs($utilisation - $CORE_UTILIZATION) <= 2.0}] \
+    [format "%.1f%% of the core, target %d +-2" $utilisation $CORE_UTILIZATION]
+}
 
 set aspect [expr {double([$core_box dx]) / [$core_box dy]}]
 set aspect_target [expr {1.0 / $CORE_ASPECT_RATIO}]
@@ -349,6 +363,26 @@ if {$chained != $scan_flops} {
 }
 verdict scan_chains [expr {![llength $chain_faults]}] \
   "$chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $chained flops [join [lrange $chain_faults 0 4] {, }]"
+
+# ======================================================================
+# Threshold voltage mix
+# ======================================================================
+
+# Standard cells of the SLVT library against all standard cells, fill,
+# decap and taps left out
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} $master]} continue
+  incr logic_cells
+  if {[string match *_ASAP7_75t_SL $master]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {100.0 * $slvt_cells / max($logic_cells, 1)}]
+verdict slvt_share [expr {$logic_cells > 0 && $slvt_share <= $SLVT_SHARE_LIMIT}] \
+  [format "%d of %d cells SLVT (%.1f%%), limit %.0f%%" $slvt_cells $logic_cells $slvt_share $SLVT_SHARE_LIMIT]
 
 # ======================================================================
 # Routing layers
