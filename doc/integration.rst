@@ -280,9 +280,13 @@ The block is assumed to be fed by VDD and VSS bumps on M9, at a pitch of
 50 um for each net and staggered. VSS bumps lie on a 50 um square grid
 centred on the die. VDD bumps lie on the same grid shifted by 25 um in x
 and y. Each bump feeds the M9 strap of its net nearest to it, at most
-10.8 um away in x. At the planned die of about 220 x 184 um this gives
-16 VDD and 15 VSS bumps. The drop analysis takes its feed points from this
-pattern (planned, the sign-off configuration is not yet written). At the
+10.8 um away in x. At the die of 229.824 x 192.240 um this gives 16 VDD
+and 15 VSS bumps. A bump pad is taken as 16 um across, so it meets its
+strap over 16 um of the strap's length; the drop analysis models that
+contact as five feed points 4 um apart on the strap's centre line.
+``flow/bump_sources.py`` derives the points from the M9 straps of the
+final DEF and writes them to ``signoff/orsay_hxe.sources.toml``, which
+the sign-off configuration includes. At the
 typical supply of 0.7 V the limit is 21 mV, and the macros alone draw about
 51 mA, or 3.2 mA for each VDD bump.
 

@@ -3,7 +3,7 @@
 # Sign-off configuration of the orsay_hxe block
 # ----------------------------------------------------------------------
 
-include  = "signoff/orsay_hxe.limits.toml"
+include  = ["signoff/orsay_hxe.limits.toml", "signoff/orsay_hxe.sources.toml"]
 design   = "design.json"
 patience = 3
 
