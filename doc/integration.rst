@@ -253,10 +253,10 @@ layer  direction  width (um) pitch (um) extent
 ====== ========== ========== ========== ======================================
 M1, M2 horizontal 0.018      rows       rails along every row of cells
 M5     vertical   0.12       10.8       straps over the whole core
-M6     horizontal 0.288      10.8       straps over the whole core
+M6     horizontal 0.544      10.8       straps over the whole core
 M7     vertical   0.544      21.6       straps outside the band only
-M8     horizontal 1.6        21.6       mesh over the whole core
-M9     vertical   1.6        21.6       mesh over the whole core, supply pins
+M8     horizontal 2.0        7.2        mesh over the whole core
+M9     vertical   2.0        7.2        mesh over the whole core, supply pins
 ====== ========== ========== ========== ======================================
 
 The pitch is that of one VDD and VSS pair. The rails join the M5 straps
@@ -279,8 +279,9 @@ cell power from the workload's activity.
 The block is assumed to be fed by VDD and VSS bumps on M9, at a pitch of
 50 um for each net and staggered. VSS bumps lie on a 50 um square grid
 centred on the die. VDD bumps lie on the same grid shifted by 25 um in x
-and y. Each bump feeds the M9 strap of its net nearest to it, at most
-10.8 um away in x. At the die of 229.824 x 192.240 um this gives 16 VDD
+and y. Each bump feeds the M9 strap of its net nearest to it; the M9
+straps of each net stand 7.2 um apart, so that strap is at most 3.6 um
+away in x. At the die of 229.824 x 192.240 um this gives 16 VDD
 and 15 VSS bumps. A bump pad is taken as 16 um across, so it meets its
 strap over 16 um of the strap's length; the drop analysis models that
 contact as five feed points 4 um apart on the strap's centre line.

@@ -1319,10 +1319,10 @@ layer  direction  width  spacing pitch  extent
 ====== ========== ====== ======= ====== ========================================
 M1, M2 horizontal 0.018          0.54   rails along the cell rows
 M5     vertical   0.12   0.072   10.8   straps over the whole core
-M6     horizontal 0.288  0.096   10.8   straps over the whole core
+M6     horizontal 0.544  0.096   10.8   straps over the whole core
 M7     vertical   0.544  0.192   21.6   straps outside the band only
-M8     horizontal 1.6    1.0     21.6   mesh over the whole core
-M9     vertical   1.6    1.0     21.6   mesh over the whole core, supply pins
+M8     horizontal 2.0    1.0     7.2    mesh over the whole core
+M9     vertical   2.0    1.0     7.2    mesh over the whole core, supply pins
 ====== ========== ====== ======= ====== ========================================
 
 The rails join the M5 straps through via stacks, and the M5 to M9 layers

@@ -22,6 +22,8 @@ import sys
 BUMP_PITCH = 50.0
 VDD_SHIFT = 25.0
 PAD_POINTS = (-8.0, -4.0, 0.0, 4.0, 8.0)
+# Half the pitch of one net's M9 straps: no bump is farther from a strap
+MAX_STRAP_DISTANCE = 3.6
 STRAP_LAYER = "M9"
 NETS = ("VDD", "VSS")
 
@@ -84,7 +86,7 @@ def feed_points(bumps, stripes):
         if not reaching:
             raise SystemExit(f"bump_sources: no stripe reaches the bump at ({bx:.1f}, {by:.1f})")
         x, low, high = min(reaching, key=lambda s: abs(s[0] - bx))
-        if abs(x - bx) > 10.8 + 1e-6:
+        if abs(x - bx) > MAX_STRAP_DISTANCE + 1e-6:
             raise SystemExit(f"bump_sources: nearest stripe {abs(x - bx):.1f} um from the bump at ({bx:.1f}, {by:.1f})")
         for step in PAD_POINTS:
             y = min(max(by + step, low), high)

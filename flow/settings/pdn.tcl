@@ -13,11 +13,18 @@ set PDN_RAIL_WIDTH      0.018
 set PDN_RAIL_PITCH      0.54
 set PDN_STRAPS {
                          M5     0.12   0.072    10.8   0.3
-                         M6     0.288  0.096    10.8   0.513
+                         M6     0.544  0.096    10.8   0.513
                          M7     0.544  0.192    21.6   3.0
-                         M8     1.6    1.0      21.6   3.0
-                         M9     1.6    1.0      21.6   3.0
+                         M8     2.0    1.0      7.2    3.0
+                         M9     2.0    1.0      7.2    3.0
 }
+# Run 7's drop analysis at the bumps (runs/2026-12-21-signoff-routed.rst)
+# read 5.0% on VDD and 4.7% on VSS. Of the resistive loss in the metal,
+# M8 and M9 took 40 to 44% and M6 25%; the worst points lay 30 to 40 um
+# from the nearest bump column of their net, and in the band, which only
+# M6 feeds sideways. M8 and M9 carry nothing but supply, and their width
+# is capped at 2 um, so they are made three times as dense at that
+# width; M6 takes the widest strap of its width table.
 
 # ======================================================================
 # Vias
