@@ -13,10 +13,19 @@ foreach lef [concat $SC_LEF $MACRO_LEFS] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Placement view: cells, macros, blockages and pins, without the grid
-save_image -resolution 0.25 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} \
-  -display_option {Nets/Clock false} \
-  $::env(PICTURE_PNG)
+if {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)} {
+  # Routed view: signal and clock wires over the cells and macros,
+  # without the supply grid, which would hide them
+  save_image -resolution 0.25 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $::env(PICTURE_PNG)
+} else {
+  # Placement view: cells, macros, blockages and pins, without the grid
+  save_image -resolution 0.25 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
+    $::env(PICTURE_PNG)
+}
