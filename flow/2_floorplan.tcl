@@ -38,6 +38,10 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
+# Since RTL freeze the outline follows the frozen cell area
+puts [format "Floorplan: cells %.1f um2 in this netlist, %.1f um2 frozen (%+.1f%%)" \
+  $cell_area $CORE_FROZEN_CELL_AREA [expr {100.0 * ($cell_area - $CORE_FROZEN_CELL_AREA) / $CORE_FROZEN_CELL_AREA}]]
+set cell_area $CORE_FROZEN_CELL_AREA
 set core_area   [expr {($cell_area + $macro_area) * 100.0 / $CORE_UTILIZATION}]
 set core_height [expr {sqrt($core_area * $CORE_ASPECT_RATIO)}]
 set core_width  [expr {$core_height / $CORE_ASPECT_RATIO}]

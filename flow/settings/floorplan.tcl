@@ -13,6 +13,12 @@ set CORE_UTILIZATION  53
 set CORE_ASPECT_RATIO [expr {1.0 / 1.2}]
 set CORE_MARGIN       2.16 ;# a multiple of the row height and of the M4 pitch
 
+# The outline is fixed at RTL freeze (RTL of commit 9671300): it is sized
+# from this cell area, the synthesized cells with their scan twins as
+# measured then, not from the netlist at hand, which is only compared
+# with it. Core 225.504 x 187.920 um.
+set CORE_FROZEN_CELL_AREA 9209.1
+
 # ======================================================================
 # Macros
 # ======================================================================
