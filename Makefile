@@ -25,7 +25,7 @@ GDS_PYTHON     ?= $(or $(PYTHON_EXE),python3)
 export DESIGN NUM_THREADS RTL_FILES SDC_FILE SHIFT_SDC_FILE SDC_DIR
 export RESULTS_DIR = $(BUILD_DIR)
 
-.PHONY: all model cases bench synth floorplan place early equivalence check-floorplan check-final check-sources sources clock-report signoff picture picture-routed fourstate scan-shift ci clean FORCE
+.PHONY: all model cases bench synth floorplan place early equivalence check-floorplan check-floorplan-selftest check-final check-sources sources clock-report signoff picture picture-routed fourstate scan-shift ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -142,6 +142,7 @@ clock-report: $(BUILD_DIR)/6_final.def
 signoff: $(BUILD_DIR)/6_final.gds
 	@failed=""; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) check-floorplan-selftest || failed="$$failed check-floorplan-selftest"; \
 	$(MAKE) check-final || failed="$$failed check-final"; \
 	$(MAKE) check-sources || failed="$$failed check-sources"; \
 	$(MAKE) clock-report || failed="$$failed clock-report"; \
@@ -164,6 +165,19 @@ check-sources: $(BUILD_DIR)/6_final.def
 	@cmp -s $(BUILD_DIR)/sources.toml $(SOURCES_FILE) || \
 	  (echo "Feed points: $(SOURCES_FILE) differs from the final layout's; run make sources"; exit 1)
 	@echo "Feed points: $(SOURCES_FILE) matches the final layout"
+
+# The floorplan check must fail on a placed database spoiled on purpose,
+# once for each of the five targets that the spoiler breaks
+check-floorplan-selftest: $(BUILD_DIR)/3_place.odb
+	BAD_INPUT=$< BAD_OUTPUT=$(BUILD_DIR)/bad_floorplan.odb $(PNR_RUN) tests/checks/bad_floorplan.tcl > $(BUILD_DIR)/bad_floorplan.log 2>&1
+	-CHECK_INPUT=$(BUILD_DIR)/bad_floorplan.odb $(PNR_RUN) flow/check_floorplan.tcl > $(BUILD_DIR)/check_bad_floorplan.log 2>&1
+	@grep "^  FAIL" $(BUILD_DIR)/check_bad_floorplan.log
+	@for target in macro_orientation band_clear pin_sides scan_chains slvt_share; do \
+	  grep -q "^  FAIL  $$target " $(BUILD_DIR)/check_bad_floorplan.log || \
+	    (echo "Floorplan check self-test: $$target not caught"; exit 1) || exit 1; \
+	done
+	@grep -q "^Floorplan check: fail" $(BUILD_DIR)/check_bad_floorplan.log
+	@echo "Floorplan check self-test: pass (every spoiled target caught)"
 
 # The same targets on the final layout, fill in
 check-final: $(BUILD_DIR)/6_final.odb
@@ -262,8 +276,11 @@ ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-selftest
 	$(MAKE) early
 	$(MAKE) equivalence
+	$(MAKE) fourstate
+	$(MAKE) scan-shift
 
 clean:
 	rm -rf $(BUILD_DIR)

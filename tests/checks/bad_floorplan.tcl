@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------
+# bad_floorplan.tcl
+# A placed database spoiled on purpose, for the floorplan check to fail
+# ----------------------------------------------------------------------
+# Reads BAD_INPUT (a placed checkpoint), then turns a macro and moves it
+# into the band, moves a hop pin to the top edge, cuts a scan link, puts
+# an M7 strap into the band and swaps two thirds of the LVT cells to
+# SLVT, and writes BAD_OUTPUT. make check-floorplan-selftest expects the
+# floorplan check to fail on it for each of these five targets.
+
+read_db $::env(BAD_INPUT)
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+
+# Macro turned by 90 degrees, in the middle of the band
+set macro [$block findInst u_odd0.u_macro]
+$macro setPlacementStatus PLACED
+$macro setOrient R90
+$macro setLocation [expr {[$die xCenter] - 10 * $dbu}] [expr {60 * $dbu}]
+
+# A west pin on the north edge
+set bterm [$block findBTerm hop_sum_valid]
+foreach bpin [$bterm getBPins] {
+  foreach box [$bpin getBoxes] {
+    set layer [$box getTechLayer]
+  }
+  odb::dbBPin_destroy $bpin
+}
+set bpin [odb::dbBPin_create $bterm]
+odb::dbBox_create $bpin $layer [expr {50 * $dbu}] [expr {[$die yMax] - 100}] [expr {50 * $dbu + 100}] [$die yMax]
+$bpin setPlacementStatus PLACED
+
+# The first scan link found, cut
+foreach inst [$block getInsts] {
+  set si [$inst findITerm SI]
+  if {$si ne "NULL" && [$si getNet] ne "NULL"} {
+    $si disconnect
+    break
+  }
+}
+
+# A VDD strap on M7 across the band's middle
+set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
+odb::dbSBox_create $swire [$tech findLayer M7] [$die xCenter] [expr {10 * $dbu}] \
+  [expr {[$die xCenter] + 544}] [expr {50 * $dbu}] STRIPE
+
+# Two of every three LVT cells swapped to their SLVT twins
+set count 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  incr count
+  if {[$inst isDoNotTouch] || ![string match *_ASAP7_75t_L $name] || [string match TAPCELL* $name] || $count % 3 == 0} continue
+  set twin [[ord::get_db] findMaster [regsub {_L$} $name _SL]]
+  if {$twin ne "NULL"} {
+    $inst swapMaster $twin
+  }
+}
+
+write_db $::env(BAD_OUTPUT)
