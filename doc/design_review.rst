@@ -42,8 +42,13 @@ named by its plusargs (``signoff/orsay_hxe.toml``, ``design.json``).
        stop at its edges, so the band is fed sideways on M6 over at most
        36 um. No macro stands in the band.
      - Power grid stage ``flow/2_pdn.tcl``; signoff grid and ir at the
-       first full pass (not yet run); the floorplan check's band test
-       (no M7 shape in the band).
+       bump points of the integration notes: run 7 read 5.0% (VDD) and
+       4.7% (VSS) with the first grid, run 8 2.12% and 2.19% after the
+       M8 and M9 mesh was made denser and M6 wider, the worst VDD point
+       now in the middle of the band (run 9 repeats it from a clean
+       checkout); the floorplan check's band test (no M7 shape in the
+       band), seen to fail on a spoiled database
+       (``make check-floorplan-selftest``).
    * - R2
      - Offsets built from tree buffers scale with cell delay, so -80 ps at
        SS is about -45 ps at FF and cannot stay within 20 ps of plan at
@@ -52,8 +57,9 @@ named by its plusargs (``signoff/orsay_hxe.toml``, ``design.json``).
      - Offsets are planned and judged at SS. The FF value (about 0.55 of
        SS) is listed in the offset report and used for the FF hold budget.
      - The clock report (``make clock-report``) on the routed layout,
-       run 6: offsets -74.6 and -61.2 ps at SS against -80 and -60, -49.9
-       and -36.8 ps at FF; signoff slack hold at FF in func, run 6.
+       run 8: offsets -78.3 and -53.8 ps at SS against -80 and -60, -52.2
+       and -36.2 ps at FF; signoff slack hold at FF in func and shift,
+       runs 7 and 9.
    * - R3
      - With the AHB reset through a synchroniser, a transfer in the first
        cycle after release found the slave still in reset.
@@ -103,7 +109,7 @@ named by its plusargs (``signoff/orsay_hxe.toml``, ``design.json``).
        at -60 ps; the hold buffers on the 12 macro pins it drives (six
        address pins of each even macro; the enables come from an
        unscheduled register) are budgeted.
-     - The clock report's hold-buffer figure, run 6 (7.2% of the cell
+     - The clock report's hold-buffer figure, run 8 (6.38% of the cell
        area, under the 10% limit).
    * - R8
      - Macro pins were taken to be on the short edge. Every signal pin is
@@ -120,8 +126,8 @@ named by its plusargs (``signoff/orsay_hxe.toml``, ``design.json``).
      - minor
      - The budget was re-derived at about one hold buffer per SRAM input
        at FF; only the clover macros are scheduled.
-     - The clock report's hold-buffer figure, run 6: the repair took
-       7.2% of the cell area, above the re-derived estimate, because input
+     - The clock report's hold-buffer figure, run 8: the repair took
+       6.38% of the cell area, above the re-derived estimate, because input
        ports and scan links need more than the SRAM inputs.
    * - R10
      - The odd spinor bank has three users and no rule for DMA against the

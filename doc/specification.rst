@@ -1117,8 +1117,11 @@ scan twin, plus the macro area, divided by 0.53. Height and width follow
 from the aspect ratio and are rounded to the 0.27 um rows and the 0.054 um
 sites. The core stands 2.16 um inside the die, a multiple of the row height
 and of the M4 pitch. The table below gives the plan's estimate and the
-outline of run 4, which is fixed at RTL freeze from the trial placement's
-cell area.
+outline of run 4. At RTL freeze (RTL of commit ``9671300``) the outline
+was fixed from the cell area that synthesis then gave, 9,209.1 um2 with
+the scan twins: core 225.504 x 187.920 um (4,176 sites, 696 rows), die
+229.824 x 192.240 um. The floorplan now sizes the core from that frozen
+figure (``CORE_FROZEN_CELL_AREA``), whatever the netlist at hand.
 
 ============================ ===================== =================================
 item                         plan                  run 4 (estimate)
@@ -1374,7 +1377,9 @@ mean, as the offset less 5% of both branches below their last shared
 clock pin. On the first routed layout (run 6) the insertion was 272.9 ps
 mean and 289.5 ps latest, the skew 30.1 ps, the clover offset -74.6 ps and
 the walker offset -61.2 ps at SS (-49.9 and -36.8 ps at FF), with credits
-of 62.5 and 48.2 ps at SS.
+of 62.5 and 48.2 ps at SS. On the layout of run 8 they were 277.1 ps mean
+and 291.2 ps latest, 32.9 ps of skew, -78.3 ps and -53.8 ps (-52.2 and
+-36.2 ps at FF), with credits of 65.1 and 39.4 ps at SS.
 
 13.2 Schedule
 -------------
