@@ -71,9 +71,13 @@ set JOIN_TRIALS 8
 # hold budget assumes; they are freed for hold repair alone.
 set HOLD_CELLS {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-# Slack aims, in ps
+# Slack aims, in ps. With a hold aim of 3 ps, run 9's sign-off read
+# +2.6 ps at FF, on a path into an SRAM's write data whose timing view is
+# typical only, so its figure is an estimate. An aim of 10 ps read
+# +8.6 ps there, for hold buffers of 8.2% of the cell area (6.4% before)
+# and 0.6 ps of setup.
 set CTS_SETUP_MARGIN 0
-set HOLD_SLACK_MARGIN 3
+set HOLD_SLACK_MARGIN 10
 
 # Hold buffers stay under this share of the cell area
 set HOLD_AREA_LIMIT 0.10
