@@ -25,7 +25,7 @@ GDS_PYTHON     ?= $(or $(PYTHON_EXE),python3)
 export DESIGN NUM_THREADS RTL_FILES SDC_FILE SHIFT_SDC_FILE SDC_DIR
 export RESULTS_DIR = $(BUILD_DIR)
 
-.PHONY: all model cases bench synth floorplan place early equivalence check-floorplan check-floorplan-selftest check-final check-sources sources clock-report signoff picture picture-routed fourstate scan-shift ci clean FORCE
+.PHONY: all model cases bench synth floorplan place early equivalence check-floorplan check-floorplan-selftest check-final check-sources sources clock-report signoff views picture picture-routed fourstate scan-shift ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -130,6 +130,26 @@ $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds.sum
 	  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
 	  --empty 'fakeram*' --out $@
 
+# Hand-off views: GDS, abstract LEF, Liberty and SPEF at SS, TT and FF
+# (each corner in a session of its own), the final netlist and the SDC
+# of each mode, all in one folder
+VIEWS_DIR = $(BUILD_DIR)/views
+views: $(VIEWS_DIR)/$(DESIGN).lef
+
+$(eval $(call content_stamp,views,flow/7_views.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) flow/settings/platform.tcl,$(BUILD_DIR)/6_final.gds))
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(STAMP_DIR)/views.sum
+	@mkdir -p $(VIEWS_DIR)
+	@for corner in FF TT SS; do \
+	  VIEW_CORNER=$$corner $(PNR_RUN) flow/7_views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
+	    || (tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1) || exit 1; \
+	  grep -h "^Views:" $(VIEWS_DIR)/views_$$corner.log; \
+	done
+	cp $(BUILD_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(BUILD_DIR)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
+	cp $(SDC_FILE) $(SHIFT_SDC_FILE) $(VIEWS_DIR)/
+	@ls $(VIEWS_DIR)
+
 # Insertion, skew, offsets and hold-buffer area of the final layout
 clock-report: $(BUILD_DIR)/6_final.def
 	$(PNR_RUN) flow/report_clocks.tcl 2>&1 | tee $(BUILD_DIR)/clock_report.log | sed -n '/^Clock report of/,$$p'
@@ -148,6 +168,7 @@ signoff: $(BUILD_DIR)/6_final.gds
 	$(MAKE) clock-report || failed="$$failed clock-report"; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_DIR)/6_final.v SCAN_SHIFT_DIR=$(BUILD_DIR)/scan_shift_final || failed="$$failed scan-shift"; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(MAKE) views || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 check-floorplan: $(BUILD_DIR)/3_place.odb

@@ -371,3 +371,32 @@ site's clover reads, wait until every DMA write to their bank accepted
 before them has reached it (interface document, section 8.6). The DMA
 engine writes a site's clover words for the next application only after
 that site's first result beat of the current one.
+
+10 Hand-off views
+=================
+
+``make views`` writes the views that the level above reads, into
+``build/orsay_hxe/views/``:
+
+============================ ==================================================
+file                         content
+============================ ==================================================
+``orsay_hxe.gds``            the merged layout; the SRAMs are empty cells, as
+                             the kit ships no layout of them
+``orsay_hxe.lef``            abstract of the block: outline, pins, and the
+                             obstructions of the layers it occupies
+``orsay_hxe.v``              the final netlist, without taps and fill
+``orsay_hxe_SS.lib``,        timing models at SS, TT and FF, extracted from
+``_TT.lib``, ``_FF.lib``     the final layout, each corner in a session of
+                             its own
+``orsay_hxe_SS.spef`` ...    the block's parasitics at each corner
+``orsay_hxe_func.sdc``,      the constraints of the two modes
+``orsay_hxe_shift.sdc``
+============================ ==================================================
+
+The timing models are written from the functional constraints without
+their driving cell on the inputs, so that an arc from an input does not
+carry the driver twice; the level above puts its own drivers on the
+block's pins. Arcs that touch the SRAMs rest on their typical-only views
+and are estimates. The block itself was closed to the port budgets of
+section 5.
