@@ -45,8 +45,8 @@ named by its plusargs (``signoff/orsay_hxe.toml``, ``design.json``).
        bump points of the integration notes: run 7 read 5.0% (VDD) and
        4.7% (VSS) with the first grid, run 8 2.12% and 2.19% after the
        M8 and M9 mesh was made denser and M6 wider, the worst VDD point
-       now in the middle of the band (run 9 repeats it from a clean
-       checkout); the floorplan check's band test (no M7 shape in the
+       now in the middle of the band (runs 9 to 11 repeat it, 2.12% and
+       2.19% in run 11); the floorplan check's band test (no M7 shape in the
        band), seen to fail on a spoiled database
        (``make check-floorplan-selftest``).
    * - R2
@@ -57,9 +57,9 @@ named by its plusargs (``signoff/orsay_hxe.toml``, ``design.json``).
      - Offsets are planned and judged at SS. The FF value (about 0.55 of
        SS) is listed in the offset report and used for the FF hold budget.
      - The clock report (``make clock-report``) on the routed layout,
-       run 8: offsets -78.3 and -53.8 ps at SS against -80 and -60, -52.2
-       and -36.2 ps at FF; signoff slack hold at FF in func and shift,
-       runs 7 and 9.
+       run 11: offsets -78.8 and -54.5 ps at SS against -80 and -60,
+       -52.8 and -36.9 ps at FF; signoff slack hold at FF in func and
+       shift, run 11 (+9.0 and +8.6 ps).
    * - R3
      - With the AHB reset through a synchroniser, a transfer in the first
        cycle after release found the slave still in reset.
@@ -109,8 +109,8 @@ named by its plusargs (``signoff/orsay_hxe.toml``, ``design.json``).
        at -60 ps; the hold buffers on the 12 macro pins it drives (six
        address pins of each even macro; the enables come from an
        unscheduled register) are budgeted.
-     - The clock report's hold-buffer figure, run 8 (6.38% of the cell
-       area, under the 10% limit).
+     - The clock report's hold-buffer figure, run 11 (8.15% of the cell
+       area with the hold repair aimed at 10 ps, under the 10% limit).
    * - R8
      - Macro pins were taken to be on the short edge. Every signal pin is
        on M4 along the long west edge, so a mirrored 64x256 pair needs a
@@ -126,9 +126,10 @@ named by its plusargs (``signoff/orsay_hxe.toml``, ``design.json``).
      - minor
      - The budget was re-derived at about one hold buffer per SRAM input
        at FF; only the clover macros are scheduled.
-     - The clock report's hold-buffer figure, run 8: the repair took
-       6.38% of the cell area, above the re-derived estimate, because input
-       ports and scan links need more than the SRAM inputs.
+     - The clock report's hold-buffer figure, run 11: the repair took
+       8.15% of the cell area at a 10 ps aim (6.38% at 3 ps, run 8), above
+       the re-derived estimate, because input ports and scan links need
+       more than the SRAM inputs.
    * - R10
      - The odd spinor bank has three users and no rule for DMA against the
        merge, nor for a write and a read on one site.

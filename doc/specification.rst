@@ -1377,9 +1377,11 @@ mean, as the offset less 5% of both branches below their last shared
 clock pin. On the first routed layout (run 6) the insertion was 272.9 ps
 mean and 289.5 ps latest, the skew 30.1 ps, the clover offset -74.6 ps and
 the walker offset -61.2 ps at SS (-49.9 and -36.8 ps at FF), with credits
-of 62.5 and 48.2 ps at SS. On the layout of run 8 they were 277.1 ps mean
-and 291.2 ps latest, 32.9 ps of skew, -78.3 ps and -53.8 ps (-52.2 and
--36.2 ps at FF), with credits of 65.1 and 39.4 ps at SS.
+of 62.5 and 48.2 ps at SS. On the layout of run 11, which passed
+sign-off, they were 277.6 ps mean and 291.5 ps latest, 33.3 ps of skew,
+-78.8 ps and -54.5 ps (-52.8 and -36.9 ps at FF), with credits of 65.5
+and 40.0 ps at SS; hold repair, aimed at 10 ps, took 8.15% of the cell
+area.
 
 13.2 Schedule
 -------------
@@ -1622,7 +1624,8 @@ hold repair at FF put in 11,238 cells of 742.7 um2, 7.2% of the cell area,
 because the estimate left out about 960 input-port hold paths, whose
 minimum input delay is 0 against a clock that arrives 175 ps late at FF,
 and about 1,600 scan links. Scan shift paths and the port registers take the rest of the
-budget. The chains are stitched by placement so that neighbours share a
+budget. With the repair aimed at 10 ps of hold at FF (run 11), the hold
+cells came to 856.5 um2, 8.15% of the cell area. The chains are stitched by placement so that neighbours share a
 tree branch. In run 4 no scan input is short of hold at FF with ideal
 clocks in either mode, apart from the flop after the walker's segment in
 ``func``.
@@ -1713,6 +1716,8 @@ delay and skew at unscheduled flops, planned against achieved offsets,
 hold-buffer area, the SLVT share, the M7 band, pin edges and scan chains.
 Run 4 passed the floorplan and scan check on its 9 targets, the early
 sign-off items and the equivalence of the placed netlist with the RTL, a
-proof that leaves the RTL's unknown values free. The clock tree, hold
-repair, routing, extraction, sign-off timing, power, drop, DRC and LVS have
-not yet been run.
+proof that leaves the RTL's unknown values free. Run 11, on the routed
+layout, passed every own check (with the SLVT share added to the
+floorplan check) and the whole sign-off in both modes at SS, TT and FF:
+setup +77.9 ps at SS, hold +8.6 ps at FF, drop 2.12% and 2.19%; the
+README's table of targets gives each figure.
