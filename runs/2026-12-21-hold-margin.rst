@@ -137,3 +137,14 @@ The 10 ps aim stays: it costs 196 um2 of cells (1.9%) and 0.6 ps of
 setup, and moves the thinnest hold margin from an SRAM pin to a port
 input. The recorded figures in ``runs/signoff.csv`` are this run's.
 
+
+6 Further DRC draws
+===================
+
+Two more draws of 92 of the 460 windows each, on run 11's layout, at 4
+threads each side by side (``signoff run signoff/orsay_hxe.toml --only
+drc --seed 11`` and ``--seed 23``, each with its own ``--out``), passed:
+no judged violation; 53,609 and 53,932 markers lay in rules that stock
+blocks break too, which the command does not judge. The draws may
+overlap, so together with the run's own draw they cover at most 276 of
+the 460 windows.
