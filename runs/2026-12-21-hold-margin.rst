@@ -145,6 +145,9 @@ Two more draws of 92 of the 460 windows each, on run 11's layout, at 4
 threads each side by side (``signoff run signoff/orsay_hxe.toml --only
 drc --seed 11`` and ``--seed 23``, each with its own ``--out``), passed:
 no judged violation; 53,609 and 53,932 markers lay in rules that stock
-blocks break too, which the command does not judge. The draws may
-overlap, so together with the run's own draw they cover at most 276 of
-the 460 windows.
+blocks break too, which the command does not judge. Three more draws
+(``--seed 37``, ``41`` and ``53``, side by side at 4 threads each)
+passed too, with 52,166, 50,044 and 49,933 such markers. The draws may
+overlap, and which windows each drew was not read, so the six draws
+(the run's own included) cover at most 552 window draws over the 460
+windows; no window is known to be missed or known to be covered.
