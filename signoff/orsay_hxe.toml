@@ -150,3 +150,58 @@ names  = ["ahb_htrans[0]",
           "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]",
           "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "a slave treats SEQ as NONSEQ, ingress flit bits 255:209 are ignored by format, and no register is wider than 8 bits"
+
+# ======================================================================
+# Faults of the own checks
+# ======================================================================
+
+# The floorplan check on a placed database with a turned macro, a pin
+# off its edge, a cut scan link, an M7 strap in the band and too many
+# SLVT cells
+[[fault]]
+name    = "spoiled_floorplan"
+build   = "make fault-floorplan"
+command = "make check-floorplan"
+says    = "Floorplan check: fail"
+needs   = ["build/orsay_hxe/1_synth.v", "build/orsay_hxe/2_floorplan.odb",
+           "build/orsay_hxe/3_place.odb"]
+
+# The feed-point check on a sources file with one point moved
+[[fault]]
+name    = "moved_feed_point"
+build   = "python3 tests/faults/move_feed_point.py signoff/orsay_hxe.sources.toml"
+command = "make check-sources"
+says    = "differs from the final layout"
+needs   = ["build/orsay_hxe/1_synth.v", "build/orsay_hxe/2_floorplan.odb",
+           "build/orsay_hxe/3_place.odb", "build/orsay_hxe/4_cts.odb",
+           "build/orsay_hxe/5_route.odb", "build/orsay_hxe/6_final.def"]
+
+# The scan shift test on a placed netlist with one scan link tied low
+[[fault]]
+name    = "cut_scan_link"
+build   = "python3 tests/faults/cut_scan_link.py build/orsay_hxe/3_place.v"
+command = "make scan-shift"
+says    = "Scan shift: FAIL"
+needs   = ["build/orsay_hxe/1_synth.v", "build/orsay_hxe/2_floorplan.odb",
+           "build/orsay_hxe/3_place.odb", "build/orsay_hxe/3_place.v"]
+
+# The clock report on a final database with a clover SRAM clock joined
+# at the tree's root, far ahead of its offset
+[[fault]]
+name    = "misjoined_clover_clock"
+build   = "make fault-clocks"
+command = "make clock-report"
+says    = "Clock report: FAIL"
+needs   = ["build/orsay_hxe/1_synth.v", "build/orsay_hxe/2_floorplan.odb",
+           "build/orsay_hxe/3_place.odb", "build/orsay_hxe/4_cts.odb",
+           "build/orsay_hxe/5_route.odb", "build/orsay_hxe/6_final.def",
+           "build/orsay_hxe/6_final.odb"]
+release = true
+
+# The four-state runs on RTL whose DMA stage flag has no reset
+[[fault]]
+name    = "dma_stage_no_reset"
+patch   = "tests/faults/dma_stage_no_reset.patch"
+command = "make fourstate"
+says    = "Four-state: +test=workload FAIL"
+release = true
