@@ -289,7 +289,67 @@ DMA write in its bank               at most 16 cycles after acceptance, unless
                                     this or an earlier DMA write waits for the
                                     even bank during a send (section 8.2)
 configuration and status crossing   at most 16 hclk cycles (80 ns), section 6.4
+first result beat of a single site  exact, section 4.6
 =================================== ============================================
+
+4.6 Merge and result latency
+----------------------------
+
+The merge starts an odd site once it holds the site's four hop-sum beats
+and has read the terms of all the site's halo slots. The clover engine then
+returns the site's four result beats. The timing below is exact for a site
+that waits for no earlier site, which is the case when every earlier site
+of the application has transferred its four result beats at or before the
+edge h or f below, no DMA write is on its way and ``hop_out_ready`` is
+high. Edges are counted as in section 4.3, and T stands for
+72 / ``CLOVER_LANES`` (36 at two lanes). The events of such a site are
+listed below.
+
+======================================== ===========================================
+event                                    edge
+======================================== ===========================================
+a halo flit is kept (section 8.4)        f
+the flit is in the halo bank, its slot   f + 2
+FULL
+the merge reads the slot                 r, at the earliest f + 4
+the site's last hop-sum beat (beat 3) is h
+transferred
+the site starts in the merge             S = max(h + 2, r + 3), with r the read of
+                                         the site's t-face slot
+first result beat valid                  S + 26 + T
+======================================== ===========================================
+
+The merge reads the halo slots in its own order, site by site and within a
+site in the axis order x, y, z, t. Every odd site s has a t-face slot
+(slot 96 + s), and it is read last. The merge reads at most one slot per
+cycle, and the receiver's writes take the halo bank first. A slot is read
+at the first edge r that meets all of the following:
+
+- r is f + 4 or later, with f the edge at which the slot's flit was kept.
+- r is later than the merge's previous read.
+- No flit is written at r, that is, none was kept at r - 2.
+- For the first slot of site s + 2, r is at least S + 2 of site s.
+
+A flit kept right behind the slot's flit, at edge f + 1, therefore does not
+delay the read, while a run of flits kept at edges f + 2, f + 3 and on
+delays it by one edge for each flit. A dropped flit is not written and
+delays nothing.
+
+The resulting latencies at two lanes are listed below. At three and four
+lanes each is 12 and 18 cycles shorter. The first result beat is valid at
+the edge given, so it transfers there.
+
+=============================== =============================== ===================================
+last input of the site          conditions                      first result beat valid at
+=============================== =============================== ===================================
+hop-sum beat 3, transferred at  t-face slot read at h - 1 or    h + 64
+edge h                          earlier (its flit kept at
+                                h - 5 or earlier and the read
+                                not delayed)
+t-face flit, kept at edge f     hop-sum beat 3 transferred at   f + 69, plus one for each flit of
+                                f + 5 or earlier, the site's    an unbroken run kept from f + 2 on
+                                other flits kept before f
+=============================== =============================== ===================================
 
 5 DMA address map
 =================
