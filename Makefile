@@ -25,7 +25,7 @@ GDS_PYTHON     ?= $(or $(PYTHON_EXE),python3)
 export DESIGN NUM_THREADS RTL_FILES SDC_FILE SHIFT_SDC_FILE SDC_DIR
 export RESULTS_DIR = $(BUILD_DIR)
 
-.PHONY: all model cases bench synth floorplan place early equivalence check-floorplan check-floorplan-selftest check-final check-sources sources clock-report hold-report signoff views picture picture-routed fourstate scan-shift fault-floorplan fault-clocks ci clean FORCE
+.PHONY: all model cases bench synth floorplan place early equivalence check-floorplan check-floorplan-selftest check-final check-sources sources clock-report hold-report integration-report signoff views picture picture-routed fourstate scan-shift fault-floorplan fault-clocks ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -131,25 +131,76 @@ $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds.sum
 	  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
 	  --empty 'fakeram*' --out $@
 
-# Hand-off views: GDS, abstract LEF, Liberty and SPEF at SS, TT and FF
-# (each corner in a session of its own), the final netlist and the SDC
-# of each mode, all in one folder
+# Hand-off views: GDS, abstract LEF and netlist of the final layout,
+# SPEF at SS, TT and FF, the constraints of each mode as timed after the
+# tree, and Liberty models of each mode at each corner, each corner in a
+# session of its own
 VIEWS_DIR = $(BUILD_DIR)/views
+VIEW_STEPS = constraints SS TT FF
 views: $(VIEWS_DIR)/$(DESIGN).lef
 
-$(eval $(call content_stamp,views,flow/7_views.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) flow/settings/platform.tcl,$(BUILD_DIR)/6_final.gds))
+$(eval $(call content_stamp,views,flow/7_views.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) flow/settings/platform.tcl flow/settings/floorplan.tcl,$(BUILD_DIR)/6_final.gds))
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(STAMP_DIR)/views.sum
+	@rm -rf $(VIEWS_DIR)
 	@mkdir -p $(VIEWS_DIR)
-	@for corner in FF TT SS; do \
-	  VIEW_CORNER=$$corner $(PNR_RUN) flow/7_views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
-	    || (tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1) || exit 1; \
-	  grep -h "^Views:" $(VIEWS_DIR)/views_$$corner.log; \
+	@for step in $(VIEW_STEPS); do \
+	  VIEW_STEP=$$step $(PNR_RUN) flow/7_views.tcl > $(BUILD_DIR)/7_views_$$step.log 2>&1 \
+	    || (tail -20 $(BUILD_DIR)/7_views_$$step.log; exit 1) || exit 1; \
+	  grep -h "^Views:" $(BUILD_DIR)/7_views_$$step.log; \
 	done
 	cp $(BUILD_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	cp $(BUILD_DIR)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
-	cp $(SDC_FILE) $(SHIFT_SDC_FILE) $(VIEWS_DIR)/
 	@ls $(VIEWS_DIR)
+
+# The views' own check. A timing session of each mode compares its view
+# with the project's constraints and each model with the block, then the
+# file checks (files, pins, edges, band) gather every item and give the
+# verdict. A session that stops before its end fails the check.
+VIEWS_CHECK_STEPS = func shift func_model shift_model
+define views_check
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@for step in $(VIEWS_CHECK_STEPS); do \
+	  VIEWS_DIR=$(1) VIEWS_CHECK_DIR=$(2) VIEWS_CHECK_STEP=$$step \
+	    $(PNR_RUN) flow/check_views.tcl > $(2)/$$step.log 2>&1 || true; \
+	done
+	@python3 flow/check_views.py --views $(1) --checks $(2) --design $(DESIGN) \
+	  --sdc $(SDC_FILE) $(SHIFT_SDC_FILE) > $(2)/check_views.log || true
+	@cat $(2)/check_views.log
+endef
+
+.PHONY: check-views check-views-selftest
+check-views: $(VIEWS_DIR)/$(DESIGN).lef
+	$(call views_check,$(VIEWS_DIR),$(BUILD_DIR)/check_views)
+	@grep -q "^Views check: pass" $(BUILD_DIR)/check_views/check_views.log
+
+# The views check must fail on views spoiled on purpose, once for each
+# item that the spoiler breaks, each item naming what broke it
+VIEWS_SPOILED_ITEMS = files:$(DESIGN).gds liberty_parsed:shift_TT sdc_plain_func:source \
+                      sdc_plain_shift:set_load sdc_read_func:ni_tx_dat sdc_shift_FF:hold \
+                      pins_agree:dma_ready pin_edges:hop_sum_valid band_open:band \
+                      model_func_SS_dma:setup
+check-views-selftest: $(VIEWS_DIR)/$(DESIGN).lef
+	tclsh tests/checks/bad_views.tcl $(VIEWS_DIR) $(BUILD_DIR)/views_spoiled $(DESIGN)
+	$(call views_check,$(BUILD_DIR)/views_spoiled,$(BUILD_DIR)/check_views_spoiled)
+	@for spoiled in $(VIEWS_SPOILED_ITEMS); do \
+	  grep -q "^  FAIL  $${spoiled%%:*} .*$${spoiled#*:}" $(BUILD_DIR)/check_views_spoiled/check_views.log || \
+	    (echo "Views check self-test: $${spoiled%%:*} not caught"; exit 1) || exit 1; \
+	done
+	@grep -q "^Views check: fail" $(BUILD_DIR)/check_views_spoiled/check_views.log
+	@echo "Views check self-test: pass (every spoiled item caught)"
+
+# Clock insertion, port slack and workload power at SS, TT and FF, with
+# the band, pins and scan chains of the final layout (into REPORT_DIR)
+integration-report: $(BUILD_DIR)/6_final.def
+	@mkdir -p $(or $(REPORT_DIR),$(BUILD_DIR))
+	@for corner in SS TT FF; do \
+	  log=$(or $(REPORT_DIR),$(BUILD_DIR))/integration_$$corner.log; \
+	  REPORT_CORNER=$$corner REPORT_DIR=$(or $(REPORT_DIR),$(BUILD_DIR)) SCAN_CHAIN_LIST=$(SCAN_CHAIN_LIST) \
+	    $(PNR_RUN) flow/report_integration.tcl > $$log 2>&1 || (tail -20 $$log; exit 1) || exit 1; \
+	  sed -n '/^Integration report of/,$$p' $$log | grep -v "^\[WARNING"; \
+	done
 
 # Insertion, skew, offsets and hold-buffer area of the final layout
 clock-report: $(BUILD_DIR)/6_final.def
@@ -163,9 +214,11 @@ hold-report: $(BUILD_DIR)/6_final.def
 	@sed -n '/^Hold-buffer account/,/hold cells by type/p' $(BUILD_DIR)/hold_report.txt
 
 # The whole sign-off: the project's own checks on the placed and the
-# final layout (floorplan, SLVT share, clock report, scan shift through
-# the final netlist), then the sign-off command. Every step runs, and
-# the target fails at the end if any of them failed.
+# final layout (floorplan, SLVT share, feed points, clock report, hold
+# account, scan shift through the final netlist), the sign-off command,
+# then the hand-off views with their check and the as-built figures for
+# integration, which read the sign-off's workload activity. Every step
+# runs, and the target fails at the end if any of them failed.
 signoff: $(BUILD_DIR)/6_final.gds
 	@failed=""; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
@@ -177,6 +230,9 @@ signoff: $(BUILD_DIR)/6_final.gds
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_DIR)/6_final.v SCAN_SHIFT_DIR=$(BUILD_DIR)/scan_shift_final || failed="$$failed scan-shift"; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) views || failed="$$failed views"; \
+	$(MAKE) check-views || failed="$$failed check-views"; \
+	$(MAKE) check-views-selftest || failed="$$failed check-views-selftest"; \
+	$(MAKE) integration-report || failed="$$failed integration-report"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
