@@ -22,7 +22,10 @@ flow run.
 ==========
 
 The table lists every finding with the run that covers it. A bench run is
-named by its plusargs (``signoff/orsay_hxe.toml``, ``design.json``).
+named by its plusargs (``signoff/orsay_hxe.toml``, ``design.json``). Run
+numbers are those of *Orsay-HXE runs*, where run 12 is the final layout.
+Its sign-off runs every bench run on the RTL and on the synthesized and
+final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -41,13 +44,13 @@ named by its plusargs (``signoff/orsay_hxe.toml``, ``design.json``).
      - M5 and M6 straps run through the band; only the V6 and V7 stacks
        stop at its edges, so the band is fed sideways on M6 over at most
        36 um. No macro stands in the band.
-     - Power grid stage ``flow/2_pdn.tcl``; signoff grid and ir at the
-       bump points of the integration notes: run 7 read 5.0% (VDD) and
-       4.7% (VSS) with the first grid, run 8 2.12% and 2.19% after the
-       M8 and M9 mesh was made denser and M6 wider, the worst VDD point
-       now in the middle of the band (runs 9 to 11 repeat it, 2.12% and
-       2.19% in run 11); the floorplan check's band test (no M7 shape in the
-       band), seen to fail on a spoiled database
+     - Power grid stage ``flow/2_pdn.tcl`` and the sign-off's grid and
+       ir checks at the bump points of the integration notes. Run 7 read
+       5.0% (VDD) and 4.7% (VSS) with the first grid, run 8 2.12% and
+       2.19% after the M8 and M9 mesh was made denser and M6 wider, and
+       the final layout 2.13% and 2.19% (run 12), with the worst VDD point
+       under the band. The floorplan check's band test (no M7 shape in the
+       band) is seen to fail on a spoiled database
        (``make check-floorplan-selftest``).
    * - R2
      - Offsets built from tree buffers scale with cell delay, so -80 ps at
@@ -56,10 +59,10 @@ named by its plusargs (``signoff/orsay_hxe.toml``, ``design.json``).
      - serious
      - Offsets are planned and judged at SS. The FF value (about 0.55 of
        SS) is listed in the offset report and used for the FF hold budget.
-     - The clock report (``make clock-report``) on the routed layout,
-       run 11: offsets -78.8 and -54.5 ps at SS against -80 and -60,
-       -52.8 and -36.9 ps at FF; signoff slack hold at FF in func and
-       shift, run 11 (+9.0 and +8.6 ps).
+     - The clock report (``make clock-report``) on the final layout,
+       run 12: offsets -78.7 and -54.9 ps at SS against -80 and -60,
+       -52.6 and -37.1 ps at FF. The sign-off's hold slack at FF is
+       +7.6 ps in func and in shift (run 12).
    * - R3
      - With the AHB reset through a synchroniser, a transfer in the first
        cycle after release found the slave still in reset.
@@ -68,7 +71,7 @@ named by its plusargs (``signoff/orsay_hxe.toml``, ``design.json``).
        domain's synchronous reset directly; only its copy for the core
        domain is synchronised.
      - Bench run ``test=ahb_reset``: write and read in the first cycle
-       after ``ahb_hresetn`` ends.
+       after ``ahb_hresetn`` ends. Passes in run 12's sign-off.
    * - R4
      - A send pulse one cycle after core reset was lost, and a request
        during a send had no defined outcome.
@@ -78,7 +81,8 @@ named by its plusargs (``signoff/orsay_hxe.toml``, ``design.json``).
        The 7-cycle bound counts from acceptance.
      - Bench runs ``test=core_reset`` (request in the first cycle after
        reset), ``test=arbitration`` (request during a send under egress
-       backpressure) and ``test=workload`` (egress latency figure).
+       backpressure) and ``test=workload`` (egress latency 6 cycles),
+       passing in run 12's sign-off.
    * - R5
      - 256 slots cannot hold two exchanges of 160; a flit for a full slot
        stalled the ingress ahead of the flit that the merge waited for. A
@@ -88,8 +92,9 @@ named by its plusargs (``signoff/orsay_hxe.toml``, ``design.json``).
        carries its exchange parity; out-of-range, duplicate and
        wrong-parity flits are dropped and counted. Slots are EMPTY, FULL
        or READ, so a duplicate after a read is also dropped.
-     - Murphi models (``make model``), bench runs ``test=halo_errors``
-       and ``test=protocol``.
+     - Murphi models (``make model``, *Halo slot protocol models*,
+       section 5), and bench runs ``test=halo_errors`` and
+       ``test=protocol``, passing in run 12's sign-off.
    * - R6
      - A core reset alone split the configuration and could hang the
        fabric on a held handshake.
@@ -100,7 +105,7 @@ named by its plusargs (``signoff/orsay_hxe.toml``, ``design.json``).
        until it arrives.
      - Bench run ``test=core_reset``: core reset in mid-traffic while AHB
        writes, readback, then a full operator application with the
-       programmed values.
+       programmed values. Passes in run 12's sign-off.
    * - R7
      - The walker and the even spinor macros shared one offset, so the
        walker-driven macro pins had no hold credit.
@@ -109,8 +114,10 @@ named by its plusargs (``signoff/orsay_hxe.toml``, ``design.json``).
        at -60 ps; the hold buffers on the 12 macro pins it drives (six
        address pins of each even macro; the enables come from an
        unscheduled register) are budgeted.
-     - The clock report's hold-buffer figure, run 11 (8.15% of the cell
-       area with the hold repair aimed at 10 ps, under the 10% limit).
+     - The hold report (``make hold-report``), run 12: 21 hold cells on
+       the 12 address pins (1.75 a pin) and 22 on the walker's outputs.
+       The clock report puts all hold cells at 5.01% of the cell area,
+       under the 10% limit.
    * - R8
      - Macro pins were taken to be on the short edge. Every signal pin is
        on M4 along the long west edge, so a mirrored 64x256 pair needs a
@@ -118,26 +125,30 @@ named by its plusargs (``signoff/orsay_hxe.toml``, ``design.json``).
      - minor
      - Macros are placed R0 or MY only, channels sized from pin counts, C0
        faces the lanes and C1 and C2 form a mirrored pair.
-     - Floorplan check (macro orientation, pin sides) and the congestion
-       map at global route.
+     - Floorplan check (macro orientation, pin sides) on the placed and
+       the final layout, and the sign-off's routing check, run 12 (no
+       router violation).
    * - R9
      - The hold cost that motivated the SRAM offset was overstated about
        fivefold.
      - minor
      - The budget was re-derived at about one hold buffer per SRAM input
        at FF; only the clover macros are scheduled.
-     - The clock report's hold-buffer figure, run 11: the repair took
-       8.15% of the cell area at a 10 ps aim (6.38% at 3 ps, run 8), above
-       the re-derived estimate, because input ports and scan links need
-       more than the SRAM inputs.
+     - The hold report, run 12: 1,865 cells on 1,222 SRAM input pins
+       (1.53 a pin, against about one re-derived), and 7,309 in all
+       (5.01% of the cell area), two thirds of them at input ports and
+       between registers (*Orsay-HXE halo-exchange engine*, section
+       14.4). Run 11 took 8.15% before the scan chains were reordered by
+       leaf net.
    * - R10
      - The odd spinor bank has three users and no rule for DMA against the
        merge, nor for a write and a read on one site.
      - minor
      - Fixed priorities per bank (merge, clover engine, DMA on the odd
        bank) and cycle order on one address, in the specification.
-     - ``doc/interface.rst`` and bench run ``test=arbitration`` (DMA
-       writes to the odd bank during a merge).
+     - *Orsay-HXE port and register interface*, section 8.1, and bench
+       run ``test=arbitration`` (DMA writes to the odd bank during a
+       merge), passing in run 12's sign-off.
    * - R11
      - The plan's 16 core_clk chains of at most 1,000 flops hold 16,000
        flops. The first synthesis of the full-size RTL gave 17,208
@@ -146,8 +157,10 @@ named by its plusargs (``signoff/orsay_hxe.toml``, ``design.json``).
      - serious
      - 18 core_clk chains and one hclk chain (``scan_in[18:0]``,
        ``scan_out[18:0]``), which leaves about 5% of room per chain.
-     - The scan stitch stage (``flow/3_scan_stitch.tcl``) and the
-       floorplan check's chain test (count, length, walker segment).
+     - The scan stitch stage (``flow/3_scan_stitch.tcl``), the floorplan
+       check's chain test (count, length, walker segment) and the scan
+       shift through the final netlist, run 12 (18 chains of 843 or 844
+       flops and one of 153).
 
 3 Second review
 ===============
@@ -179,7 +192,8 @@ run that shows it on the design.
        accepted before it began.
      - Bench run ``test=dma_order``: even-bank writes with the send request
        in the next cycle, and clover words written just before their
-       site is read, each checked against the model.
+       site is read, each checked against the model. Passes in run 12's
+       sign-off.
    * - R13
      - A core reset alone in mid-exchange cleared the slot flags while the
        network interface, not reset, delivered the rest of the exchange and
@@ -193,7 +207,8 @@ run that shows it on the design.
        site 0; the node restarts the application on every engine.
      - Bench run ``test=core_reset``: reset after 80 of 160 flits and in
        the middle of a site, neighbours restarting on the two outputs, then
-       a full application checked against the model.
+       a full application checked against the model. Passes in run 12's
+       sign-off.
    * - R14
      - With a slot emptied by the merge's read, a late repeat of its flit
        matched the parity and was written, so the next exchange's flit for
@@ -203,4 +218,5 @@ run that shows it on the design.
        slot drops a repeat until the exchange ends (found by the protocol
        models first).
      - Bench run ``test=halo_errors``: every slot repeated after the merge
-       has read it, ``ERR_DUPLICATE`` checked, results checked.
+       has read it, ``ERR_DUPLICATE`` checked, results checked. Passes in
+       run 12's sign-off.

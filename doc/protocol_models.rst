@@ -198,8 +198,9 @@ inside the five-minute limit, so nothing was cut for time.
 7 Decisions taken for the models
 ================================
 
-The specification leaves the following points open. The models take them
-as below, and section 9 proposes the first four for the specification.
+The specification left the following points open when the models were
+written. The models take them as below, and section 7 of the specification
+now states the first four (section 9).
 
 1. The receiver keeps the slot flags. ``slot_full`` shows FULL only, so the
    merge sees a READ slot as not ready.
@@ -365,10 +366,11 @@ Expect ERR_DUPLICATE = 1 and the third application's site 0 result computed
 with the exchange 0 payload of slot 96. The case records the block's
 behaviour outside the network's rule of section 9.
 
-9 Proposed additions to the specification
-=========================================
+9 Points taken into the specification
+=====================================
 
-The following points should be added to section 7.
+The models gave the following points, which section 7 of the
+specification states.
 
 1. ``slot_full`` shows FULL only. A READ slot is not ready for the merge
    until it has been cleared and written again (section 8.2).

@@ -16,8 +16,9 @@ of 64 even and 64 odd sites. It sends the even face sites to the network as
 spin-projected half-spinors, merges the remote hop terms that come back into
 the local hop sums of the odd sites, and applies the inverted clover term to
 every odd site. It is one flat ASAP7 block, ``orsay_hxe``, clocked at
-875 MHz (1142 ps), with eleven SRAM macros and about 53,000 placed
-cells (52,868 in run 4, an estimate).
+875 MHz (1142 ps), with eleven SRAM macros. The final layout holds 61,979
+cells, with the clock trees and 7,309 hold cells (run 12), from 51,161
+cells at synthesis.
 
 The block is hardened as one flat level. At this size a partition would add
 abstracts, a budget split and a flat-timing step without shortening any
@@ -40,11 +41,14 @@ One operator application runs as follows.
 6. Once the merge has read all 160 halo slots, the block pulses
    ``ni_halo_credit`` and the next exchange may be delivered.
 
-Figures marked as estimates rest on the typical-only SRAM views or on a
-trial placement, and each names the run that gave it (*Orsay-HXE runs*,
-section 1). Run 4 is the trial placement at two lanes (*Run 4: trial
-placement at two lanes*). Run 4 figures that its record does not list were
-read from its placed database by timing queries with ideal clocks.
+Each figure names the run that gave it (*Orsay-HXE runs*, section 1).
+Run 12 is the final layout, which passes sign-off in both modes at SS, TT
+and FF, and its figures are as built. Run 4 is the trial placement at two
+lanes (*Run 4: trial placement at two lanes*), and its figures are
+estimates, because they rest on ideal clocks and a placement before the
+outline was frozen. Run 4 figures that its record does not list were read
+from its placed database by timing queries with ideal clocks. Every figure
+that rests on the typical-only SRAM views is an estimate too.
 
 1.1 Names
 ---------
@@ -531,13 +535,17 @@ it.
 Every flop is scanned, in 18 core_clk chains and one hclk chain
 (``scan_in[17:0]`` and ``scan_out[17:0]`` for core_clk, bit 18 for hclk),
 each at most 1,000 flops long (section 14.5). The chains are stitched by
-placement after the first global placement, so that neighbours in a chain
-share a tree branch. The walker registers form one contiguous segment of
-their chain, so the walker's offset crosses a chain once. No chain ends on
-a synchroniser's first stage. Every SRAM's ``ce`` is held low while
-``scan_en`` is high, so shifting writes no macro. The RTL ties
-``scan_out`` low, and the scan ports are listed as inserted in the sign-off
-configuration.
+placement after the first global placement. Once the clock tree stands,
+each chain keeps its flops, its first flop and its last flop, and the
+flops between are reordered so that flops on one leaf clock net follow
+each other, with the leaf groups ordered along the chain. A link between
+two leaf nets, often behind two different clock gates, tends to need hold
+cells at FF (section 14.4). The walker's 18 flops hang on one driver of
+their own, so they form one contiguous segment of their chain and the
+walker's offset crosses a chain once. No chain ends on a synchroniser's
+first stage. Every SRAM's ``ce`` is held low while ``scan_en`` is high,
+so shifting writes no macro. The RTL ties ``scan_out`` low, and the scan
+ports are listed as inserted in the sign-off configuration.
 
 10 Units
 ========
@@ -1116,25 +1124,29 @@ is the synthesized cell area, with each flop counted at the size of its
 scan twin, plus the macro area, divided by 0.53. Height and width follow
 from the aspect ratio and are rounded to the 0.27 um rows and the 0.054 um
 sites. The core stands 2.16 um inside the die, a multiple of the row height
-and of the M4 pitch. The table below gives the plan's estimate and the
-outline of run 4. At RTL freeze (RTL of commit ``9671300``) the outline
+and of the M4 pitch. At RTL freeze (RTL of commit ``9671300``) the outline
 was fixed from the cell area that synthesis then gave, 9,209.1 um2 with
 the scan twins: core 225.504 x 187.920 um (4,176 sites, 696 rows), die
 229.824 x 192.240 um. The floorplan now sizes the core from that frozen
-figure (``CORE_FROZEN_CELL_AREA``), whatever the netlist at hand.
+figure (``CORE_FROZEN_CELL_AREA``), whatever the netlist at hand. The
+table below gives the plan's estimate, the outline of run 4 before the
+freeze and the final layout.
 
-============================ ===================== =================================
-item                         plan                  run 4 (estimate)
-============================ ===================== =================================
-cell area                    about 7,400 um2       9,168.3 um2 at synthesis
-macro area                   13,246.8 um2          13,246.8 um2
-core area                    about 38,960 um2      42,275.3 um2
-core                         about 216 x 180 um    225.288 x 187.650 um (4,172
-                                                   sites, 695 rows), 1.201:1
-die                          about 220 x 184 um    229.608 x 191.970 um
-utilisation after placement  53%                   53.9% (9,421.9 um2 of cells,
-                                                   125.7 um2 of taps)
-============================ ===================== =================================
+=========================== ================== ====================== ======================
+item                        plan               run 4 (estimate)       final (run 12)
+=========================== ================== ====================== ======================
+cell area                   about 7,400 um2    9,168.3 um2 at         10,194.4 um2 with the
+                                               synthesis              trees and hold cells
+macro area                  13,246.8 um2       13,246.8 um2           13,246.8 um2
+core area                   about 38,960 um2   42,275.3 um2           42,376.7 um2
+core                        about 216 x 180 um 225.288 x 187.650 um   225.504 x 187.920 um
+                                               (4,172 sites, 695      (4,176 sites, 696
+                                               rows), 1.201:1         rows), 1.200:1
+die                         about 220 x 184 um 229.608 x 191.970 um   229.824 x 192.240 um
+utilisation after placement 53%                53.9% (9,421.9 um2 of  54.0% (run 11, the
+                                               cells, 125.7 um2 of    same placement)
+                                               taps)
+=========================== ================== ====================== ======================
 
 12.2 Macros
 -----------
@@ -1169,8 +1181,10 @@ tall against the south edge, with u_clover0 facing the lanes and u_clover1
 and u_clover2 as a mirrored pair around a channel, since three macros
 cannot all face the logic. The DMA and clock pins in the middle of the
 south edge reach every bank. Macros stand flush with the core edge where
-they have no pins in front of them. Run 4 placed the macros as follows
-(lower-left corner in die coordinates).
+they have no pins in front of them. Run 4 placed the macros as follows,
+on its outline before the freeze (lower-left corner in die coordinates,
+estimate). The final layout places them by the same rules on the frozen
+outline.
 
 ============ ======== =================== ============ ==============================
 instance     orient   lower left (um)     pins face    neighbour across the pins
@@ -1264,8 +1278,9 @@ and M3. Cells are placed under the band.
 
 Signal routing uses M2 to M7 (``routing.top_layer = M7``), M1 carries the
 cell pins and M8 and M9 carry power only. Clock nets are estimated on M5
-and M6. Routing has not yet been run, so congestion and the band's effect
-on the 256-bit buses are not yet measured.
+and M6. On the final layout the router leaves no violation and no net
+above M7. Of 537,729 um of wire, M7 carries 32,601 um, and M5 and M6
+carry 101,057 and 90,122 um (sign-off, run 12).
 
 12.6 Pins
 ---------
@@ -1307,8 +1322,8 @@ each range are set by the pin placer.
      - the whole edge
      - 84
 
-The 1,174 pins all stood on their sides in run 4. The south range holds
-782 pin positions for its 311 pins.
+The 1,174 pins all stood on their sides in run 4, and the south range
+held 782 pin positions for its 311 pins (run 4, estimate).
 
 12.7 Power grid
 ---------------
@@ -1343,8 +1358,10 @@ M7 strap (estimate, run 4).
 The static IR drop is at most 3% per rail, counting 4 mW for each 64x256
 and 256x128 macro and 2 mW for each 256x64 (36 mW for the eleven macros).
 It is fed at bump points on M9 whose pattern the integration notes state
-(*Orsay-HXE integration notes*, section 8.2), not over every strap. The
-drop has not yet been analysed.
+(*Orsay-HXE integration notes*, section 8.2), not over every strap. On
+the final layout the static drop is 2.13% on VDD, at a leaf clock buffer
+under the band, and 2.19% on VSS, at u_halo1 (sign-off, run 12). It rests
+on the macros' stated power, so it is an estimate.
 
 13 Clock tree and skew schedule
 ===============================
@@ -1352,36 +1369,66 @@ drop has not yet been analysed.
 13.1 Clock tree
 ---------------
 
-The core_clk tree starts at the kit cell ``u_core_clock_mux.u_select`` and
-drives 15,177 flops,
-the clock pins of the eleven macros and 45 clock gates (run 4). The hclk
-tree starts at ``u_hclk_mux.u_select`` and drives 153 flops. In shift mode both
-trees run on ``scan_clk`` through the muxes. The targets at the unscheduled
-core_clk flops are at most 350 ps of insertion delay and at most 80 ps of
-skew, at the slow corner. The clock trees are routed on M5 and M6 with a
-double-width rule, which the flow's wire model for clock nets reflects.
+The core_clk tree starts at the kit cell ``u_core_clock_mux.u_select``,
+beside the ``core_clk`` pin, whose port net reaches only the mux. On the
+final layout (run 12) it drives 15,161 unscheduled flops, the walker's 18
+flops and the clock pins of the eleven macros, and it is balanced through
+the 45 clock gates. The hclk tree starts at ``u_hclk_mux.u_select`` and
+drives 153 flops. In shift mode both trees run on ``scan_clk`` through the
+muxes. The targets at the unscheduled core_clk flops are at most 350 ps of
+insertion delay and at most 80 ps of skew, at the slow corner.
 
-The tree builder does not read clock latencies set on pins. All eleven
-SRAM clock pins and the walker's registers are therefore taken off the tree
-before clock tree synthesis and joined afterwards: the clover macros and
-the walker at a tree level whose slow-corner arrival matches their planned
-offset, the eight other macros at the mean, each on a driver of its own
-(the walker's 18 flops on one) trimmed with delay cells. The clock buffers
-are SLVT, since an LVT tree gave about 375 ps of insertion. Only the trunk
-nets take the double width and spacing; the leaf nets route as signals.
+The tree builder does not read clock latencies set on pins, so the eleven
+SRAM clock pins and the walker's flops are taken off the clock net before
+the tree is built and joined to it afterwards. The builder uses SLVT
+buffers (BUFx12f and BUFx16f, a BUFx24 at the root), since an LVT tree
+gave about 375 ps of insertion. Each macro clock pin then gets a driver of
+its own at the pin, and the walker's flops share one driver at their
+centre. Each driver is joined to the inner net of the ungated tree whose
+arrival, with the driver and its wire, lands nearest its aim without
+passing it by more than the tolerance, the aim being the mean arrival
+plus the planned offset. A far
+tap gets a repeater every 50 um. BUFx2 SLVT cells in front of the driver
+then trim each join toward its aim, with a tolerance of 4 ps, and the
+trims are redone after timing repair. At the end of the tree stage every
+join stood within 6.2 ps of its aim (run 12, estimated wires). The joins
+of run 12 are listed below.
+
+============ ======= =================================== ===========
+group        drivers joined at                           trim cells
+============ ======= =================================== ===========
+clover SRAM  3       a leaf net (u_clover0) and a second 3
+                     level net (u_clover1, u_clover2)
+walker       1       a second level net                  3
+even SRAM    2       a leaf net and a third level net    2
+odd SRAM     2       a third level net and a leaf net    1
+halo SRAM    4       leaf nets                           4
+============ ======= =================================== ===========
+
+The tree offered 29 inner nets to join at. The 193 trunk nets, which reach
+no register, are routed on M5 and M6 at double width and spacing, and the
+leaf nets route as signals. In shift mode one delay cell in front of the
+hclk root brings the mean scan_clk arrival of the hclk flops near that of
+the core_clk flops (310.1 against 318.5 ps at SS, estimated wires), so
+that the crossings and the port budgets see one insertion. Once the joins
+stand, the scan chains are reordered by leaf net (section 9.5), which cut
+the links between two leaf nets from 9,438 to 886 in run 12.
 
 The project's clock report judges insertion at the latest unscheduled
-flop and skew over all of them, each offset at every pin of its group, and
-the credit after CRPR against the unscheduled flop nearest the slow-corner
-mean, as the offset less 5% of both branches below their last shared
-clock pin. On the first routed layout (run 6) the insertion was 272.9 ps
-mean and 289.5 ps latest, the skew 30.1 ps, the clover offset -74.6 ps and
-the walker offset -61.2 ps at SS (-49.9 and -36.8 ps at FF), with credits
-of 62.5 and 48.2 ps at SS. On the layout of run 11, which passed
-sign-off, they were 277.6 ps mean and 291.5 ps latest, 33.3 ps of skew,
--78.8 ps and -54.5 ps (-52.8 and -36.9 ps at FF), with credits of 65.5
-and 40.0 ps at SS; hold repair, aimed at 10 ps, took 8.15% of the cell
-area.
+flop and skew over all of them, each offset at every pin of its group,
+and the credit after CRPR against the unscheduled flop nearest the
+slow-corner mean, as the offset less 5% of both branches below their last
+shared clock pin. Its figures on the final layout are listed below
+(run 12, extracted wires).
+
+=========================== ============= ============= =============
+figure                      target (SS)   SS            FF
+=========================== ============= ============= =============
+mean insertion              -             278.6 ps      185.0 ps
+earliest and latest         at most 350   260.3 ps,     170.1 ps,
+insertion                   ps latest     293.7 ps      195.9 ps
+skew                        at most 80 ps 33.5 ps       25.7 ps
+=========================== ============= ============= =============
 
 13.2 Schedule
 -------------
@@ -1425,10 +1472,34 @@ report also lists.
 The other eight macros stay at nominal. The registers of a one-cycle loop
 always move together. The accumulate loop of each lane stays unscheduled.
 The schedule is carried in the functional constraints as ideal latencies on
-the scheduled clock pins, read only while the clock tree is not built. The
-clock tree that realises it is not yet built, so no offset has been
-measured, and every run 4 figure in this section rests on the ideal
-latencies. The shift-mode constraints carry no ideal latencies.
+the scheduled clock pins, read only while the clock tree is not built.
+Placement and the trial timing of run 4 used them, so every run 4 figure
+in this section rests on ideal clocks and is an estimate. From the clock
+tree stage on, the joins of section 13.1 carry the offsets and the
+constraints set no latency. The shift-mode constraints carry no ideal
+latencies.
+
+The offsets measured on the final layout are listed below (run 12, clock
+report, extracted wires). The worst sink is the one furthest from the
+plan.
+
+============ ====== ========= ========== ========= ========= =======
+group        plan   SS mean   SS worst   FF plan   FF        verdict
+                              sink       (about)
+============ ====== ========= ========== ========= ========= =======
+clover SRAM  -80 ps -78.7 ps  -78.0 ps   -45 ps    -52.6 ps  pass
+walker       -60 ps -54.9 ps  -54.7 ps   -35 ps    -37.1 ps  pass
+even SRAM    0      +0.8 ps   +4.8 ps    0         +3.1 ps   -
+odd SRAM     0      -0.1 ps   -1.2 ps    0         +2.9 ps   -
+halo SRAM    0      +5.4 ps   +10.2 ps   0         +7.6 ps   -
+============ ====== ========= ========== ========= ========= =======
+
+Both scheduled groups stand within 6 ps of plan and far inside 150 ps of
+nominal at every sink. The nominal macros are not judged and stand within
+11 ps of the mean. At FF the scheduled offsets keep about two thirds of
+their SS value (0.67 and 0.68), not the planned 0.55, because the whole
+tree shrinks in that ratio (185.0 ps of mean insertion at FF against
+278.6 ps at SS).
 
 13.3 Credit after CRPR
 ----------------------
@@ -1446,6 +1517,27 @@ and brings both nearer the offset. At FF the tree is about 0.55 as long,
 so the clover group's 45 ps gives about 31 ps of hold at its inputs and
 the walker's 35 ps costs about 50 ps of hold at its address pins. The
 budgets of section 14 take these values.
+
+The clock report measures the branches and the credits on the final
+layout against the unscheduled flop nearest the SS mean
+(``u_dma.stage1_data[40]``). They are listed below beside the plan
+(run 12, extracted wires). The cost at FF is the FF offset plus the
+derate's share that the FF credit shows.
+
+============================ ============= =============
+figure                       plan          run 12
+============================ ============= =============
+clover branches, summed      520 ps        189.7 ps
+clover credit at SS          54 ps         69.2 ps
+clover hold credit at FF     about 31 ps   46.4 ps
+walker branches, summed      540 ps        289.2 ps
+walker credit at SS          33 ps         40.4 ps
+walker credit at FF          -             27.6 ps
+walker hold cost at FF       about 50 ps   about 47 ps
+============================ ============= =============
+
+The branches part later than the plan assumed, so both credits are above
+plan although the walker's offset is 5 ps short of it.
 
 13.4 Clover SRAM offset
 -----------------------
@@ -1475,6 +1567,12 @@ run 4). Because the reads land in capture registers with no logic in front
 of them, the read paths need no setup credit at this floorplan, and the
 offset's worth at run 4 is the hold at the 414 inputs.
 
+On the final layout the clover macros stand at -78.7 ps (run 12,
+section 13.2). The sign-off gives the clover read paths +863.7 ps of
+setup at SS and the input paths +575.7 ps, and the worst hold at a clover
+input is +20.5 ps at FF with no hold cell at any of the 414 pins
+(run 12, section 14.4).
+
 13.5 Walker offset
 ------------------
 
@@ -1499,8 +1597,14 @@ with the offset, because the gather stands beside the even bank. The
 12 pins have +2.1 ps of hold at SS and -31.2 ps at FF with the -35 ps
 value, against +3.8 ps at FF without the offset. The scan path out of the
 walker's segment has -3.2 ps at SS and -10.1 ps at FF, and the walker's
-inputs keep +510.5 ps of setup (estimate, run 4). The offset is kept at
-its plan until the clock tree run measures it.
+inputs keep +510.5 ps of setup (estimate, run 4).
+
+On the final layout the walker stands at -54.9 ps at SS and -37.1 ps at
+FF (run 12, section 13.2). Its 12 address pins take 21 hold cells, 1.75 a
+pin, within the one or two planned, and keep +13.3 ps of hold at FF. Its
+outputs take 22 hold cells on 34 pins (section 14.4). Every address pin of
+the even bank keeps at least +577.0 ps of setup at SS, and the walker's
+own inputs keep +517.0 ps (sign-off, run 12).
 
 13.6 Loops
 ----------
@@ -1512,7 +1616,9 @@ one-cycle loop launches and captures on one branch and gains nothing from an
 offset of its own, and moving it whole would only shift slack between its
 input paths and its output paths. In run 4 the loop's worst path,
 the 40-bit add with its clear mux, has +124.7 ps of setup slack at SS
-(estimate, run 4).
+(estimate, run 4). On the final layout every accumulator flop keeps at
+least +185.7 ps, the worst on the path from the clear flag (sign-off at
+SS, run 12).
 
 14 Timing budgets and margins
 =============================
@@ -1527,7 +1633,11 @@ for logic and wire. The trial placement must reach a worst setup slack of
 -57 ps (5% of the period) or better, with scan flops, clock gates, derates
 and uncertainty in, before the flow goes further. Run 4 reached +58.9 ps
 with no negative slack, on the lanes' first multiply stage. The gather's
-renormaliser width stage follows at +73.4 ps (estimate, run 4).
+renormaliser width stage follows at +73.4 ps (estimate, run 4). On the
+final layout, with the clock trees and extracted wires, the worst setup
+slack is +51.6 ps at SS, from the gather's captured read word
+(``u_gather.read_word``) into the renormaliser's width stage (sign-off,
+run 12).
 
 14.2 SRAM paths
 ---------------
@@ -1538,18 +1648,20 @@ uncertainty and the 25 ps setup of the capture flop, it leaves about 842 ps
 for wire and buffers to the first register, and the capture registers of
 every bank have no logic in front of them. An SRAM input path ends at a 55
 ps setup check (50 ps plus 10%), which leaves about 980 ps for logic and
-wire after a staging flop's clock to output. The table below gives run 4's
-worst setup slacks with ideal clocks and the schedule of section 13
-(estimate, run 4, typical SRAM views).
+wire after a staging flop's clock to output. The table below gives the
+worst setup slacks at SS of run 4, with ideal clocks and the schedule of
+section 13, and of the final layout at sign-off (run 12). Both rest on the
+typical SRAM views and are estimates.
 
-======= =================== ===================
-bank    read path (ps)      input path (ps)
-======= =================== ===================
-even    +817.3              +623.6
-odd     +834.6              +430.8
-clover  +860.8 (-80 ps)     +579.1 (-80 ps)
-halo    +817.9              +620.4
-======= =================== ===================
+======= ================ ================ ================ ================
+bank    read path,       input path,      read path,       input path,
+        run 4 (ps)       run 4 (ps)       run 12 (ps)      run 12 (ps)
+======= ================ ================ ================ ================
+even    +817.3           +623.6           +806.5           +577.0
+odd     +834.6           +430.8           +812.0           +408.8
+clover  +860.8 (-80 ps)  +579.1 (-80 ps)  +863.7           +575.7
+halo    +817.9           +620.4           +795.0           +639.9
+======= ================ ================ ================ ================
 
 14.3 Port budgets
 -----------------
@@ -1561,36 +1673,41 @@ The budgets apply in ``func`` only. The time left to the block is one
 period less the setup uncertainty and the budget. Inputs also lose the
 capture flop's setup (about 25 ps) and outputs the launch flop's clock to
 output (about 70 ps), both under the 5% derate. The table below gives each
-interface with run 4's worst setup slack at ideal clocks (estimate,
-run 4).
+interface with the worst setup slack at SS of its inputs and outputs, in
+run 4 with ideal clocks (estimate) and on the final layout at sign-off
+(run 12).
 
-================== ====== ======== ======== ============== ============== ==============
-interface          edge   clock    budget   left           after setup or run 4 slack
-                                                           clock to       in, out
+================== ====== ======== ======== ============== ============== ============== ==============
+interface          edge   clock    budget   left           after setup or run 4 slack    run 12 slack
+                                                           clock to       in, out        in, out
                                                            output
-================== ====== ======== ======== ============== ============== ==============
-hop engine         west   core_clk 515 ps   592 ps         about 540 ps   +236.0 ps,
-                                                           in, 495 ps out +257.9 ps
-network interface  north  core_clk 625 ps   482 ps         about 435 ps   +298.4 ps,
-                                                           in, 390 ps out +187.1 ps
-DMA                south  core_clk 460 ps   647 ps         about 590 ps   +413.9 ps,
-                                                           in, 550 ps out +354.9 ps
-AHB-Lite           east   hclk     2.5 ns   2.35 ns        about 2.2 ns   +1732.7 ps,
-                                                                          +2167.5 ps
-================== ====== ======== ======== ============== ============== ==============
+================== ====== ======== ======== ============== ============== ============== ==============
+hop engine         west   core_clk 515 ps   592 ps         about 540 ps   +236.0 ps,     +234.0 ps,
+                                                           in, 495 ps out +257.9 ps      +297.0 ps
+network interface  north  core_clk 625 ps   482 ps         about 435 ps   +298.4 ps,     +138.5 ps,
+                                                           in, 390 ps out +187.1 ps      +174.5 ps
+DMA                south  core_clk 460 ps   647 ps         about 590 ps   +413.9 ps,     +387.9 ps,
+                                                           in, 550 ps out +354.9 ps      +350.4 ps
+AHB-Lite           east   hclk     2.5 ns   2.35 ns        about 2.2 ns   +1732.7 ps,    +1799.6 ps,
+                                                                          +2167.5 ps     +2137.3 ps
+================== ====== ======== ======== ============== ============== ============== ==============
 
 Port registers are placed at their pins and carry no scheduled offset. An
 input passes the handshake's ``run`` gate and the skid or buffer control
 before its first register, about 330 ps on the hop-sum valid in run 4. An
 output passes one or two gates after its register, because each valid and
-ready output is ANDed with ``run``. The worst network-interface output
-(``ni_rx_ready``) spends 295 ps from the ``run`` register to the pin in
-run 4, which leaves 187 ps. The parent closes hold on the block's outputs
-and the block on its inputs against the same mean arrival (*Orsay-HXE
-integration notes*, section 5).
+ready output is ANDed with ``run``. In run 4 the worst network-interface
+output (``ni_rx_ready``) spent 295 ps from the ``run`` register to the
+pin, which left 187 ps (estimate). On the final layout the network
+interface is the tightest interface both ways. Its worst input is
+``ni_tx_ready`` into a clock gate enable of the gather's egress buffer
+(+138.5 ps), and its worst output is ``ni_send_ready``, which follows the
+DMA's pending writes (+174.5 ps from ``u_dma.stage1_valid``, run 12). The
+parent closes hold on the block's outputs and the block on its inputs
+against the same mean arrival (*Orsay-HXE integration notes*, section 5).
 
-14.4 Hold at the SRAM inputs
-----------------------------
+14.4 Hold-buffer account
+------------------------
 
 Each SRAM input needs 55 ps of hold (50 ps plus 10%) and the 8 ps hold
 uncertainty, so its data must not change for 63 ps after the macro's clock
@@ -1600,35 +1717,97 @@ SRAM input pins needs about one hold buffer (HB2 or HB3, 29 to 37 ps at FF).
 That is about 150 um2, 2% of the planned cell area, and it grows with any
 skew between the staging flop and the macro. The clover offset removes the
 buffers at the 414 clover inputs, and the walker offset adds one or two at
-each of its 12 address pins. The hold repair must be allowed the HB cells,
-which the flow's cell list now excludes with every xp67 cell. The pins and
-run 4's shortfalls at FF are listed below, with ideal clocks and the FF
-offsets of section 13.2 (estimate, run 4).
+each of its 12 address pins. The hold repair is allowed the HB cells,
+which the flow's cell list otherwise excludes with every xp67 cell, and
+aims at 10 ps of hold slack at FF.
 
-========= ======= ====== ==================== =====================
-bank      inputs  timed  short, with offsets  short, without
-========= ======= ====== ==================== =====================
-even      528     528    242                  232
-odd       528     528    258                  258
-clover    414     414    0                    390
-halo      296     249    200                  200
-total     1,766   1,719  700 (5.4 ns in all)  1,080 (11.0 ns)
-========= ======= ====== ==================== =====================
+With ideal clocks and the FF offsets of section 13.2, run 4 found 700 of
+the 1,719 timed SRAM inputs short at FF (242 even, 258 odd, none clover,
+200 halo), against 1,080 without the offsets, 390 of them at the clover
+inputs. 47 data inputs of u_halo3 hold flit bits 255:209, which are tied
+to zero, and have no timed path. No scan input was short in either mode,
+apart from the flop after the walker's segment in ``func``. At one HB3
+(0.087 um2) per short pin, the estimate was about 712 cells and 62 um2,
+0.6% of run 4's cell area (estimate, run 4).
 
-47 data inputs of u_halo3 hold flit bits 255:209, which are tied to zero,
-and have no timed path. In run 4 a staging flop beside its macro gives
-44 ps at FF. At one HB3 (0.087 um2) per short pin, the 700 pins take about
-61 um2, 0.6% of run 4's cell area and well under the limit of 10%
-(942 um2). That estimate proved low: on the first routed layout (run 6) the
-hold repair at FF put in 11,238 cells of 742.7 um2, 7.2% of the cell area,
-because the estimate left out about 960 input-port hold paths, whose
-minimum input delay is 0 against a clock that arrives 175 ps late at FF,
-and about 1,600 scan links. Scan shift paths and the port registers take the rest of the
-budget. With the repair aimed at 10 ps of hold at FF (run 11), the hold
-cells came to 856.5 um2, 8.15% of the cell area. The chains are stitched by placement so that neighbours share a
-tree branch. In run 4 no scan input is short of hold at FF with ideal
-clocks in either mode, apart from the flop after the walker's segment in
-``func``.
+The estimate proved low. Ideal clocks leave out the spread that the 5%
+derate puts between launch and capture at FF, so they showed no scan link
+short, and the estimate left out the input ports. The first routed layout
+(run 6) took 11,238 hold cells (742.7 um2, 7.2% of the cell area). With
+the repair aimed at 10 ps, run 11 took 12,906 cells (856.5 um2, 8.15%),
+6,382 of them (391.1 um2) on scan links. With the chains reordered by leaf
+net, the final layout takes 7,309 cells of 510.8 um2, 5.01% of 10,194.4
+um2 of cells, against the limit of 10% (run 12, clock report).
+
+The project's hold report charges each chain of hold cells to the class
+of the pins it delays. Its account of the final layout is listed below
+(run 12), with the estimate of run 4 in cells. A dash marks a class that
+the estimate left out.
+
+==================== ================== ====== ====== ====== ===== ========
+class                group              cells  area   pins   cells plan
+                                               (um2)         a pin (cells)
+==================== ================== ====== ====== ====== ===== ========
+SRAM inputs          even bank          744    62.2   514    1.45  242
+SRAM inputs          odd bank           634    52.6   500    1.27  258
+SRAM inputs          halo bank          487    40.4   208    2.34  200
+SRAM inputs          clover bank        0      0      0      -     0
+input ports          DMA                1,063  82.7   553    1.92  -
+input ports          hop engine         308    24.0   258    1.19  -
+input ports          network interface  275    24.4   213    1.29  -
+input ports          AHB-Lite           129    7.5    74     1.74  -
+input ports          scan               10     0.7    6      1.67  -
+output ports         network interface  11     0.6    11     1.00  -
+output ports         AHB-Lite           6      0.3    6      1.00  -
+scan links           shift              565    34.2   517    1.09  0
+register to register func               1,295  76.4   1,245  1.04  -
+register to register clover engine      1,739  101.5  1,311  1.33  -
+walker               even SRAM address  21     1.5    12     1.75  12 to 24
+walker               outputs            22     1.6    34     0.65  -
+total                                   7,309  510.8  5,462  1.34  about 712
+==================== ================== ====== ====== ====== ===== ========
+
+The report times the worst pin of each class at FF, with the derates, and
+these paths show what sets the larger classes (run 12 unless marked).
+
+- Register to register: a copy between registers behind different clock
+  gates, with only an inverter between them. The clover engine's
+  captured spinor (``u_clover.captured_spinor[374]``) launches at
+  170.2 ps and its active vector captures at 198.4 ps, 18.7 ps later once
+  CRPR returns 9.5 ps. With 32.6 ps of clock to output, the 8 ps
+  uncertainty and 6.8 ps of hold, the path would keep 3.7 ps, under the
+  10 ps aim, so it takes two HB1 cells. The worst pin of the ``func``
+  class is a gate input, which the report does not time.
+- Input ports: the budget's minimum input delay is 0 from the mean
+  arrival, which the hold check takes at its early arrival (168.5 ps at
+  FF), while the port registers capture late: 203.1 ps at the DMA's head
+  register and 205.3 ps at the hop engine's skid entry, 34.6 and 36.8 ps
+  after the reference. At the DMA an input with its buffer and one gate
+  arrives 11 ps before its 5.9 ps hold and the 8 ps uncertainty are met,
+  so it takes about two cells (1.92 a pin). The ingress register of the
+  network interface captures at 185.4 ps, 16.9 ps after the reference,
+  and takes 1.29 a pin.
+- SRAM inputs: the 55 ps hold, the 8 ps uncertainty and the 10 ps aim
+  stand against a staging flop's clock to output of 31 to 36 ps, and the
+  derate spreads launch and capture, which the estimate left out. At the
+  even bank's worst pin the DMA staging flop launches at 171.8 ps and the
+  macro captures at 203.0 ps (21.7 ps apart after CRPR), and the data
+  arrives 32 ps too early without hold cells. At the halo bank's worst
+  pin the two are 28.5 ps apart after CRPR, the widest of the three
+  banks, and the bank takes 2.34 cells a pin. No clover input needs a
+  cell, as the offset intended.
+- Scan links: before the reorder, the two flops of most links hung on
+  different leaf nets, often behind different clock gates. In run 11 a
+  typical link in shift at FF had its clock pins 36.7 ps apart with the
+  derate, as much as the flop's clock to output (*Run 12: hold cells by
+  cause, scan chains reordered by leaf net*), and every one of the 6,382
+  scan-link cells sat on a link across leaf nets. The reorder cut those
+  links from 9,438 to 886. Of the 565 cells left, 561 are on such links.
+
+Most of the cells are HB1 cells (4,548 of 7,309), the smallest delay
+cell, on pins that need little more than one cell's delay. The hold
+figures at the SRAM pins rest on the typical-only SRAM views and are
+estimates.
 
 14.5 Scan chains
 ----------------
@@ -1637,9 +1816,11 @@ The 18 core_clk chains of at most 1,000 flops hold up to 18,000 flops. The
 first full-size synthesis at three lanes gave 17,208 core_clk flops, which
 16 chains could not hold (finding R11 of the *Orsay-HXE design review*) and
 18 chains hold at 956 each, with about 5% of room per chain. At two lanes
-run 4 has 15,177 core_clk flops in chains of 843 or 844 and 153 hclk flops
-in one chain. Four lanes (16,132 registers in run 2) would still fit. One
-load of the longest chain takes 844 shift cycles, 8.44 us at 100 MHz.
+run 4 had 15,177 core_clk flops in chains of 843 or 844. The final layout
+has 15,179 core_clk flops in 18 chains of 843 or 844 and 153 hclk flops
+in one chain (run 12), and the reorder by leaf net keeps every chain's
+length. Four lanes (16,132 registers in run 2) would still fit. One load
+of the longest chain takes 844 shift cycles, 8.44 us at 100 MHz.
 
 14.6 Throughput and latency
 ---------------------------
@@ -1648,19 +1829,26 @@ The clover engine sets the throughput at one odd site per
 72 / ``CLOVER_LANES`` cycles, 36 at two lanes, so an operator application
 of 64 sites takes 2,304 cycles (2.63 us) in steady state. The goal is
 clover cycles per site times lanes at most 72, and the bench measures
-36 x 2 = 72. The other units run faster. The merge takes one site per four
-cycles, the hop-sum port one beat per cycle, the ingress and the merge's
-halo reads one flit per cycle, and the gather one flit per cycle with
-``ni_tx_ready`` high.
+36 x 2 = 72 (sign-off, run 12). The other units run faster. The merge
+takes one site per four cycles, the hop-sum port one beat per cycle, the
+ingress and the merge's halo reads one flit per cycle, and the gather one
+flit per cycle with ``ni_tx_ready`` high.
 
 The first egress flit must be valid at most 7 cycles after a send request
 is accepted, because the exchange sits on the solver's critical path. The
 gather counts 6 (section 10.1). The flit is valid in cycle 6 and can
-transfer at edge 6, one cycle inside the bound. The bench measures 6.
+transfer at edge 6, one cycle inside the bound. The bench measures 6
+(sign-off, run 12).
 
-With both units idle and the slots FULL, a site's first result beat can
-transfer 64 cycles after its last hop-sum beat at two lanes, 13 in the
-merge and 51 in the clover engine (52 at three lanes, 46 at four). A DMA
+With both units idle and the site's t-face slot read by the cycle before
+its last hop-sum beat (its flit kept at least five cycles before that
+beat), a site's first result beat transfers exactly 64 cycles after its
+last hop-sum beat at two lanes, 13 in the merge and 51 in the clover
+engine (52 at three lanes, 46 at four). When the t-face flit comes last,
+the beat transfers 69 cycles after it, one cycle later for each flit of
+an unbroken run kept from the second cycle after it on, because the
+merge's halo reads give way to the receiver's writes (*Orsay-HXE port
+and register interface*, section 4.6). A DMA
 write is in its bank at the third edge after its acceptance unless its
 bank is busy.
 
@@ -1679,45 +1867,60 @@ exchange) is model-checked in Murphi, once as messages and once as the
 receiver and merge pipelines reading and writing the slot flags cycle by
 cycle (*Halo slot protocol models*).
 
-The targets are listed below. Timing is signed off at SS (0.63 V, 100 C)
-with OCV, and hold also at FF.
+The targets are listed below with the figures of the final layout
+(run 12). Timing is signed off at SS (0.63 V, 100 C) with OCV, and hold
+also at FF.
 
-================================== ===============================================
-target                             value
-================================== ===============================================
-core_clk, hclk, scan_clk periods   1142 ps, 5.0 ns, 10 ns
-setup uncertainty                  35 ps on core_clk and scan_clk, 150 ps on hclk
-hold uncertainty                   8 ps
-derates                            5% on cells and nets, 10% on the SRAM views
-port budgets, drivers and loads    section 14.3
-insertion delay at unscheduled     at most 350 ps
+================================ ============================= ===============================
+target                           value                         final layout (run 12)
+================================ ============================= ===============================
+core_clk, hclk, scan_clk periods 1142 ps, 5.0 ns, 10 ns        setup +51.6 ps at SS in func,
+                                                               +1,041.3 ps in shift
+setup uncertainty                35 ps on core_clk and         as constrained
+                                 scan_clk, 150 ps on hclk
+hold uncertainty                 8 ps                          hold +7.6 ps at FF in func and
+                                                               shift
+derates                          5% on cells and nets, 10% on  as constrained
+                                 the SRAM views
+port budgets, drivers and loads  section 14.3                  every interface met, worst
+                                                               +138.5 ps (``ni_tx_ready``)
+insertion delay at unscheduled   at most 350 ps                293.7 ps latest, 278.6 ps mean
 core_clk flops
-skew among unscheduled flops       at most 80 ps
-scheduled offsets                  within 150 ps of nominal and 20 ps of plan
-hold buffers                       under 10% of cell area
-SLVT cells                         at most 25% of cells, LVT unrestricted
-outline                            1.2:1, wider than tall, at 53% utilisation
-edges                              hop engine west, network interface north, DMA
-                                   south, AHB-Lite east
-layers                             signals M1 to M7 with a third of M7 reserved,
-                                   M8 and M9 for power
-static IR drop                     at most 3% per rail with the macro powers of
-                                   section 12.7
-clover MAC cycles                  cycles per site times lanes at most 72
-egress latency                     at most 7 cycles
-macro area                         at least 13,246 um2
-================================== ===============================================
+skew among unscheduled flops     at most 80 ps                 33.5 ps
+scheduled offsets                within 150 ps of nominal and  -78.7 ps (plan -80), -54.9 ps
+                                 20 ps of plan                 (plan -60)
+hold buffers                     under 10% of cell area        5.01% (510.8 um2)
+SLVT cells                       at most 25% of cells, LVT     4.6% (2,856 of 61,979)
+                                 unrestricted
+outline                          1.2:1, wider than tall, at    1.200:1, 54.0% placed
+                                 53% utilisation
+edges                            hop engine west, network      every pin on its side
+                                 interface north, DMA south,
+                                 AHB-Lite east
+layers                           signals M1 to M7 with a third no net above M7, and no M7
+                                 of M7 reserved, M8 and M9 for shape in the band
+                                 power
+static IR drop                   at most 3% per rail with the  2.13% VDD, 2.19% VSS
+                                 macro powers of section 12.7
+clover MAC cycles                cycles per site times lanes   36 x 2 = 72
+                                 at most 72
+egress latency                   at most 7 cycles              6 cycles
+macro area                       at least 13,246 um2           13,246.8 um2
+die area                         at most 44,200 um2            44,181.4 um2
+================================ ============================= ===============================
 
 The locked sign-off limits hold the periods, uncertainties, port budgets,
 the driver and load of every port, the 3% drop, the layer limit, the macro
-powers and the last three goals. The project's own scripts measure what the
+powers and the last four goals. The project's own scripts measure what the
 sign-off command does not. These are utilisation, aspect ratio, insertion
 delay and skew at unscheduled flops, planned against achieved offsets,
 hold-buffer area, the SLVT share, the M7 band, pin edges and scan chains.
 Run 4 passed the floorplan and scan check on its 9 targets, the early
 sign-off items and the equivalence of the placed netlist with the RTL, a
-proof that leaves the RTL's unknown values free. Run 11, on the routed
-layout, passed every own check (with the SLVT share added to the
-floorplan check) and the whole sign-off in both modes at SS, TT and FF:
-setup +77.9 ps at SS, hold +8.6 ps at FF, drop 2.12% and 2.19%; the
-README's table of targets gives each figure.
+proof that leaves the RTL's unknown values free. Run 12, the final
+layout, passed every own check and the whole sign-off in both modes at
+SS, TT and FF, with setup +51.6 ps at SS, hold +7.6 ps at FF and a drop
+of 2.13% and 2.19%.
+Its thinnest hold margin lies on a write-data pin of u_even0, whose
+timing view is typical only, so that figure is an estimate. The README's
+table of targets gives each figure with its run.

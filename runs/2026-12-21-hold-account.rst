@@ -133,27 +133,28 @@ total                                7,309   510.8     5,462  1.34       about 7
 5 What sets the other classes
 =============================
 
-The worst pin of each class was timed at FF (``build/orsay_hxe/
-hold_report.txt``). The causes below are not under the flow's control,
-so the layout was left as it is.
+The worst pin of each class was timed at FF on run 12's final database
+(``build/orsay_hxe/hold_report.txt``). The causes below are not under
+the flow's control, so the layout was left as it is.
 
-- Input ports: the budget's minimum input delay is 0 from the mean
-  arrival at the registers (185 ps at FF), and the port registers along
-  the die's edges hang at the ends of the tree. At
-  ``u_dma.skid_data[253]`` the capture clock arrives at 203.6 ps, 36 ps
-  after the reference, so about 50 ps must be added before the 5.9 ps
-  library hold, the 8 ps uncertainty and the 10 ps aim are met.
+- Input ports: the budget's minimum input delay is 0 from the reference
+  register's arrival, and the port registers along the die's edges hang
+  at the ends of the tree. At ``u_dma.head_data[9]`` the reference
+  arrives at 168.5 ps and the capture clock at 203.1 ps, 34.6 ps later,
+  so about 50 ps must be added before the 5.9 ps library hold, the 8 ps
+  uncertainty and the 10 ps aim are met.
 - SRAM inputs: the macro's hold is 55 ps (50 ps and the 10% check
   derate). At ``u_even0``'s write data the staging flop launches at
-  171.8 ps and the macro captures at 202.4 ps, the 5% derate spreading
-  two arrivals that are both within 3 ps of the mean. With 8 ps of
-  uncertainty and the 10 ps aim, about 67 ps must be found against a
-  clock to output of about 36 ps, so two or three delay cells a pin. The
-  plan's estimate used ideal clocks, without that spread.
+  171.8 ps and the macro captures at 203.0 ps (9.5 ps of it given back
+  by CRPR), the 5% derate spreading two arrivals that are both within
+  3 ps of the mean. With 8 ps of uncertainty and the 10 ps aim, about
+  65 ps must be found against a clock to output of about 36 ps, so two
+  or three delay cells a pin. The plan's estimate used ideal clocks,
+  without that spread.
 - Register to register: copies between registers behind different clock
   gates with nothing in between, such as the clover engine's captured
-  rows into ``u_clover.active_vector`` (launch 169.5 ps, capture
-  198.4 ps at FF).
+  rows into ``u_clover.active_vector`` (launch 170.2 ps, capture
+  198.4 ps at FF, 9.5 ps of CRPR).
 
 Most of the cells are HB1xp67 (4,548 of 7,309), the smallest delay cell,
 where a pin needs little more than one cell's delay.
@@ -218,8 +219,8 @@ excerpt (``flow/signoff_excerpt.py``):
 The faults of the three own checks that run at every sign-off were
 caught. Against run 11, setup at SS fell from +77.9 to +51.6 ps, hold at
 FF from +8.6 to +7.6 ps (both modes, at ``u_even0``'s write data, an
-estimate on the SRAM's typical view), power from 76.2 to 76.16 mW and
-the drop stayed at 2.13% and 2.19%. The RTL check of the final netlist
+estimate on the SRAM's typical view), power from 76.2 to 76.16 mW, and
+the drop went from 2.12% to 2.13% on VDD and stayed at 2.19% on VSS. The RTL check of the final netlist
 left 321 of 48,200 compare points in the clover lanes to 20,000 random
 cycles (325 in run 11), so it is not a full proof. The clock report gave 278.6 ps mean
 and 293.7 ps latest insertion and 33.5 ps of skew at SS, offsets of
