@@ -11,11 +11,17 @@ Orsay-HXE integration notes
 =======
 
 Orsay-HXE is hardened as one flat block, ``orsay_hxe``, on ASAP7. It runs
-at 875 MHz and holds eleven SRAM macros and about 50,000 placed cells. The
-cell count is an estimate until trial synthesis. The ports, protocols and
-registers are specified in the interface document (*Orsay-HXE port and
-register interface*), and the data formats in the block specification
-(*Orsay-HXE halo-exchange engine*).
+at 875 MHz and holds eleven SRAM macros. The final layout of run 12
+(commit ``313acd2``) has 61,979 placed cells with 10,194.4 um2 of cell
+area, clock and hold buffers included, as its sign-off report gives them.
+The ports, protocols and registers are specified in *Orsay-HXE port and
+register interface*, and the data formats in *Orsay-HXE halo-exchange
+engine*.
+
+The as-built figures in these notes were printed by ``make
+integration-report`` (``flow/report_integration.tcl``) from that layout at
+SS, TT and FF, unless a figure names another source. The same target
+gives them again for any later layout.
 
 The macros are listed below.
 
@@ -27,14 +33,21 @@ fakeram_256x128    3     16.72 x 84     clover inverses
 fakeram_256x64     4     16.72 x 42     halo buffer
 ================== ===== ============== ===========================
 
-The macros cover 13,247 um2. With about 7,400 um2 of cells at 53%
-utilisation, the core is about 216 x 180 um (1.2:1, wider than tall), with
-a margin of 2.16 um to the die edge. These sizes are planned. The outline is
-fixed at RTL freeze from the trial placement's cell area.
+The macros cover 13,246.8 um2. The outline was fixed at RTL freeze from
+9,209.1 um2 of synthesized cells, each register counted at the size of its
+scan twin, at 53% utilisation and 1.2:1. The die and the core of run 12
+are given below in die coordinates.
+
+====== ================ ================= ===================
+area   lower left (um)  upper right (um)  size (um)
+====== ================ ================= ===================
+die    0, 0             229.824, 192.240  229.824 x 192.240
+core   2.160, 2.160     227.664, 190.080  225.504 x 187.920
+====== ================ ================= ===================
 
 The macros have typical Liberty views only, which the constraints derate by
-10% each way. Every timing figure that rests on them, including those of
-the hand-off views, is an estimate.
+10% each way. Every timing and power figure that rests on them, including
+those of the hand-off views, is an estimate.
 
 2 Clocks
 ========
@@ -53,12 +66,43 @@ scan_clk   10 ns   100 MHz   both muxes            tester, scan shift only
 ========== ======= ========= ===================== ================================
 
 The block is timed with a setup uncertainty of 35 ps on core_clk and
-150 ps on hclk, and a hold uncertainty of 8 ps on both. The core_clk tree
-has at most 350 ps of insertion delay and at most 80 ps of skew at the
-unscheduled flops, at the slow corner. Both are planned targets, measured
-after clock tree synthesis. Two groups inside the block run early by
-plan: the clock pins of the three clover macros (-80 ps) and the gather's
-address loop (-60 ps). No port register carries an offset.
+150 ps on hclk, and a hold uncertainty of 8 ps on both.
+
+The insertion delay from each clock port to the register clock pins of
+run 12 is listed below, for the parent's balancing. Each figure is the
+mean of the early and the late arrival at a pin, on extracted wires. The
+unscheduled flops are those of no schedule group. The first registers of
+an interface are those that its inputs reach, and its last registers those
+that drive its outputs (*Orsay-HXE halo-exchange engine*, section 14.3).
+``scan_clk`` is given in shift mode, where it drives both trees.
+
+======== ================================ ====== ===================== ====== =====================
+clock    sinks                            count  SS (ps)               TT     FF (ps)
+                                                 min, mean, max        mean   min, mean, max
+======== ================================ ====== ===================== ====== =====================
+core_clk unscheduled flops                15,161 260.3, 278.6, 293.7   217.2  170.1, 185.0, 195.9
+core_clk hop engine, first registers      280    269.8, 279.4, 281.4   220.1  181.6, 189.1, 191.1
+core_clk hop engine, last registers       133    261.4, 282.8, 284.3   220.1  178.7, 187.5, 188.7
+core_clk network interface, first         218    263.8, 268.5, 271.8   208.4  172.6, 176.3, 183.5
+         registers
+core_clk network interface, last          227    261.0, 270.9, 284.3   213.2  178.3, 182.5, 188.8
+         registers
+core_clk DMA, first registers             535    277.8, 284.0, 285.4   221.3  186.8, 188.5, 189.8
+core_clk DMA, last registers              3      261.4, 267.1, 278.5   211.2  178.7, 181.9, 188.1
+hclk     flops                            153    166.1, 167.5, 168.9   129.3  107.2, 108.6, 109.8
+hclk     AHB-Lite, first registers        138    166.1, 167.5, 168.9   129.3  107.2, 108.5, 109.8
+hclk     AHB-Lite, last registers         34     166.5, 167.6, 168.9   129.4  107.7, 108.6, 109.8
+scan_clk flops of the core_clk tree       15,161 303.2, 321.6, 336.7   250.6  198.4, 213.2, 224.1
+scan_clk flops of the hclk tree           153    309.8, 311.1, 312.6   243.2  206.3, 207.6, 208.9
+scan_clk first flops of the chains        19     303.4, 319.8, 327.8   248.9  205.7, 211.6, 217.5
+scan_clk last flops of the chains         19     306.6, 320.5, 330.1   250.0  206.2, 212.8, 220.1
+======== ================================ ====== ===================== ====== =====================
+
+No port register is in a schedule group. Two groups inside the block run
+early by design. The clock pins of the three clover macros arrive 78.7 ps
+before the mean at SS (80 ps planned), and the gather's address loop
+54.9 ps before it (60 ps planned), as ``make clock-report`` gives them for
+run 12.
 
 hclk and core_clk must be treated as asynchronous at all levels. Inside
 the block they meet only in the configuration and status snapshots, which
@@ -66,36 +110,37 @@ cross through 2-stage synchronisers. Those paths carry a maximum delay of
 one core_clk period and no hold check. A parent that times the block flat
 keeps the two clocks asynchronous and these constraints in force.
 
-core_clk must run while ``core_rst_n`` is low, and hclk while
-``ahb_hresetn`` is low, because both resets act synchronously.
-
 3 Resets
 ========
 
-``core_rst_n`` may fall and rise at any time. It feeds only the core
-domain's 2-stage synchroniser (``u_core_reset_sync``), whose output is the
-synchronous reset of the core logic, and the path to it is timed with a
-maximum delay of one core_clk period. It must stay low for at least
-32 core_clk cycles with core_clk running (about 37 ns). That is more than
-seven hclk cycles, so the hclk domain sees the core reset through its
-synchroniser and restarts the configuration transfer. When ``ahb_hresetn``
-is also low for at least two hclk cycles while ``core_rst_n`` is low, as at
-power-up, the hclk domain restarts the transfer by its own reset. Then
-``core_rst_n`` needs to stay low for only 4 core_clk cycles, and the two
-resets may be released in either order.
+Each clock domain has its own reset, and both act synchronously inside the
+block, so each clock must run while its reset is low. The table below gives
+what the level above must provide.
 
-``ahb_hresetn`` follows AMBA. The fabric releases it synchronously to
-hclk, from an hclk register and within the AHB-Lite port budget
-(section 5). It must stay low for at least two hclk cycles. The block uses
-it directly as the synchronous reset of the hclk domain, so the slave
-serves a transfer in the first cycle after the release. Only its copy for
-the core domain passes a synchroniser.
+=============== ========= ======================================= =====================
+reset           domain    assertion and release                   low for at least
+=============== ========= ======================================= =====================
+``core_rst_n``  core_clk  at any time, asynchronous to core_clk.  32 core_clk cycles
+                          It enters only the 2-stage synchroniser (about 37 ns)
+                          ``u_core_reset_sync``, within a
+                          maximum delay of one core_clk period.
+``ahb_hresetn`` hclk      released synchronously to hclk, from an 2 hclk cycles
+                          hclk register of the fabric and within
+                          the AHB-Lite budget (section 5)
+=============== ========= ======================================= =====================
+
+The 32 cycles of ``core_rst_n`` exceed seven hclk cycles, so the hclk
+domain sees the core reset through its synchroniser and restarts the
+configuration transfer. When ``ahb_hresetn`` is also low for at least two
+hclk cycles while ``core_rst_n`` is low, as at power-up, ``core_rst_n``
+needs to stay low for only 4 core_clk cycles, and the two resets may be
+released in either order.
 
 Either reset may be applied alone, at any time and in mid-traffic. What
-each does at the ports is given in the interface document, section 9. A
-core reset restarts the egress and ingress exchange parities and the
-hop-sum beat count at 0, which the neighbouring units must follow
-(section 9).
+each does at the ports, and what a transfer offered in the first cycle
+after it meets, is specified in *Orsay-HXE port and register interface*,
+section 9. The rules that a core reset sets for the neighbouring units are
+given in section 9.
 
 4 Scan
 ======
@@ -114,14 +159,26 @@ shift  1           1         scan_clk through both clock muxes
 gates and holds the chip enable of each SRAM low. Both must be held low in
 functional operation.
 
-Every flop is scanned, in 18 core_clk chains (``scan_in[17:0]`` to
-``scan_out[17:0]``) and one hclk chain (bit 18). Each chain holds at most
-1,000 flops, so one load takes at most 1,000 shift cycles (10 us at
-100 MHz). The chains are stitched by placement after the first global
-placement, so that neighbours in a chain share a branch of the clock tree.
-The registers of the gather's address loop form one contiguous segment,
-and no chain ends on the first stage of a synchroniser. The chain lengths
-are known after stitching.
+Every flop is scanned. The chains of run 12 are listed below, from the
+flow's chain list (``build/orsay_hxe/3_scan_chains.txt``), which the report
+holds against the final layout (the flop count, and the first and last
+flop that each pair of scan ports reaches in shift mode).
+
+====== ==================================== ======== ==================================
+chains ports                                clock    flops
+====== ==================================== ======== ==================================
+0-17   ``scan_in[k]`` and ``scan_out[k]``   core_clk 843 each, 844 in chains 1, 5, 8,
+                                                     12 and 16 (15,179 in all)
+18     ``scan_in[18]`` and ``scan_out[18]`` hclk     153
+====== ==================================== ======== ==================================
+
+The longest chain takes 844 shift cycles to load, 8.44 us at 100 MHz. The
+chains are stitched by placement after the first global placement. Once
+the clock tree is built, the flops between the first and the last of each
+chain are reordered by leaf clock net, so that most neighbours in a chain
+share a leaf net. The registers of the gather's address loop form one
+contiguous segment, and no chain ends on the first stage of a
+synchroniser.
 
 No SRAM is read or written while ``scan_en`` is high, so shifting keeps the
 memory contents. A capture cycle (``scan_mode`` high, ``scan_en`` low) can
@@ -139,100 +196,131 @@ registers.
 
 The budgets below are the specification's limits. Each is the input delay
 and the output delay at the block's pins, counted from the mean clock
-arrival at the block's unscheduled registers of that clock. The minimum
-delay is 0 for every port. Each input is driven by a BUFx2 cell
-(``BUFx2_ASAP7_75t_L``) and each output drives 5 fF. The budgets apply in
-functional mode only.
+arrival at the block's unscheduled registers of that clock (section 2).
+The minimum delay is 0 for every port. Each input is driven by a BUFx2
+cell (``BUFx2_ASAP7_75t_L``) and each output drives 5 fF. The budgets of
+the four interfaces apply in functional mode. In shift mode the tester
+drives the inputs and samples the outputs 2.0 ns after the mean arrival of
+``scan_clk``.
 
-The last two columns give the time left to the block, one period less the
-setup uncertainty and the budget. Input paths also lose the capture flop's
-setup (about 25 ps) and output paths the launch flop's clock-to-output
-(about 70 ps), both under the 5% derate.
+The table gives each interface with its worst setup slack at SS and its
+worst hold slack at FF in run 12, on extracted wires, for the input and
+the output paths.
 
-================== ====== ======== ============= ============ ==============
-interface          edge   clock    input and     left to the  after setup or
-                                   output delay  block        clock-to-output
-================== ====== ======== ============= ============ ==============
-hop engine         west   core_clk 515 ps        592 ps       about 540 ps in,
-                                                              about 495 ps out
-network interface  north  core_clk 625 ps        482 ps       about 435 ps in,
-                                                              about 390 ps out
-DMA                south  core_clk 460 ps        647 ps       about 590 ps in,
-                                                              about 550 ps out
-AHB-Lite           east   hclk     2.5 ns        2.35 ns      about 2.2 ns
-================== ====== ======== ============= ============ ==============
+================== ====== ======== ======== ================== ===============
+interface          edge   clock    budget   setup at SS (ps)   hold at FF (ps)
+                                            in, out            in, out
+================== ====== ======== ======== ================== ===============
+hop engine         west   core_clk 515 ps   +227.8, +262.8     +13.0, +45.4
+network interface  north  core_clk 625 ps   +136.8, +146.8     +16.5, +20.7
+DMA                south  core_clk 460 ps   +335.9, +318.8     +19.3, +104.5
+AHB-Lite           east   hclk     2.5 ns   +1788.0, +2127.5   +24.7, +51.2
+scan, in shift     south  scan_clk 2.0 ns   +7718.8, +7645.9   +15.7, +48.2
+================== ====== ======== ======== ================== ===============
 
-Each port is registered, and its register is placed at the pin with no
-scheduled offset. No combinational path runs from an input port to an
-output port. The parent must deliver core_clk to its own interface
-registers at the block's mean arrival (at most 350 ps of insertion delay,
-planned). Any skew between the two counts against the parent's share of
-the period. With a minimum delay of 0, the block closes hold on inputs
-that change no earlier than its mean clock arrival. The parent closes hold
-on the block's outputs on the same assumption.
+These slacks take the reference register's clock arrival on the side
+that is worse for the check (the early arrival for the setup of an output,
+the late one for its hold), with pessimism removal on the part of the tree
+that it shares with the other register. The sign-off command takes the
+arrival on the other side, so it reads more on the outputs. In run 12 it
+gives +174.5 ps of output setup at SS on ``ni_send_ready`` and +40.3 ps of
+output hold at FF on ``ni_tx_data[115]``, each more than the table gives
+for the network interface's outputs.
+
+Each port is registered, and no port register carries a scheduled offset.
+No combinational path runs from an input port to an output port. The
+parent must deliver core_clk to its own interface registers at the
+block's mean arrival at the unscheduled flops (section 2). Any skew
+between the two counts against
+the parent's share of the period. With a minimum delay of 0, the block
+closes hold on inputs that change no earlier than its mean clock arrival.
+The parent closes hold on the block's outputs on the same assumption.
 
 ``core_rst_n`` has no budget, only the maximum delay of section 3. The scan
-ports carry no functional path. In shift mode the tester drives the
-inputs and samples the outputs 2.0 ns after the mean arrival of
-``scan_clk``.
+ports carry no functional path. In functional mode they are timed with the
+DMA budget, and bit 18 with the AHB-Lite budget, so that every endpoint is
+constrained.
 
 6 Pins
 ======
 
 The pins are placed by interface on the edges below. West and east pins
-are on M6, which passes over the macros that stand against those edges.
-North and south pins are on M5.
+are on M6, which passes over the macros that stand against those edges,
+and north and south pins on M5. The table gives the pins of run 12, with
+the centres of the first and the last pin of each group along its edge
+(y on the west and east edges, x on the north and south edges, in die
+coordinates).
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 8 44 12
+   :widths: 36 8 8 28 10
 
    * - Ports
      - Edge
-     - Position
+     - Layer
+     - Centres (um)
      - Pins
    * - ``hop_*``
      - west
-     - along the edge
-     - 260
+     - M6
+     - 2.192 to 145.936
+     - 261
    * - ``ni_rx_*``, ``ni_halo_credit``
      - north
-     - from the west end to the east edge of the M7 band, north of the
-       halo bank
+     - M5
+     - 0.780 to 151.404
      - 259
-   * - ``ni_tx_*``, ``ni_send_*``
+   * - ``ni_tx_*``, ``ni_send_*``, ``ni_core_reset``
      - north
-     - from the west edge of the band to the east end, north of the even
-       spinor bank
-     - 260
+     - M5
+     - 77.388 to 190.956
+     - 261
    * - ``dma_*``, ``core_clk``, ``core_rst_n``, ``scan_*``
      - south
-     - within the band's extent
+     - M5
+     - 77.388 to 152.460
      - 311
    * - ``ahb_*``, ``hclk``
      - east
-     - along the edge
+     - M6
+     - 1.040 to 191.120
      - 84
 
-The positions inside each range are set by the pin placer and stated in the
-block's LEF.
+The closest pins stand two tracks apart, 0.096 um on M5 (track pitch
+0.048 um) and 0.128 um on M6 (track pitch 0.064 um). The position of each
+of the 1,176 signal pins is stated in the block's LEF.
 
 7 Routing layers and the M7 band
 ================================
 
-The block routes signals on M1 to M7 and carries power only on M8 and M9.
-The clock trees are routed on M5 and M6 with double width.
+The block routes signals on M2 to M7, with the cell pins on M1, and
+carries power only on M8 and M9. The clock trees are routed on M5 and M6
+with double width.
 
 The node's torus bus passes over the block on M7. One third of the M7
 tracks is reserved for it as a vertical band over the middle third of the
-core width. The band runs from one third to two thirds of the core width,
-measured from the core's west edge, over the full height of the die. At the
-planned core width of 216 um it is about 72 um wide (x from about 74 um to
-146 um in die coordinates) and holds about 1,125 M7 tracks at the 64 nm
-pitch. The block places no M7 wire and no via to M7 (V6 or V7) in the band.
-The block's LEF is to leave the band open on M7 and obstruct M7 elsewhere
-(planned, since the hand-off views are not yet built). The parent may route
-the torus bus on M7 inside the band only.
+core width, over the full height of the die. The band of run 12 is
+listed below in die coordinates.
+
+=============================== ===============================
+item                            run 12
+=============================== ===============================
+x                               77.328 to 152.496 um
+y                               0 to 192.240 um
+width                           75.168 um, a third of the core
+M7 tracks in the band           1,175 of 3,591 (32.7%), at the
+                                64 nm pitch
+nearest M7 supply straps        x = 70.696 um and 156.360 um
+=============================== ===============================
+
+The block places no M7 wire and no via to M7 (V6 or V7) in the band, and
+the floorplan check found no M7 shape there in the final layout of run 12.
+The parent may route the torus bus on M7 inside the band only. The
+abstract LEF (section 10) obstructs M7 west and east of the band and
+leaves the band open, so a parent that places the block from the LEF
+sees the band free for the bus. On the views of run 12 the views check
+found no shape of the LEF on M7, V6 or V7 in the band (``band_open``,
+section 10.4).
 
 No macro stands in the band. M7 is vertical, so the band removes vertical
 capacity only. Buses that cross it east to west use M6, M4 and M2, and
@@ -241,12 +329,37 @@ vertical routes inside it use M5 and M3.
 8 Power
 =======
 
+The block has one supply pair, VDD and VSS, in one voltage domain, so both
+rails carry the same current. Its power on the testbench's sustained
+workload is listed below for run 12. Every pin takes the activity that the
+sign-off command drew from that workload on the final netlist (3.87 us,
+without cell delays, so glitches are not counted), and each corner has its
+own libraries and extracted wires. The SRAMs have typical views only, so
+their Liberty power is the same at every corner. As at sign-off, a stated
+power of 4 mW for each 64x256 and 256x128 macro and 2 mW for each 256x64
+(36 mW in all) is added to it. Every total is therefore an estimate.
+
+=========================== ========= ========= =========
+item                        SS        TT        FF
+=========================== ========= ========= =========
+supply (V)                  0.63      0.70      0.77
+sequential cells (mW)       5.04      5.74      7.48
+combinational cells (mW)    3.02      3.00      3.91
+clock tree (mW)             2.40      2.55      3.40
+SRAMs, Liberty (mW)         29.06     29.08     29.11
+SRAMs, stated (mW)          36.00     36.00     36.00
+total (mW)                  75.53     76.37     79.89
+current in each rail (mA)   119.9     109.1     103.8
+=========================== ========= ========= =========
+
+At TT the sign-off command gives 76.16 mW for run 12 from the same
+activity.
+
 8.1 Grid
 --------
 
-The block has one supply pair, VDD and VSS, in one voltage domain. The grid
-is listed below from the cells up. The values are the flow's power grid
-settings.
+The grid is listed below from the cells up. The values are the flow's
+power grid settings.
 
 ====== ========== ========== ========== ======================================
 layer  direction  width (um) pitch (um) extent
@@ -264,39 +377,52 @@ through via stacks, and the M5, M6, M7, M8 and M9 layers are joined at
 their crossings. The macros' supply pins are M4 rails, joined to the M5
 straps that pass over them. In the band the M7 straps and their V6 and V7
 vias stop at the band's edges. The M5 and M6 straps run through it, so the
-cells under the band are fed sideways on M6 from both edges, over at most
-half the band width (36 um, planned). The parent connects to the block's
-supply pins on M9.
+cells under the band are fed sideways on M5 and M6 from the nearest M7
+straps, 85.664 um apart in run 12 (section 7). The parent connects to the
+block's supply pins on M9.
 
 8.2 Static IR drop
 ------------------
 
-The static drop is at most 3% per rail (the specification's limit). It is
-analysed at the workload's power, with 4 mW for each 64x256 and 256x128
-macro and 2 mW for each 256x64 (36 mW for the eleven macros), and with the
-cell power from the workload's activity.
-
 The block is assumed to be fed by VDD and VSS bumps on M9, at a pitch of
 50 um for each net and staggered. VSS bumps lie on a 50 um square grid
 centred on the die. VDD bumps lie on the same grid shifted by 25 um in x
-and y. Each bump feeds the M9 strap of its net nearest to it; the M9
+and y. Each bump feeds the M9 strap of its net nearest to it. The M9
 straps of each net stand 7.2 um apart, so that strap is at most 3.6 um
-away in x. At the die of 229.824 x 192.240 um this gives 16 VDD
-and 15 VSS bumps. A bump pad is taken as 16 um across, so it meets its
-strap over 16 um of the strap's length; the drop analysis models that
+away in x. At the die of 229.824 x 192.240 um this gives 16 VDD and 15
+VSS bumps. A bump pad is taken as 16 um across, so it meets its strap
+over 16 um of the strap's length, and the drop analysis models that
 contact as five feed points 4 um apart on the strap's centre line.
 ``flow/bump_sources.py`` derives the points from the M9 straps of the
 final DEF and writes them to ``signoff/orsay_hxe.sources.toml``, which
-the sign-off configuration includes. At the
-typical supply of 0.7 V the limit is 21 mV, and the macros alone draw about
-51 mA, or 3.2 mA for each VDD bump.
+the sign-off configuration includes.
 
-The 3% covers the drop inside the block, from the bumps to every cell and
-macro pin. Drops add across the levels of the hierarchy, so the node's
-supply budget must give this block 3% of each rail and hold the drop up to
-the bump positions within the remainder. A level above that feeds the block
-more sparsely than this pattern must repeat the analysis with its own feed
-points.
+The specification limits the static drop to 3% per rail (*Orsay-HXE
+halo-exchange engine*, sections 12.7 and 15), and the drops of the block
+and of the level above add. The sign-off command analyses the block's drop
+at TT (0.7 V, where 3% is 21 mV) at the workload's power, with these feed
+points. Its results for run 12 are listed below with the share of the 3%
+that the block takes and the part left to the level above. They rest on
+the SRAMs' stated power and are estimates.
+
+====== ========= ========= ================ ========================
+rail   drop (%)  drop (mV) share of the 3%  left to the level above
+====== ========= ========= ================ ========================
+VDD    2.13      14.9      71.1%            0.87%, 6.1 mV
+VSS    2.19      15.3      72.9%            0.81%, 5.7 mV
+====== ========= ========= ================ ========================
+
+The node's supply must therefore hold its own drop, up to the bump
+positions, within the last column. The workload's current at TT
+(section 8) comes to about 6.8 mA for each VDD bump and 7.3 mA for each
+VSS bump.
+
+The drop was analysed at TT only. At SS the workload draws 10% more
+current from a supply 10% lower, so the same grid would drop about 2.6% on
+VDD and 2.7% on VSS, which would leave the level above about 0.4% and
+0.3% (estimate in proportion to the current, not analysed). A level above
+that feeds the block more sparsely than this pattern must repeat the
+analysis with its own feed points.
 
 9 Neighbouring units
 ====================
@@ -304,33 +430,34 @@ points.
 9.1 Network interface
 ---------------------
 
-The network interface must keep the exchange credit rule below, because the
-halo buffer holds one exchange only.
+The halo buffer holds one exchange, so the network interface must keep the
+exchange credit rule. It holds one credit after each core reset of the
+block and delivers the ingress flits of an exchange only while it holds the
+credit. It spends the credit on the first flit of the exchange and regains
+it in the cycle in which ``ni_halo_credit`` is high, from which it may
+offer the next exchange. It must never offer a flit of an exchange after
+that exchange's credit has come back, repeats included. The credit
+handshake, and what the block does with a flit that breaks the rule, are
+specified in *Orsay-HXE port and register interface*, sections 4.4, 8.4
+and 8.5.
 
-- It delivers the ingress flits of one exchange at a time, and only while it
-  holds the exchange credit. It spends the credit on the first flit of an
-  exchange and regains it when ``ni_halo_credit`` is high. It may offer the
-  next exchange from the cycle of that pulse.
-- It holds one credit after each core reset of the block. The block tells
-  it by ``ni_core_reset``, which is high while the block's core is in reset
-  or not yet configured: on its rise the network interface discards the
-  queued flits of the exchange in progress and the partial send it was
-  receiving, and regains the credit.
-- It must not offer a flit of the next exchange before the credit. Such a
-  flit carries the wrong parity and is dropped, so that exchange cannot end
-  unless the flit is offered again.
-- It must not offer a flit of an exchange after that exchange's credit has
-  come back. A repeat one exchange late is dropped, but a repeat two
-  exchanges late carries the expected parity and is taken as data.
-- Repeats within an exchange are allowed. They are dropped and counted in
-  ``ERR_DUPLICATE``.
+``ni_core_reset`` is high while the block's core is in reset or not yet
+configured. On its rise the network interface abandons the send and the
+exchange in progress and holds one credit again (the same document,
+section 9.1). The block then counts exchanges from 0 for its egress and
+ingress parities, so every engine that exchanges halos with it must
+restart its count too. When ``ni_core_reset`` rises, the node therefore
+abandons the application on every engine that takes part in it and
+restarts them together, since the flits of the abandoned exchange are lost
+on every link.
 
 A flit is routed by its slot index. The sender's flit already carries the
 slot of the receiving block, so the network interface forwards bits 208:200
 (slot index and parity) unchanged. The receiving block expects the
-half-spinor multiplied by its link matrix (specification, section 2.1),
-which takes place outside this block. The table below gives the neighbour
-that receives each slot range (specification, sections 2.1 and 2.2).
+half-spinor multiplied by its link matrix (*Orsay-HXE halo-exchange
+engine*, section 2.1), which takes place outside this block. The table
+below gives the neighbour that receives each slot range (the same
+document, sections 2.1 and 2.2).
 
 ========= ==================
 slots     sent to neighbour
@@ -345,14 +472,6 @@ slots     sent to neighbour
 128-159   -t
 ========= ==================
 
-The block counts exchanges from core reset for its egress and ingress
-parities. Each engine that exchanges halos with this one must therefore
-restart its count when this block leaves core reset. When ``ni_core_reset``
-rises, the node abandons the application on every engine that takes part
-in it and restarts them together, since the flits of the abandoned exchange
-are lost on every link. A core reset also ends a send early, so the network
-interface discards the flits of a send that has fewer than 160.
-
 9.2 Hop engine
 --------------
 
@@ -360,43 +479,201 @@ The block counts hop-sum beats from core reset and has no framing signal,
 so the hop engine restarts at beat 0 of site 0 whenever ``hop_core_reset``
 rises, and discards the result beats still owed. The merge itself waits
 until the clover engine has read a site of the previous application before
-it writes that site again (interface document, section 8.6). ``BOUNDARY_SIGN`` is taken
-at the first beat of each application (interface document, section 8.7).
+it writes that site again (*Orsay-HXE port and register interface*,
+section 8.6). ``BOUNDARY_SIGN`` is taken at the first beat of each
+application (the same document, section 8.7).
 
 9.3 DMA
 -------
 
-The DMA port has no completion signal and needs none: a send, and each
+The DMA port has no completion signal and needs none. A send, and each
 site's clover reads, wait until every DMA write to their bank accepted
-before them has reached it (interface document, section 8.6). The DMA
-engine writes a site's clover words for the next application only after
-that site's first result beat of the current one.
+before them has reached it (*Orsay-HXE port and register interface*,
+section 8.6). The DMA engine writes a site's clover words for the next
+application only after that site's first result beat of the current one.
 
 10 Hand-off views
 =================
 
-``make views`` writes the views that the level above reads, into
-``build/orsay_hxe/views/``:
+``make views`` writes the views that the level above reads into
+``build/orsay_hxe/views/``, from the final layout. They are listed below.
 
-============================ ==================================================
-file                         content
-============================ ==================================================
-``orsay_hxe.gds``            the merged layout; the SRAMs are empty cells, as
-                             the kit ships no layout of them
-``orsay_hxe.lef``            abstract of the block: outline, pins, and the
-                             obstructions of the layers it occupies
-``orsay_hxe.v``              the final netlist, without taps and fill
-``orsay_hxe_SS.lib``,        timing models at SS, TT and FF, extracted from
-``_TT.lib``, ``_FF.lib``     the final layout, each corner in a session of
-                             its own
-``orsay_hxe_SS.spef`` ...    the block's parasitics at each corner
-``orsay_hxe_func.sdc``,      the constraints of the two modes
-``orsay_hxe_shift.sdc``
-============================ ==================================================
+============================== =================================================
+file                           content
+============================== =================================================
+``orsay_hxe.gds``              the merged layout; the SRAMs are empty cells, as
+                               the kit ships no layout of them
+``orsay_hxe.lef``              abstract of the block: outline, pins, supply
+                               pins on M9, and every layer in use obstructed
+                               over the die, with the M7 band left open
+``orsay_hxe.v``                the final netlist, without taps and fill
+``orsay_hxe_SS.spef``,         the block's parasitics for each corner
+``_TT.spef``, ``_FF.spef``
+``orsay_hxe_func.sdc``,        the constraints of each mode as timed on the
+``orsay_hxe_shift.sdc``        final layout (section 10.1)
+``orsay_hxe_SS.lib``,          timing models of the functional mode at each
+``_TT.lib``, ``_FF.lib``       corner (section 10.2)
+``orsay_hxe_shift_SS.lib``,    timing models of the shift mode at each corner
+``_TT.lib``, ``_FF.lib``       (section 10.3)
+============================== =================================================
 
-The timing models are written from the functional constraints without
-their driving cell on the inputs, so that an arc from an input does not
-carry the driver twice; the level above puts its own drivers on the
-block's pins. Arcs that touch the SRAMs rest on their typical-only views
-and are estimates. The block itself was closed to the port budgets of
-section 5.
+The kit has one set of extraction rules, so the three SPEF files hold the
+same extraction under each corner's name. In the abstract, M7 is
+obstructed west and east of the band of section 7 and open within it, from
+x = 77.328 um to 152.496 um in run 12. Arcs that touch the SRAMs rest on
+their typical-only views and are estimates. The block itself was closed to
+the port budgets of section 5.
+
+10.1 Constraints
+----------------
+
+Each SDC view is written by the layout timer from the final netlist and its
+extracted wires, with the three corners loaded and the project's
+constraints read as they are after the tree. The view is plain SDC. It
+sources no script, reads no variable and names no path of the machine, and
+every clock in it is propagated. Each port budget counts from the
+register nearest the block's mean clock arrival at all three corners,
+which the view names as the reference pin of the delay
+(``-reference_pin``). Each view names one such pin for each of its
+clocks.
+
+The reference pins belong to the final netlist, so the views hold for that
+netlist only and are written again with every layout. Sign-off reads one
+corner at a time and may take a neighbouring register as the reference.
+The driving cell of the inputs (``BUFx2_ASAP7_75t_L``) is named without
+its library, so that the views read at every corner.
+
+10.2 Timing models
+------------------
+
+The models are written from the SDC views less the driving cell on the
+inputs. A model would count that cell into every arc from an input, the
+clock's too, and the level above puts its own drivers on the block's
+pins. Each corner is written in a session of its own, because with
+several corners loaded a model takes the slow corner's delays for the
+fast view too, which would hide hold misses at the level above.
+
+The setup and hold arcs of the inputs include the block's 5% derate on its
+own paths. The clock-to-output arcs are nominal delays, which take the
+cell delay derate of the level above. With the block's derate (0.95 early,
+1.05 late) they equal the block's own timing (section 10.4). The level
+above must therefore set no ``-cell_check`` derate on the block's
+instance. The arcs hold no clock uncertainty, which the level above adds
+for its own clocks. Only the minimum period includes the block's.
+
+The level above times the models with its clocks propagated to the
+block's clock pins, from which every arc counts.
+
+10.3 Scan shift at the level above
+----------------------------------
+
+The level above times scan shift from the shift-mode models, not from the
+netlist. The functional models hold no arc from ``scan_clk``, which is
+held low in functional mode. In shift mode every register is clocked from
+``scan_clk`` through the two clock muxes, so its arrivals differ from
+those of either functional clock. In run 12 sign-off measured a mean
+arrival of 319.5 ps for ``scan_clk`` at SS, against 276.9 ps for
+``core_clk``. The shift-mode models give the setup and hold of every input
+and the clock-to-output of every output against ``scan_clk``, the scan
+ports included. The level above can then time its own shift mode at the
+block's pins, without the 61,979 cells of the netlist and their
+parasitics. Hold at FF is the check that binds there, because the block
+closes hold only on inputs that change no earlier than its mean arrival of
+``scan_clk``. The netlist and the SPEF stay in the views for a flat check.
+
+10.4 Check of the views
+-----------------------
+
+``make check-views`` checks the views of the build folder and prints one
+line for each item and a final verdict. It fails on a missing file, a line
+that it cannot read and a missing section. Its items are listed below.
+
+==================== ===========================================================
+item                 requirement
+==================== ===========================================================
+``files``            every view of the table above is present
+``*_parsed``         every line of the LEF, of the netlist's port declarations
+                     and of the six models is read, and each file has its
+                     sections
+``sdc_plain_*``      every command of the view is plain SDC, and every clock,
+                     data port, load and driver is constrained, each clock's
+                     port delays from a reference pin
+``pins_agree``       the LEF pins, the model pins and the netlist ports agree
+                     in name, direction and width, and the supply pins in name
+                     and use
+``pin_edges``        every LEF pin lies on its interface's edge (section 6)
+``band_open``        no LEF shape on M7, V6 or V7 lies in the band (section 7)
+``spef_*``,          each SPEF and each view reads into a fresh timing session
+``sdc_read_*``       on the final netlist without a warning, so no object of
+                     the view matches nothing
+``sdc_MODE_CORNER``  the view gives the worst setup and hold of the project's
+                     constraints, read with the sign-off procedures as after
+                     the tree in the same session, within 1 ps at SS, TT and
+                     FF
+``model_*``          at the ports of each interface, the setup, hold and
+                     clock-to-output arcs of each model at SS and FF agree with
+                     the block's own timing within 5 ps
+==================== ===========================================================
+
+The block's own arcs are its port slacks on the final netlist and SPEF
+with every port delay at 0 and without uncertainty or driver. The model's
+are the same slacks with the model alone in a shell of the block's ports,
+under the block's derate.
+
+On the views of run 12 every item passed. The worst slacks of each view
+and of the project's constraints were equal, as listed below. They are
+the layout timer's figures. Sign-off, which extracts and times the layout
+on its own, read +51.6 ps of setup at SS and +7.6 ps of hold at FF in
+run 12. That hold path ends at the write data of ``u_even0``, so it rests
+on the SRAM's typical view and is an estimate.
+
+====== ======= ================== =================
+mode   corner  setup, view and    hold, view and
+               own (ps)           own (ps)
+====== ======= ================== =================
+func   SS      +41.0, +41.0       +31.1, +31.1
+func   TT      +236.4, +236.4     +18.4, +18.4
+func   FF      +289.0, +289.0     +10.1, +10.1
+shift  SS      +1040.9, +1040.9   +30.4, +30.4
+shift  TT      +1070.0, +1070.0   +18.4, +18.4
+shift  FF      +1086.8, +1086.8   +9.3, +9.3
+====== ======= ================== =================
+
+The largest difference between a model and the block at each interface,
+over both modes and both corners, is listed below for run 12.
+
+=================== ======= ================== ==================
+interface           ports   setup and hold     clock-to-output
+                            (ps)               (ps)
+=================== ======= ================== ==================
+hop engine          261     0.01               0.45
+network interface   426     0.01               0.59
+DMA                 268     0.01               0.62
+AHB-Lite            58      0.07               0.47
+scan                38      0.00               0.69
+=================== ======= ================== ==================
+
+``make check-views-selftest`` copies the views, spoils the copy with
+``tests/checks/bad_views.tcl`` and requires the check to fail each item
+below, with a line that names the spoiled object.
+
+=========================================================== ====================
+spoiled                                                     item that fails
+=========================================================== ====================
+the GDS left out                                            ``files``
+a line that is not Liberty in the shift model at TT         ``liberty_parsed``
+the sign-off procedures sourced in the func view            ``sdc_plain_func``
+the loads left out of the shift view                        ``sdc_plain_shift``
+a load on a port that does not exist, in the func view      ``sdc_read_func``
+the hold budget of ``scan_in[18]`` 300 ps early, shift view ``sdc_shift_FF``
+``dma_ready`` an input in the LEF                           ``pins_agree``
+``hop_sum_valid`` on the north edge in the LEF              ``pin_edges``
+an M7 obstruction in the band                               ``band_open``
+the FF model in place of the SS model                       ``model_func_SS_dma``
+=========================================================== ====================
+
+On the views of run 12 the spoiled copy failed 16 items, these ten among
+them, and the self-test passed. The other six come from the same spoils.
+The hold budget of ``scan_in[18]`` also fails the shift view at SS and
+TT, and the FF model in place of the SS model fails the functional items
+at SS of every interface, not only the DMA's.
