@@ -23,8 +23,10 @@ SIM_EXE     ?= poppy
 # RESULTS_DIR and NUM_THREADS from the environment.
 SYNTH_RUN = $(SYNTH_EXE) tools/synth.tcl
 
-# Layout: one Tcl script, then exit
+# Layout: one Tcl script, then exit. The layout scripts call the tool's
+# own commands through the procedures of the hooks file.
 PNR_RUN = $(PNR_EXE) -exit -no_splash -threads $(NUM_THREADS)
+export LAYOUT_HOOKS = tools/layout_hooks.tcl
 
 # Layout messages of a constraint whose object list came out empty
 PNR_UNMATCHED = STA-036[0-9]|STA-0471
