@@ -57,10 +57,11 @@ $(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_SCRIPTS) $(FLOW_SETTINGS) $(SDC_FILE),$(BUILD_DIR)/1_synth.v))
 $(eval $(call content_stamp,place,$(PLACE_SCRIPTS) $(FLOW_SETTINGS) $(SDC_FILE),$(BUILD_DIR)/2_floorplan.odb))
 
-CORNER_SETTINGS = flow/load_corners.tcl flow/settings/platform.tcl flow/settings/floorplan.tcl tools/tools.mk
-CTS_SCRIPTS     = flow/4_cts.tcl flow/4_scan_restitch.tcl flow/clock_sinks.tcl flow/settings/cts.tcl \
+CORNER_SETTINGS = flow/load_corners.tcl flow/settings/platform.tcl flow/settings/floorplan.tcl tools/tools.mk \
+                  tools/layout_hooks.tcl
+CTS_SCRIPTS     = flow/4_cts.tcl flow/4_scan_restitch.tcl flow/clock_sinks.tcl flow/hold_aim.tcl flow/settings/cts.tcl \
                   flow/settings/place.tcl flow/settings/scan.tcl
-ROUTE_SCRIPTS   = flow/5_route.tcl flow/settings/route.tcl flow/settings/cts.tcl flow/settings/place.tcl
+ROUTE_SCRIPTS   = flow/5_route.tcl flow/clock_sinks.tcl flow/hold_aim.tcl flow/settings/route.tcl flow/settings/cts.tcl flow/settings/place.tcl
 FINAL_SCRIPTS   = flow/6_final.tcl flow/settings/route.tcl flow/settings/place.tcl flow/port_buffers.tcl
 
 $(eval $(call content_stamp,cts,$(CTS_SCRIPTS) $(CORNER_SETTINGS) $(SDC_FILE) $(SHIFT_SDC_FILE),$(BUILD_DIR)/3_place.odb))
@@ -210,8 +211,11 @@ clock-report: $(BUILD_DIR)/6_final.def
 # Hold cells of the final layout by cause, with the worst pin of each
 # class timed at FF
 hold-report: $(BUILD_DIR)/6_final.def
-	$(PNR_RUN) flow/report_hold.tcl > $(BUILD_DIR)/hold_report.log 2>&1 || (tail -20 $(BUILD_DIR)/hold_report.log; exit 1)
-	@sed -n '/^Hold-buffer account/,/hold cells by type/p' $(BUILD_DIR)/hold_report.txt
+	@rm -f $(BUILD_DIR)/hold_report.txt; \
+	  $(PNR_RUN) flow/report_hold.tcl > $(BUILD_DIR)/hold_report.log 2>&1; status=$$?; \
+	  sed -n '/^Hold-buffer account/,/hold area .* of the cell area/p' $(BUILD_DIR)/hold_report.txt; \
+	  if [ $$status -ne 0 ]; then tail -20 $(BUILD_DIR)/hold_report.log; fi; \
+	  exit $$status
 
 # The whole sign-off: the project's own checks on the placed and the
 # final layout (floorplan, SLVT share, feed points, clock report, hold

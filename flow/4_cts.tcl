@@ -9,6 +9,7 @@ source flow/load_corners.tcl
 source flow/settings/place.tcl
 source flow/settings/cts.tcl
 source flow/clock_sinks.tcl
+source flow/hold_aim.tcl
 
 set_routing_layers -signal $SIGNAL_WIRE_LAYERS -clock $CLOCK_ROUTE_LAYERS
 lassign $CLOCK_WIRE_RC clock_layer clock_resistance clock_capacitance
@@ -218,11 +219,11 @@ dict for {unit content} $units {
     if {$best ne "" && $tried % $JOIN_TRIALS == 0} break
     if {$tried >= 4 * $JOIN_TRIALS} break
     set net [lindex $candidate 1]
-    begin_trial
+    trial_begin
     join_at $unit $net
     estimate_parasitics -placement
     set arrival [unit_arrival $unit]
-    end_trial -undo
+    trial_undo
     incr tried
     if {$arrival <= $aim + $JOIN_TOLERANCE && $arrival > $best_arrival} {
       set best $net
@@ -267,17 +268,17 @@ proc trim_units {} {
     }
     while {$arrival < $aim - $::JOIN_TOLERANCE} {
       set driver [get_full_name [lindex [get_cells join_$unit*] 0]]
-      begin_trial
+      trial_begin
       set trim [insert_buffer -buffer_cell $::JOIN_TRIM -load_pins [get_pins $driver/A] \
         -buffer_name trim_$unit -net_name trim_$unit]
       estimate_parasitics -placement
       set trimmed [unit_arrival $unit]
       if {$trimmed > $aim + $::JOIN_TOLERANCE
           && abs($trimmed - $aim) > abs($arrival - $aim)} {
-        end_trial -undo
+        trial_undo
         break
       }
-      end_trial -keep
+      trial_keep
       set arrival $trimmed
     }
     set_dont_touch [get_cells "join_$unit* trim_$unit*"]
@@ -331,16 +332,16 @@ proc balance_hclk {} {
     set arrival [lindex [arrival_spread $::hclk_pins shift_slow scan_clk] 1]
   }
   while {$arrival < $aim - $::HCLK_TOLERANCE} {
-    begin_trial
+    trial_begin
     insert_buffer -buffer_cell $::HCLK_TRIM -load_pins [hclk_mux_loads] \
       -buffer_name hclk_trim -net_name hclk_trim
     estimate_parasitics -placement
     set trimmed [lindex [arrival_spread $::hclk_pins shift_slow scan_clk] 1]
     if {$trimmed > $aim + $::HCLK_TOLERANCE && abs($trimmed - $aim) > abs($arrival - $aim)} {
-      end_trial -undo
+      trial_undo
       break
     }
-    end_trial -keep
+    trial_keep
     set arrival $trimmed
   }
   set_dont_touch [get_cells -quiet hclk_trim*]
@@ -406,9 +407,7 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $CTS_SETUP_MARGIN -repair_tns $TNS_END_PERCENT
 
-unset_dont_use $HOLD_CELLS
-repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
-set_dont_use $HOLD_CELLS
+repair_hold
 
 detailed_placement
 
@@ -418,9 +417,7 @@ trim_units
 balance_hclk
 detailed_placement
 estimate_parasitics -placement
-unset_dont_use $HOLD_CELLS
-repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
-set_dont_use $HOLD_CELLS
+repair_hold
 detailed_placement
 global_connect
 check_placement

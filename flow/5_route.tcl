@@ -8,6 +8,8 @@ source flow/load_corners.tcl
 source flow/settings/place.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
+source flow/clock_sinks.tcl
+source flow/hold_aim.tcl
 
 set_routing_layers -signal $SIGNAL_ROUTE_LAYERS -clock $CLOCK_ROUTE_LAYERS
 foreach {layers share} $GLOBAL_ROUTE_ADJUSTMENTS {
@@ -43,13 +45,16 @@ detailed_route -output_drc $results_dir/5_route_drc.rpt \
 # Repair on extracted wires
 # ======================================================================
 
-# The estimates of placement and global route read hold at the SRAM
-# inputs better than extraction does, so hold is repaired once more on
-# extracted wires, with the HB cells freed again.
+# Placement estimates read hold up to 14 ps away from extraction at one
+# end in a hundred (run 12), so hold is repaired once more on extracted
+# wires, with the constraints read again on them.
+extract_parasitics -for_timing -ext_model_file $RCX_RULES
+read_constraints_on_extraction
+sram_hold_aim_on
 unset_dont_use $HOLD_CELLS
-repair_routed_timing -extract_args [list -ext_model_file $RCX_RULES] \
-  -setup_margin $CTS_SETUP_MARGIN -hold_margin $HOLD_SLACK_MARGIN
+repair_extracted $RCX_RULES $CTS_SETUP_MARGIN $HOLD_MARGIN
 set_dont_use $HOLD_CELLS
+sram_hold_aim_off
 puts [format "Route: repaired, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
   [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
 puts [format "Route: repaired, shift setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \

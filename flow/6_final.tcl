@@ -33,6 +33,7 @@ puts "Final: $violations router violations after fill"
 # ======================================================================
 
 extract_parasitics -for_timing -ext_model_file $RCX_RULES
+read_constraints_on_extraction
 puts [format "Final: setup WNS %.1f ps, TNS %.1f ps at SS" \
   [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow]]
 puts [format "Final: hold WNS %.1f ps, TNS %.1f ps at FF" \

@@ -9,6 +9,7 @@
 
 source flow/settings/platform.tcl
 source flow/settings/floorplan.tcl
+source $::env(LAYOUT_HOOKS)
 
 set design      $::env(DESIGN)
 set results_dir $::env(RESULTS_DIR)
@@ -56,6 +57,19 @@ define_scene shift_fast -mode shift -liberty $FAST_LIB_FILES
 read_sdc $::env(SHIFT_SDC_FILE)
 set_mode func
 set_dont_use $DONT_USE_CELLS
+
+# The port budgets count from the register nearest the mean arrival,
+# picked when the constraints are read. Once the wires are extracted the
+# constraints are read again, so that the pick rests on the arrivals that
+# the sign-off sees: picked on unextracted wires, the shift-mode budgets
+# read input-port hold up to 8 ps better than the sign-off did (run 12).
+proc read_constraints_on_extraction {} {
+  set_mode func
+  read_sdc $::env(SDC_FILE)
+  set_mode shift
+  read_sdc $::env(SHIFT_SDC_FILE)
+  set_mode func
+}
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]

@@ -306,12 +306,18 @@ foreach inst $hold_insts {
   dict incr masters [[$inst getMaster] getName]
 }
 line "  hold cells by type: [join [lmap {master count} [lsort -stride 2 -index 0 $masters] { format {%s %d} $master $count }] {, }]"
+set hold_share [expr {$hold_area / $cell_area}]
+set share_met [expr {$hold_share <= $HOLD_AREA_AIM && $hold_share <= $HOLD_AREA_LIMIT}]
+line [format "  hold area %.2f%% of the cell area: aim at most %.1f%%, limit %.1f%%  %s" \
+  [expr {100.0 * $hold_share}] [expr {100.0 * $HOLD_AREA_AIM}] [expr {100.0 * $HOLD_AREA_LIMIT}] \
+  [expr {$share_met ? "pass" : "FAIL"}]]
 
 # ======================================================================
 # Worst pin of each class at FF
 # ======================================================================
 
 extract_parasitics -for_timing -ext_model_file $RCX_RULES
+read_constraints_on_extraction
 foreach key [lsort [dict keys $classes]] {
   set pin [dict get $classes $key worst_pin]
   set scene [expr {[lindex $key 0] eq "scan links" ? "shift_fast" : "fast"}]
@@ -331,6 +337,11 @@ foreach key [lsort [dict keys $classes]] {
 
 if {$total_cells != [llength $hold_insts]} {
   line "Hold account: FAIL, $total_cells cells charged of [llength $hold_insts]"
+  close $report
+  exit 1
+}
+if {!$share_met} {
+  line "Hold account: FAIL, hold area over its aim or limit"
   close $report
   exit 1
 }

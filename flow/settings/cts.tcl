@@ -71,16 +71,26 @@ set JOIN_TRIALS 8
 # hold budget assumes; they are freed for hold repair alone.
 set HOLD_CELLS {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-# Slack aims, in ps. With a hold aim of 3 ps, run 9's sign-off read
-# +2.6 ps at FF, on a path into an SRAM's write data whose timing view is
-# typical only, so its figure is an estimate. An aim of 10 ps read
-# +8.6 ps there, for hold buffers of 8.2% of the cell area (6.4% before)
-# and 0.6 ps of setup.
+# Slack aims, in ps. Setup repair aims at 0 beyond the uncertainty.
 set CTS_SETUP_MARGIN 0
-set HOLD_SLACK_MARGIN 10
 
-# Hold buffers stay under this share of the cell area
+# Hold aims beyond the 8 ps hold uncertainty, in ps. At the SRAM inputs
+# the aim is 10 ps, because the macros' timing views are typical only.
+# Elsewhere the aim covers the flow's error against the sign-off. On
+# run 12's layout, with the constraints read on extracted wires, the
+# flow's hold at FF read at most 5.5 ps more than the sign-off's at
+# register pins and 4.9 ps more on input-port paths, in either mode
+# (every endpoint under 40 ps of hold slack, about 26,000 a mode), so
+# 6 ps. The constraints keep the specified uncertainty. The SRAM aim
+# reaches the repairs as a higher hold uncertainty on the SRAM clock
+# pins while they run.
+set HOLD_MARGIN      6
+set HOLD_MARGIN_SRAM 10
+
+# Hold buffers stay under this share of the cell area (limit), and the
+# aim of release 1.1 is a quarter of it
 set HOLD_AREA_LIMIT 0.10
+set HOLD_AREA_AIM   0.025
 
 # ======================================================================
 # hclk tree in shift
