@@ -39,13 +39,13 @@ set CLOCK_NDR_LAYERS   {M5 M6}
 set CLOCK_SCHEDULE {
                        clover_sram    -80     {u_clover0.u_macro/clk u_clover1.u_macro/clk u_clover2.u_macro/clk}
                        walker         -60     {u_gather.walker_*/CLK}
-                       even_sram        0     {u_even0.u_macro/clk u_even1.u_macro/clk}
-                       odd_sram         0     {u_odd0.u_macro/clk u_odd1.u_macro/clk}
-                       halo_sram        0     {u_halo0.u_macro/clk u_halo1.u_macro/clk u_halo2.u_macro/clk u_halo3.u_macro/clk}
+                       even_sram      -95     {u_even0.u_macro/clk u_even1.u_macro/clk}
+                       odd_sram       -75     {u_odd0.u_macro/clk u_odd1.u_macro/clk}
+                       halo_sram      -70     {u_halo0.u_macro/clk u_halo1.u_macro/clk u_halo2.u_macro/clk u_halo3.u_macro/clk}
 }
 
 # Groups that the offset report holds to the plan
-set SCHEDULED_GROUPS {clover_sram walker}
+set SCHEDULED_GROUPS {clover_sram walker even_sram odd_sram halo_sram}
 
 # Limits of the offsets at SS, in ps
 set OFFSET_PLAN_LIMIT    20
