@@ -220,3 +220,52 @@ run that shows it on the design.
      - Bench run ``test=halo_errors``: every slot repeated after the merge
        has read it, ``ERR_DUPLICATE`` checked, results checked. Passes in
        run 12's sign-off.
+
+4 Review of the release 1.1 clock plan
+======================================
+
+Release 1.1 moves the even, odd and halo macros early (-95, -75 and
+-70 ps at SS) and changes the hold-repair aims, with the RTL, synthesis
+and placement of release 1.0 unchanged. The changed plan sections
+(specification sections 13 and 14.4) were reviewed before the final
+layout against the requirements, by working concrete cases through them:
+each new offset's setup and hold at SS and FF for every writer and reader
+of its bank, scan shift across the moved groups, the walker-to-even
+address path, and the first DMA write after core reset. Those cases
+passed with the margins of specification section 13, and the two faults
+below were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - The SRAM hold aim was to reach the repair as 4 ps of extra hold
+       uncertainty on the SRAM clock pins. A pin's uncertainty replaces
+       its clock's 8 ps, so 4 ps set on the pins would have left the
+       SRAM inputs repaired to +2 ps against the sign-off's 8 ps, not to
+       the intended +10 ps.
+     - minor
+     - The pins get the clock's own hold uncertainty, read back from a
+       path report in each mode, plus the difference between the aims
+       (12 ps), and give it back after the repair (``flow/hold_aim.tcl``).
+     - The tree and route stage logs print the uncertainty at the SRAM
+       pins during each repair (12.0 ps in both modes, run 22), and the
+       sign-off's worst SRAM input hold at FF (section 14.4).
+   * - R16
+     - The derivation credited the even offset as 1.05 x 0.67 x 95 =
+       67 ps at FF, but the clock report's credit after CRPR is 54 ps, and
+       the walker landed at -69.5 ps. ``u_even1.u_macro/addr_in[1]``, fed
+       by the walker through the bank mux, then stands at -0.7 ps of hold
+       at FF without a cell (trial layout, run 18).
+     - minor
+     - Offsets stay as planned. The derivation in specification section
+       13.7 takes the credit after CRPR, and the walker-driven address
+       pins are budgeted at about one hold cell each.
+     - The hold report's class for the walker-driven even address pins
+       (cells on 12 pins) and the clock report's credit after CRPR, run 22.
