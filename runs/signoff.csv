@@ -3,17 +3,17 @@ orsay_hxe,bench_clover_lanes,2
 orsay_hxe,bench_clover_site_cycles,36
 orsay_hxe,bench_cycles,3386
 orsay_hxe,bench_egress_latency_cycles,6
-orsay_hxe,cell_area_um2,10194.4
+orsay_hxe,cell_area_um2,9859.91
 orsay_hxe,clover_mac_cycles,72
 orsay_hxe,core_area_um2,36085.2
 orsay_hxe,die_area_um2,44181.4
 orsay_hxe,excepted_endpoints,202
 orsay_hxe,exceptions,15
-orsay_hxe,hold_slack_ns,0.007566
+orsay_hxe,hold_slack_ns,0.004571
 orsay_hxe,max_delays_ns,1.142
 orsay_hxe,period_ns,1.142
-orsay_hxe,power_mw,76.1623
-orsay_hxe,setup_slack_ns,0.051622
+orsay_hxe,power_mw,76.1142
+orsay_hxe,setup_slack_ns,0.073263
 orsay_hxe,synth_cells,51161
 orsay_hxe,timed_endpoints,65643
-orsay_hxe,wire_length_um,537729
+orsay_hxe,wire_length_um,523415
