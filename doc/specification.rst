@@ -16,8 +16,8 @@ of 64 even and 64 odd sites. It sends the even face sites to the network as
 spin-projected half-spinors, merges the remote hop terms that come back into
 the local hop sums of the odd sites, and applies the inverted clover term to
 every odd site. It is one flat ASAP7 block, ``orsay_hxe``, clocked at
-875 MHz (1142 ps), with eleven SRAM macros. The final layout holds 61,979
-cells, with the clock trees and 7,309 hold cells (run 12), from 51,161
+875 MHz (1142 ps), with eleven SRAM macros. The final layout holds 57,553
+cells, with the clock trees and 2,816 hold cells (run 22), from 51,161
 cells at synthesis.
 
 The block is hardened as one flat level. At this size a partition would add
@@ -42,8 +42,10 @@ One operator application runs as follows.
    ``ni_halo_credit`` and the next exchange may be delivered.
 
 Each figure names the run that gave it (*Orsay-HXE runs*, section 1).
-Run 12 is the final layout, which passes sign-off in both modes at SS, TT
-and FF, and its figures are as built. Run 4 is the trial placement at two
+Run 22 is the final layout of release 1.1, which passes sign-off in both
+modes at SS, TT and FF, and its figures are as built. Run 12 is the final
+layout of release 1.0, from the same synthesized netlist and placement
+with the clock plan of release 1.0. Run 4 is the trial placement at two
 lanes (*Run 4: trial placement at two lanes*), and its figures are
 estimates, because they rest on ideal clocks and a placement before the
 outline was frozen. Run 4 figures that its record does not list were read
@@ -1133,9 +1135,9 @@ table below gives the plan's estimate, the outline of run 4 before the
 freeze and the final layout.
 
 =========================== ================== ====================== ======================
-item                        plan               run 4 (estimate)       final (run 12)
+item                        plan               run 4 (estimate)       final (run 22)
 =========================== ================== ====================== ======================
-cell area                   about 7,400 um2    9,168.3 um2 at         10,194.4 um2 with the
+cell area                   about 7,400 um2    9,168.3 um2 at         9,859.9 um2 with the
                                                synthesis              trees and hold cells
 macro area                  13,246.8 um2       13,246.8 um2           13,246.8 um2
 core area                   about 38,960 um2   42,275.3 um2           42,376.7 um2
@@ -1143,8 +1145,8 @@ core                        about 216 x 180 um 225.288 x 187.650 um   225.504 x 
                                                (4,172 sites, 695      (4,176 sites, 696
                                                rows), 1.201:1         rows), 1.200:1
 die                         about 220 x 184 um 229.608 x 191.970 um   229.824 x 192.240 um
-utilisation after placement 53%                53.9% (9,421.9 um2 of  54.0% (run 11, the
-                                               cells, 125.7 um2 of    same placement)
+utilisation after placement 53%                53.9% (9,421.9 um2 of  54.0% (runs 11 to 22,
+                                               cells, 125.7 um2 of    the same placement)
                                                taps)
 =========================== ================== ====================== ======================
 
@@ -1279,8 +1281,8 @@ and M3. Cells are placed under the band.
 Signal routing uses M2 to M7 (``routing.top_layer = M7``), M1 carries the
 cell pins and M8 and M9 carry power only. Clock nets are estimated on M5
 and M6. On the final layout the router leaves no violation and no net
-above M7. Of 537,729 um of wire, M7 carries 32,601 um, and M5 and M6
-carry 101,057 and 90,122 um (sign-off, run 12).
+above M7. Of 523,415 um of wire, M7 carries 29,117 um, and M5 and M6
+carry 98,033 and 89,385 um (sign-off, run 22).
 
 12.6 Pins
 ---------
@@ -1359,8 +1361,8 @@ The static IR drop is at most 3% per rail, counting 4 mW for each 64x256
 and 256x128 macro and 2 mW for each 256x64 (36 mW for the eleven macros).
 It is fed at bump points on M9 whose pattern the integration notes state
 (*Orsay-HXE integration notes*, section 8.2), not over every strap. On
-the final layout the static drop is 2.13% on VDD, at a leaf clock buffer
-under the band, and 2.19% on VSS, at u_halo1 (sign-off, run 12). It rests
+the final layout the static drop is 2.11% on VDD, at a leaf clock buffer
+under the band, and 2.19% on VSS, at u_halo1 (sign-off, run 22). It rests
 on the macros' stated power, so it is an estimate.
 
 13 Clock tree and skew schedule
@@ -1371,7 +1373,7 @@ on the macros' stated power, so it is an estimate.
 
 The core_clk tree starts at the kit cell ``u_core_clock_mux.u_select``,
 beside the ``core_clk`` pin, whose port net reaches only the mux. On the
-final layout (run 12) it drives 15,161 unscheduled flops, the walker's 18
+final layout (run 22) it drives 15,161 unscheduled flops, the walker's 18
 flops and the clock pins of the eleven macros, and it is balanced through
 the 45 clock gates. The hclk tree starts at ``u_hclk_mux.u_select`` and
 drives 153 flops. In shift mode both trees run on ``scan_clk`` through the
@@ -1391,43 +1393,49 @@ plus the planned offset. A far
 tap gets a repeater every 50 um. BUFx2 SLVT cells in front of the driver
 then trim each join toward its aim, with a tolerance of 4 ps, and the
 trims are redone after timing repair. At the end of the tree stage every
-join stood within 6.2 ps of its aim (run 12, estimated wires). The joins
-of run 12 are listed below.
+join stood within 6.3 ps of its aim (run 22, estimated wires). The joins
+of run 22 are listed below.
 
 ============ ======= =================================== ===========
 group        drivers joined at                           trim cells
 ============ ======= =================================== ===========
 clover SRAM  3       a leaf net (u_clover0) and a second 3
                      level net (u_clover1, u_clover2)
-walker       1       a second level net                  3
-even SRAM    2       a leaf net and a third level net    2
-odd SRAM     2       a third level net and a leaf net    1
-halo SRAM    4       leaf nets                           4
+walker       1       a second level net                  2
+even SRAM    2       the root net                        2
+odd SRAM     2       the root net (u_odd0) and a second  4
+                     level net (u_odd1)
+halo SRAM    4       a second level net                  2
 ============ ======= =================================== ===========
 
-The tree offered 29 inner nets to join at. The 193 trunk nets, which reach
-no register, are routed on M5 and M6 at double width and spacing, and the
-leaf nets route as signals. In shift mode one delay cell in front of the
-hclk root brings the mean scan_clk arrival of the hclk flops near that of
-the core_clk flops (310.1 against 318.5 ps at SS, estimated wires), so
-that the crossings and the port budgets see one insertion. Once the joins
-stand, the scan chains are reordered by leaf net (section 9.5), which cut
-the links between two leaf nets from 9,438 to 886 in run 12.
+The tree offered 29 inner nets to join at. The joins of the early macros
+hang on the tree's upper nets and load them, so the mean arrival at the
+unscheduled flops rose by about 12 ps against release 1.0. u_halo0 and
+u_halo1, in the north-west corner farthest from the root at the south
+edge, reach no earlier than about -61 ps through their repeaters and
+carry no trim cell. The 198 trunk nets, which reach no register, are
+routed on M5 and M6 at double width and spacing, and the leaf nets route
+as signals. In shift mode two delay cells in front of the hclk root bring
+the mean scan_clk arrival of the hclk flops near that of the core_clk
+flops (328.2 against 327.3 ps at SS, estimated wires), so that the
+crossings and the port budgets see one insertion. Once the joins stand,
+the scan chains are reordered by leaf net (section 9.5), which cut the
+links between two leaf nets from 9,438 to 886 in run 22, as in run 12.
 
 The project's clock report judges insertion at the latest unscheduled
 flop and skew over all of them, each offset at every pin of its group,
 and the credit after CRPR against the unscheduled flop nearest the
 slow-corner mean, as the offset less 5% of both branches below their last
 shared clock pin. Its figures on the final layout are listed below
-(run 12, extracted wires).
+(run 22, extracted wires).
 
 =========================== ============= ============= =============
 figure                      target (SS)   SS            FF
 =========================== ============= ============= =============
-mean insertion              -             278.6 ps      185.0 ps
-earliest and latest         at most 350   260.3 ps,     170.1 ps,
-insertion                   ps latest     293.7 ps      195.9 ps
-skew                        at most 80 ps 33.5 ps       25.7 ps
+mean insertion              -             290.2 ps      195.4 ps
+earliest and latest         at most 350   276.5 ps,     185.1 ps,
+insertion                   ps latest     303.5 ps      206.4 ps
+skew                        at most 80 ps 27.0 ps       21.3 ps
 =========================== ============= ============= =============
 
 13.2 Schedule
@@ -1462,24 +1470,48 @@ report also lists.
    * - walker
      - every register of the gather's one-cycle address loop (address,
        parity, face and count, 18 flops)
-     - -60 ps, -35 ps
-     - setup on the next address into the even spinor macros, which stay at
-       nominal
-     - hold on the 12 walker-driven address pins of the even macros and on
-       the walker's outputs to unscheduled registers, and setup on its
-       control inputs
+     - -60 ps, -40 ps
+     - setup on the next address into the even spinor macros, against an
+       unscheduled walker
+     - hold on the walker's outputs to unscheduled registers, and setup on
+       its control inputs
+   * - even SRAM
+     - the clock pins of u_even0 and u_even1
+     - -95 ps, -64 ps
+     - hold at the 528 even inputs (write data from the DMA's even stage,
+       address from the walker or the DMA, chip and write enable)
+     - setup on those inputs, and hold on the read data into the gather's
+       capture registers
+   * - odd SRAM
+     - the clock pins of u_odd0 and u_odd1
+     - -75 ps, -50 ps
+     - hold at the 528 odd inputs (write data from the merge and the DMA's
+       odd stage, addresses from the merge, the clover engine and the DMA)
+     - setup on those inputs, and hold on the read data into the clover
+       engine and the merge
+   * - halo SRAM
+     - the clock pins of u_halo0 to u_halo3
+     - -70 ps, -47 ps
+     - hold at the 249 halo inputs (write data from the halo receiver's
+       write register, addresses from the receiver and the merge)
+     - setup on those inputs, and hold on the read data into the merge
 
-The other eight macros stay at nominal. The registers of a one-cycle loop
-always move together. The accumulate loop of each lane stays unscheduled.
-The schedule is carried in the functional constraints as ideal latencies on
-the scheduled clock pins, read only while the clock tree is not built.
-Placement and the trial timing of run 4 used them, so every run 4 figure
-in this section rests on ideal clocks and is an estimate. From the clock
-tree stage on, the joins of section 13.1 carry the offsets and the
-constraints set no latency. The shift-mode constraints carry no ideal
-latencies.
+Release 1.0 left the even, odd and halo macros at nominal, and their
+inputs took 1,865 hold cells (section 14.4). Release 1.1 schedules all
+eleven macros (section 13.7). The registers of a one-cycle loop always
+move together. The accumulate loop of each lane stays unscheduled. The
+clover and walker offsets are carried in the functional constraints as
+ideal latencies on the scheduled clock pins, read only while the clock
+tree is not built. Placement and the trial timing of run 4 used them, so
+every run 4 figure in this section rests on ideal clocks and is an
+estimate. The even, odd and halo offsets stand at nominal until the tree
+is built, because their paths keep over 320 ps of setup at SS either way
+and could not change synthesis or placement, which therefore stay those
+of release 1.0. From the clock tree stage on, the joins of section 13.1
+carry every offset and the constraints set no latency. The shift-mode
+constraints carry no ideal latencies.
 
-The offsets measured on the final layout are listed below (run 12, clock
+The offsets measured on the final layout are listed below (run 22, clock
 report, extracted wires). The worst sink is the one furthest from the
 plan.
 
@@ -1487,19 +1519,20 @@ plan.
 group        plan   SS mean   SS worst   FF plan   FF        verdict
                               sink       (about)
 ============ ====== ========= ========== ========= ========= =======
-clover SRAM  -80 ps -78.7 ps  -78.0 ps   -45 ps    -52.6 ps  pass
-walker       -60 ps -54.9 ps  -54.7 ps   -35 ps    -37.1 ps  pass
-even SRAM    0      +0.8 ps   +4.8 ps    0         +3.1 ps   -
-odd SRAM     0      -0.1 ps   -1.2 ps    0         +2.9 ps   -
-halo SRAM    0      +5.4 ps   +10.2 ps   0         +7.6 ps   -
+clover SRAM  -80 ps -79.7 ps  -83.9 ps   -54 ps    -54.6 ps  pass
+walker       -60 ps -69.5 ps  -69.8 ps   -40 ps    -47.4 ps  pass
+even SRAM    -95 ps -95.7 ps  -101.5 ps  -64 ps    -66.6 ps  pass
+odd SRAM     -75 ps -73.6 ps  -71.4 ps   -50 ps    -52.5 ps  pass
+halo SRAM    -70 ps -62.0 ps  -61.0 ps   -47 ps    -37.4 ps  pass
 ============ ====== ========= ========== ========= ========= =======
 
-Both scheduled groups stand within 6 ps of plan and far inside 150 ps of
-nominal at every sink. The nominal macros are not judged and stand within
-11 ps of the mean. At FF the scheduled offsets keep about two thirds of
-their SS value (0.67 and 0.68), not the planned 0.55, because the whole
-tree shrinks in that ratio (185.0 ps of mean insertion at FF against
-278.6 ps at SS).
+Every group stands within 11 ps of plan at every sink and far inside
+150 ps of nominal. The walker's join was trimmed against the mean of the
+tree stage, and the mean rose after it, so the walker stands 9.5 ps
+earlier than its plan. At FF the offsets keep about two thirds of their SS value (0.60
+to 0.70), not the 0.55 of the first plan, because the whole tree shrinks
+in that ratio (195.4 ps of mean insertion at FF against 290.2 ps at SS),
+and the FF column of the plan takes 0.67.
 
 13.3 Credit after CRPR
 ----------------------
@@ -1520,24 +1553,31 @@ budgets of section 14 take these values.
 
 The clock report measures the branches and the credits on the final
 layout against the unscheduled flop nearest the SS mean
-(``u_dma.stage1_data[40]``). They are listed below beside the plan
-(run 12, extracted wires). The cost at FF is the FF offset plus the
-derate's share that the FF credit shows.
+(``u_clover.captured_row3[25]`` in run 22, ``u_dma.stage1_data[40]`` in
+run 12). They are listed below beside the first plan, for release 1.0
+(run 12) and release 1.1 (run 22), with extracted wires.
 
-============================ ============= =============
-figure                       plan          run 12
-============================ ============= =============
-clover branches, summed      520 ps        189.7 ps
-clover credit at SS          54 ps         69.2 ps
-clover hold credit at FF     about 31 ps   46.4 ps
-walker branches, summed      540 ps        289.2 ps
-walker credit at SS          33 ps         40.4 ps
-walker credit at FF          -             27.6 ps
-walker hold cost at FF       about 50 ps   about 47 ps
-============================ ============= =============
+============================ ============= ============= =============
+figure                       first plan    run 12        run 22
+============================ ============= ============= =============
+clover branches, summed      520 ps        189.7 ps      190.6 ps
+clover credit at SS          54 ps         69.2 ps       70.2 ps
+clover hold credit at FF     about 31 ps   46.4 ps       48.3 ps
+walker branches, summed      540 ps        289.2 ps      280.6 ps
+walker credit at SS          33 ps         40.4 ps       55.4 ps
+walker credit at FF          -             27.6 ps       38.0 ps
+even branches, summed        -             -             356.0 ps
+even credit at SS, at FF     -             -             77.9, 54.1 ps
+odd branches, summed         -             -             386.1 ps
+odd credit at SS, at FF      -             -             54.3, 39.2 ps
+halo branches, summed        -             -             289.1 ps
+halo credit at SS, at FF     -             -             47.6, 27.4 ps
+============================ ============= ============= =============
 
-The branches part later than the plan assumed, so both credits are above
-plan although the walker's offset is 5 ps short of it.
+The branches part later than the first plan assumed, so the clover and
+walker credits are above plan. The even and odd macros join at the root
+net or a second-level net, so their branches part near the root and
+their credit loses about 18 ps to the derate at SS.
 
 13.4 Clover SRAM offset
 -----------------------
@@ -1567,11 +1607,12 @@ run 4). Because the reads land in capture registers with no logic in front
 of them, the read paths need no setup credit at this floorplan, and the
 offset's worth at run 4 is the hold at the 414 inputs.
 
-On the final layout the clover macros stand at -78.7 ps (run 12,
-section 13.2). The sign-off gives the clover read paths +863.7 ps of
-setup at SS and the input paths +575.7 ps, and the worst hold at a clover
-input is +20.5 ps at FF with no hold cell at any of the 414 pins
-(run 12, section 14.4).
+On the final layout the clover macros stand at -79.7 ps (run 22,
+section 13.2). The sign-off gives the clover read paths +864.9 ps of
+setup at SS and the input paths +584.4 ps, and the worst hold at a clover
+input is +18.7 ps at FF with no hold cell at any of the 414 pins
+(run 22, section 14.4). In run 12 they stood at -78.7 ps, with +863.7,
++575.7 and +20.5 ps.
 
 13.5 Walker offset
 ------------------
@@ -1599,12 +1640,17 @@ value, against +3.8 ps at FF without the offset. The scan path out of the
 walker's segment has -3.2 ps at SS and -10.1 ps at FF, and the walker's
 inputs keep +510.5 ps of setup (estimate, run 4).
 
-On the final layout the walker stands at -54.9 ps at SS and -37.1 ps at
-FF (run 12, section 13.2). Its 12 address pins take 21 hold cells, 1.75 a
-pin, within the one or two planned, and keep +13.3 ps of hold at FF. Its
-outputs take 22 hold cells on 34 pins (section 14.4). Every address pin of
-the even bank keeps at least +577.0 ps of setup at SS, and the walker's
-own inputs keep +517.0 ps (sign-off, run 12).
+In release 1.0 the walker stood at -54.9 ps at SS and -37.1 ps at FF
+against nominal even macros (run 12), and its 12 address pins took 21
+hold cells. In release 1.1 the even macros stand at -95 ps (section
+13.7), so the walker launches about 35 ps after their edge. Its offset
+still earns 60 ps on the address path against an unscheduled walker, and
+the path pays the rest of the even offset in setup. The walker stands at
+-69.5 ps at SS and -47.4 ps at FF (run 22). Its address pins take one
+hold cell in all, as finding R16 of the *Orsay-HXE design review*
+expects, and its outputs take 18 on 30 pins (section 14.4). Every address
+pin of the even bank keeps at least +594.9 ps of setup at SS, and
+the walker's own inputs keep +518.1 ps (sign-off, run 22).
 
 13.6 Loops
 ----------
@@ -1617,8 +1663,64 @@ offset of its own, and moving it whole would only shift slack between its
 input paths and its output paths. In run 4 the loop's worst path,
 the 40-bit add with its clear mux, has +124.7 ps of setup slack at SS
 (estimate, run 4). On the final layout every accumulator flop keeps at
-least +185.7 ps, the worst on the path from the clear flag (sign-off at
-SS, run 12).
+least +172.5 ps, the worst on the path from the clear flag (sign-off at
+SS, run 22; +185.7 ps in run 12).
+
+13.7 Spinor and halo SRAM offsets
+---------------------------------
+
+The even, odd and halo macros move early for hold at their inputs. Each
+input is written from a staging flop with no logic or a bank mux in front
+of the pin, and the flop's clock to output at FF (30 to 36 ps) falls
+short of the macro's 55 ps hold check and the 8 ps uncertainty. With the
+macros at nominal the derate's spread made it worse, and release 1.0
+took 1,865 hold cells at these pins (section 14.4).
+
+Each offset was derived from run 12, the layout of release 1.0, with
+extracted wires. The table gives the worst setup slack at SS of each
+bank's paths with the macros at nominal, and the worst hold slack at FF
+of its inputs with the delay of their hold cells taken out, which is what
+the clock alone leaves.
+
+======= ========= ========= ========= ========== ============== ==============
+bank    address   write     enables   read data  inputs, hold   read data,
+        setup     data      setup     setup      at FF without  hold at FF
+                  setup                          cells
+======= ========= ========= ========= ========== ============== ==============
+even    +567.8 ps +704.8 ps +691.7 ps +806.8 ps  -37.6 ps data, +161.9 ps
+                                                 -54.7 ps at a
+                                                 walker pin
+odd     +428.4 ps +399.5 ps +503.1 ps +813.6 ps  -40.7 ps       +163.9 ps
+halo    +632.5 ps +693.5 ps +679.1 ps +795.6 ps  -58.6 ps       +180.6 ps
+======= ========= ========= ========= ========== ============== ==============
+
+To reach the 10 ps hold aim of the SRAM inputs (section 14.4), the
+capture at FF must move by the shortfall over 1.05, the late derate on
+the capture branch, and the offset at SS is that over 0.67, the FF ratio
+of section 13.2. That gives 92 ps for the even bank (set by its
+walker-driven address pins), 72 ps for the odd bank and 97.5 ps for the
+halo bank, so the plan takes -95 and -75 ps. The halo macros in the
+north-west corner reach no earlier than about -61 ps (run 17, which
+planned -105 ps), so the halo plan takes -70 ps, which every halo sink
+reaches within 20 ps. The derivation overstates the credit, since the
+clock report's credit after CRPR is lower than the offset times 1.05
+(finding R16), and the walker-driven pins are budgeted at about one cell
+each.
+
+Each offset costs its bank's input paths the same amount of setup and
+gives it to the read paths, which keep large margins either way. Read
+data holds for 240 ps of derated clock to output (196 ps at the early
+derate), which covers the earlier launch. On the final layout the even,
+odd and halo inputs keep at least +594.9, +390.1 and +566.8 ps of
+setup at SS, their read paths +889.9, +881.3 and +873.0 ps, and
+only 32 halo inputs of u_halo0 and u_halo1 take a hold cell (sign-off and
+hold report, run 22). Against the table's figures at nominal, the
+even inputs gained 27 ps, and the odd and halo inputs lost 9 and 66 ps,
+less than their offsets of 95, 75 and 70 ps: in run 12 these paths
+carried the 1,865 hold cells of release 1.0, which are gone. That
+reading rests on the cell counts; the paths were not compared cell by
+cell. In shift mode the same joins clock the macros, and
+every macro's ``ce`` is held low while ``scan_en`` is high (section 9.5).
 
 14 Timing budgets and margins
 =============================
@@ -1635,9 +1737,9 @@ and uncertainty in, before the flow goes further. Run 4 reached +58.9 ps
 with no negative slack, on the lanes' first multiply stage. The gather's
 renormaliser width stage follows at +73.4 ps (estimate, run 4). On the
 final layout, with the clock trees and extracted wires, the worst setup
-slack is +51.6 ps at SS, from the gather's captured read word
+slack is +73.3 ps at SS, from the gather's captured read word
 (``u_gather.read_word``) into the renormaliser's width stage (sign-off,
-run 12).
+run 22; +51.6 ps into the same stage in run 12).
 
 14.2 SRAM paths
 ---------------
@@ -1650,18 +1752,20 @@ every bank have no logic in front of them. An SRAM input path ends at a 55
 ps setup check (50 ps plus 10%), which leaves about 980 ps for logic and
 wire after a staging flop's clock to output. The table below gives the
 worst setup slacks at SS of run 4, with ideal clocks and the schedule of
-section 13, and of the final layout at sign-off (run 12). Both rest on the
-typical SRAM views and are estimates.
+section 13, and of the final layouts of release 1.0 (run 12) and release
+1.1 (run 22) at sign-off. All rest on the typical SRAM views and are
+estimates. The even, odd and halo banks stand at nominal in runs 4 and
+12 and at -95, -75 and -70 ps in run 22 (section 13.7).
 
-======= ================ ================ ================ ================
-bank    read path,       input path,      read path,       input path,
-        run 4 (ps)       run 4 (ps)       run 12 (ps)      run 12 (ps)
-======= ================ ================ ================ ================
-even    +817.3           +623.6           +806.5           +577.0
-odd     +834.6           +430.8           +812.0           +408.8
-clover  +860.8 (-80 ps)  +579.1 (-80 ps)  +863.7           +575.7
-halo    +817.9           +620.4           +795.0           +639.9
-======= ================ ================ ================ ================
+======= ================ ================ ================ ================ ================ ================
+bank    read path,       input path,      read path,       input path,      read path,       input path,
+        run 4 (ps)       run 4 (ps)       run 12 (ps)      run 12 (ps)      run 22 (ps)      run 22 (ps)
+======= ================ ================ ================ ================ ================ ================
+even    +817.3           +623.6           +806.5           +577.0           +889.9           +594.9
+odd     +834.6           +430.8           +812.0           +408.8           +881.3           +390.1
+clover  +860.8 (-80 ps)  +579.1 (-80 ps)  +863.7           +575.7           +864.9           +584.4
+halo    +817.9           +620.4           +795.0           +639.9           +873.0           +566.8
+======= ================ ================ ================ ================ ================ ================
 
 14.3 Port budgets
 -----------------
@@ -1674,23 +1778,36 @@ period less the setup uncertainty and the budget. Inputs also lose the
 capture flop's setup (about 25 ps) and outputs the launch flop's clock to
 output (about 70 ps), both under the 5% derate. The table below gives each
 interface with the worst setup slack at SS of its inputs and outputs, in
-run 4 with ideal clocks (estimate) and on the final layout at sign-off
-(run 12).
+run 4 with ideal clocks (estimate), on the final layout of release 1.0 at
+sign-off (run 12) and on that of release 1.1 in the integration report,
+which times every port path in the flow on extracted wires (run 22).
 
-================== ====== ======== ======== ============== ============== ============== ==============
-interface          edge   clock    budget   left           after setup or run 4 slack    run 12 slack
-                                                           clock to       in, out        in, out
+================== ====== ======== ======== ============== ============== ============== ============== ==============
+interface          edge   clock    budget   left           after setup or run 4 slack    run 12 slack   run 22 slack
+                                                           clock to       in, out        in, out        in, out
                                                            output
-================== ====== ======== ======== ============== ============== ============== ==============
-hop engine         west   core_clk 515 ps   592 ps         about 540 ps   +236.0 ps,     +234.0 ps,
-                                                           in, 495 ps out +257.9 ps      +297.0 ps
-network interface  north  core_clk 625 ps   482 ps         about 435 ps   +298.4 ps,     +138.5 ps,
-                                                           in, 390 ps out +187.1 ps      +174.5 ps
-DMA                south  core_clk 460 ps   647 ps         about 590 ps   +413.9 ps,     +387.9 ps,
-                                                           in, 550 ps out +354.9 ps      +350.4 ps
-AHB-Lite           east   hclk     2.5 ns   2.35 ns        about 2.2 ns   +1732.7 ps,    +1799.6 ps,
-                                                                          +2167.5 ps     +2137.3 ps
-================== ====== ======== ======== ============== ============== ============== ==============
+================== ====== ======== ======== ============== ============== ============== ============== ==============
+hop engine         west   core_clk 515 ps   592 ps         about 540 ps   +236.0 ps,     +234.0 ps,     +226.9 ps,
+                                                           in, 495 ps out +257.9 ps      +297.0 ps      +256.4 ps
+network interface  north  core_clk 625 ps   482 ps         about 435 ps   +298.4 ps,     +138.5 ps,     +152.3 ps,
+                                                           in, 390 ps out +187.1 ps      +174.5 ps      +154.0 ps
+DMA                south  core_clk 460 ps   647 ps         about 590 ps   +413.9 ps,     +387.9 ps,     +327.3 ps,
+                                                           in, 550 ps out +354.9 ps      +350.4 ps      +326.2 ps
+AHB-Lite           east   hclk     2.5 ns   2.35 ns        about 2.2 ns   +1732.7 ps,    +1799.6 ps,    +1786.8 ps,
+                                                                          +2167.5 ps     +2137.3 ps     +2142.0 ps
+================== ====== ======== ======== ============== ============== ============== ============== ==============
+
+The run 12 column was read from the sign-off's endpoint list, which names
+only the worst path into each endpoint, so a port path into an endpoint
+whose worst path starts inside the block is missing from it. In run 22
+the DMA's worst input, ``dma_valid`` into the enable of the head
+register's clock gate (+327.3 ps), is such a path: the sign-off lists
+that enable at +236.3 ps from ``u_merge.write_valid``, and the endpoint
+list's worst DMA input is +408.3 ps. The run 22 column therefore comes
+from the integration report. On the inputs that both name, its figures
+lie within 11 ps of the sign-off's. On the outputs it reads 10 to 40 ps
+less than the sign-off (``hop_out_valid`` +256.4 against +294.1 ps), so
+it is conservative there.
 
 Port registers are placed at their pins and carry no scheduled offset. An
 input passes the handshake's ``run`` gate and the skid or buffer control
@@ -1700,9 +1817,11 @@ ready output is ANDed with ``run``. In run 4 the worst network-interface
 output (``ni_rx_ready``) spent 295 ps from the ``run`` register to the
 pin, which left 187 ps (estimate). On the final layout the network
 interface is the tightest interface both ways. Its worst input is
-``ni_tx_ready`` into a clock gate enable of the gather's egress buffer
-(+138.5 ps), and its worst output is ``ni_send_ready``, which follows the
-DMA's pending writes (+174.5 ps from ``u_dma.stage1_valid``, run 12). The
+``ni_tx_ready`` into the gather's send register (+152.3 ps), and its
+worst output is ``ni_send_ready``, which follows the DMA's pending writes
+(+154.0 ps from ``u_dma.stage1_valid``, run 22). In run 12 they had
++138.5 ps (into a clock gate enable of the gather's egress buffer) and
++174.5 ps. The
 parent closes hold on the block's outputs and the block on its inputs
 against the same mean arrival (*Orsay-HXE integration notes*, section 5).
 
@@ -1736,78 +1855,80 @@ short, and the estimate left out the input ports. The first routed layout
 (run 6) took 11,238 hold cells (742.7 um2, 7.2% of the cell area). With
 the repair aimed at 10 ps, run 11 took 12,906 cells (856.5 um2, 8.15%),
 6,382 of them (391.1 um2) on scan links. With the chains reordered by leaf
-net, the final layout takes 7,309 cells of 510.8 um2, 5.01% of 10,194.4
-um2 of cells, against the limit of 10% (run 12, clock report).
+net, release 1.0 took 7,309 cells of 510.8 um2, 5.01% of the cell area
+(run 12).
 
-The project's hold report charges each chain of hold cells to the class
-of the pins it delays. Its account of the final layout is listed below
-(run 12), with the estimate of run 4 in cells. A dash marks a class that
-the estimate left out.
+Release 1.1 aims at 2.5% of the cell area, a quarter of the limit, which
+the hold report judges. It changes three things (*Runs 15 to 22: hold
+cells recovered at their causes*):
 
-==================== ================== ====== ====== ====== ===== ========
-class                group              cells  area   pins   cells plan
-                                               (um2)         a pin (cells)
-==================== ================== ====== ====== ====== ===== ========
-SRAM inputs          even bank          744    62.2   514    1.45  242
-SRAM inputs          odd bank           634    52.6   500    1.27  258
-SRAM inputs          halo bank          487    40.4   208    2.34  200
-SRAM inputs          clover bank        0      0      0      -     0
-input ports          DMA                1,063  82.7   553    1.92  -
-input ports          hop engine         308    24.0   258    1.19  -
-input ports          network interface  275    24.4   213    1.29  -
-input ports          AHB-Lite           129    7.5    74     1.74  -
-input ports          scan               10     0.7    6      1.67  -
-output ports         network interface  11     0.6    11     1.00  -
-output ports         AHB-Lite           6      0.3    6      1.00  -
-scan links           shift              565    34.2   517    1.09  0
-register to register func               1,295  76.4   1,245  1.04  -
-register to register clover engine      1,739  101.5  1,311  1.33  -
-walker               even SRAM address  21     1.5    12     1.75  12 to 24
-walker               outputs            22     1.6    34     0.65  -
-total                                   7,309  510.8  5,462  1.34  about 712
-==================== ================== ====== ====== ====== ===== ========
+- The even, odd and halo macros move early (section 13.7), which removes
+  the cells at their inputs.
+- The repairs aim at 10 ps at the SRAM inputs, given to them as a higher
+  hold uncertainty on the SRAM clock pins while they run (finding R15 of
+  the *Orsay-HXE design review*), and at 6 ps elsewhere. On run 12's
+  layout the flow's extracted hold at FF read at most 5.5 ps more than
+  the sign-off's at any register or port endpoint, once the port budgets'
+  reference register is picked on extracted wires. The constraints keep
+  the 8 ps uncertainty.
+- The repairs pad only the ends that miss their aim. In run 12 the repair
+  on extracted wires had put 2,710 cells on ends that met the aim
+  narrowly.
+
+The hold report's account is listed below for release 1.0 (run 12) and
+release 1.1 (run 22), with the estimate of run 4 in cells. A dash marks a
+class that the estimate left out.
+
+==================== ================== ============== ============== ========
+class                group              run 12, cells  run 22, cells  plan
+                                        (um2)          (um2)          (cells)
+==================== ================== ============== ============== ========
+SRAM inputs          even bank          744 (62.2)     0              242
+SRAM inputs          odd bank           634 (52.6)     0              258
+SRAM inputs          halo bank          487 (40.4)     32 (1.9)       200
+SRAM inputs          clover bank        0              0              0
+input ports          DMA                1,063 (82.7)   799 (65.6)     -
+input ports          hop engine         308 (24.0)     203 (16.3)     -
+input ports          network interface  275 (24.4)     407 (33.0)     -
+input ports          AHB-Lite and scan  139 (8.2)      10 (0.7)       -
+output ports         all                17 (0.9)       0              -
+scan links           shift              565 (34.2)     176 (11.3)     0
+register to register func               1,295 (76.4)   451 (29.5)     -
+register to register clover engine      1,739 (101.5)  719 (42.0)     -
+walker               even SRAM address  21 (1.5)       1 (0.1)        12 to 24
+walker               outputs            22 (1.6)       18 (1.6)       -
+total                                   7,309 (510.8)  2,816 (201.9)  about 712
+share of cell area                      5.01%          2.05%          0.6%
+==================== ================== ============== ============== ========
 
 The report times the worst pin of each class at FF, with the derates, and
-these paths show what sets the larger classes (run 12 unless marked).
+these paths show what sets the larger classes of release 1.1 (run 22).
 
+- Input ports: the budget's minimum input delay is 0 from the reference
+  register near the mean arrival, which the hold check takes at its early
+  arrival and which shares no clock path with the capture. At the DMA's
+  skid register the input launches at 180.2 ps and the register captures
+  at 209.5 ps, and the port buffer gives 17.1 ps, against the 8 ps
+  uncertainty, 6.3 ps of hold and the 6 ps aim. The port registers stand
+  at the mean arrival (section 13.1), so the shortfall is the derate on
+  the two whole branches. Planning them earlier would move it onto the
+  copies behind them (the DMA's head register into stage 1, the ingress
+  register into the halo write register). The network interface's
+  ingress register took more cells than in release 1.0, because the halo
+  joins load the tree net above it and moved it 7 ps later at FF.
 - Register to register: a copy between registers behind different clock
   gates, with only an inverter between them. The clover engine's
-  captured spinor (``u_clover.captured_spinor[374]``) launches at
-  170.2 ps and its active vector captures at 198.4 ps, 18.7 ps later once
-  CRPR returns 9.5 ps. With 32.6 ps of clock to output, the 8 ps
-  uncertainty and 6.8 ps of hold, the path would keep 3.7 ps, under the
-  10 ps aim, so it takes two HB1 cells. The worst pin of the ``func``
-  class is a gate input, which the report does not time.
-- Input ports: the budget's minimum input delay is 0 from the mean
-  arrival, which the hold check takes at its early arrival (168.5 ps at
-  FF), while the port registers capture late: 203.1 ps at the DMA's head
-  register and 205.3 ps at the hop engine's skid entry, 34.6 and 36.8 ps
-  after the reference. At the DMA an input with its buffer and one gate
-  arrives 11 ps before its 5.9 ps hold and the 8 ps uncertainty are met,
-  so it takes about two cells (1.92 a pin). The ingress register of the
-  network interface captures at 185.4 ps, 16.9 ps after the reference,
-  and takes 1.29 a pin.
-- SRAM inputs: the 55 ps hold, the 8 ps uncertainty and the 10 ps aim
-  stand against a staging flop's clock to output of 31 to 36 ps, and the
-  derate spreads launch and capture, which the estimate left out. At the
-  even bank's worst pin the DMA staging flop launches at 171.8 ps and the
-  macro captures at 203.0 ps (21.7 ps apart after CRPR), and the data
-  arrives 32 ps too early without hold cells. At the halo bank's worst
-  pin the two are 28.5 ps apart after CRPR, the widest of the three
-  banks, and the bank takes 2.34 cells a pin. No clover input needs a
-  cell, as the offset intended.
-- Scan links: before the reorder, the two flops of most links hung on
-  different leaf nets, often behind different clock gates. In run 11 a
-  typical link in shift at FF had its clock pins 36.7 ps apart with the
-  derate, as much as the flop's clock to output (*Run 12: hold cells by
-  cause, scan chains reordered by leaf net*), and every one of the 6,382
-  scan-link cells sat on a link across leaf nets. The reorder cut those
-  links from 9,438 to 886. Of the 565 cells left, 561 are on such links.
+  captured spinor launches at 175.6 ps and its active vector captures at
+  208.2 ps, 21.7 ps later once CRPR returns 10.9 ps, against 31.8 ps of
+  clock to output, so one HB cell fills the gap. Most of these cells
+  (about 850) come from the repair on extracted wires, where the
+  placement estimate had read the hold better.
+- SRAM inputs: only u_halo0 and u_halo1, which stand 8 ps short of the
+  halo plan, take cells (one HB1 on each of 32 write-data pins).
 
-Most of the cells are HB1 cells (4,548 of 7,309), the smallest delay
-cell, on pins that need little more than one cell's delay. The hold
-figures at the SRAM pins rest on the typical-only SRAM views and are
-estimates.
+Most of the cells are HB1 cells (1,178 of 2,816), the smallest delay
+cell. The hold figures at the SRAM pins rest on the typical-only SRAM
+views and are estimates.
 
 14.5 Scan chains
 ----------------
@@ -1818,7 +1939,7 @@ first full-size synthesis at three lanes gave 17,208 core_clk flops, which
 18 chains hold at 956 each, with about 5% of room per chain. At two lanes
 run 4 had 15,177 core_clk flops in chains of 843 or 844. The final layout
 has 15,179 core_clk flops in 18 chains of 843 or 844 and 153 hclk flops
-in one chain (run 12), and the reorder by leaf net keeps every chain's
+in one chain (runs 12 and 22), and the reorder by leaf net keeps every chain's
 length. Four lanes (16,132 registers in run 2) would still fit. One load
 of the longest chain takes 844 shift cycles, 8.44 us at 100 MHz.
 
@@ -1829,7 +1950,7 @@ The clover engine sets the throughput at one odd site per
 72 / ``CLOVER_LANES`` cycles, 36 at two lanes, so an operator application
 of 64 sites takes 2,304 cycles (2.63 us) in steady state. The goal is
 clover cycles per site times lanes at most 72, and the bench measures
-36 x 2 = 72 (sign-off, run 12). The other units run faster. The merge
+36 x 2 = 72 (sign-off, run 22). The other units run faster. The merge
 takes one site per four cycles, the hop-sum port one beat per cycle, the
 ingress and the merge's halo reads one flit per cycle, and the gather one
 flit per cycle with ``ni_tx_ready`` high.
@@ -1838,7 +1959,7 @@ The first egress flit must be valid at most 7 cycles after a send request
 is accepted, because the exchange sits on the solver's critical path. The
 gather counts 6 (section 10.1). The flit is valid in cycle 6 and can
 transfer at edge 6, one cycle inside the bound. The bench measures 6
-(sign-off, run 12).
+(sign-off, run 22).
 
 With both units idle and the site's t-face slot read by the cycle before
 its last hop-sum beat (its flit kept at least five cycles before that
@@ -1867,30 +1988,36 @@ exchange) is model-checked in Murphi, once as messages and once as the
 receiver and merge pipelines reading and writing the slot flags cycle by
 cycle (*Halo slot protocol models*).
 
-The targets are listed below with the figures of the final layout
-(run 12). Timing is signed off at SS (0.63 V, 100 C) with OCV, and hold
-also at FF.
+The targets are listed below with the figures of the final layout of
+release 1.1 (run 22). Timing is signed off at SS (0.63 V, 100 C) with
+OCV, and hold also at FF. Release 1.0's figures (run 12) stand in the
+README's record of releases and in *Runs 15 to 22: hold cells recovered
+at their causes (release 1.1)*.
 
 ================================ ============================= ===============================
-target                           value                         final layout (run 12)
+target                           value                         final layout (run 22)
 ================================ ============================= ===============================
-core_clk, hclk, scan_clk periods 1142 ps, 5.0 ns, 10 ns        setup +51.6 ps at SS in func,
-                                                               +1,041.3 ps in shift
+core_clk, hclk, scan_clk periods 1142 ps, 5.0 ns, 10 ns        setup +73.3 ps at SS in func,
+                                                               +1,044.1 ps in shift
 setup uncertainty                35 ps on core_clk and         as constrained
                                  scan_clk, 150 ps on hclk
-hold uncertainty                 8 ps                          hold +7.6 ps at FF in func and
+hold uncertainty                 8 ps                          hold +4.6 ps at FF in func and
                                                                shift
 derates                          5% on cells and nets, 10% on  as constrained
                                  the SRAM views
 port budgets, drivers and loads  section 14.3                  every interface met, worst
-                                                               +138.5 ps (``ni_tx_ready``)
-insertion delay at unscheduled   at most 350 ps                293.7 ps latest, 278.6 ps mean
+                                                               +152.3 ps (``ni_tx_ready``)
+insertion delay at unscheduled   at most 350 ps                303.5 ps latest, 290.2 ps mean
 core_clk flops
-skew among unscheduled flops     at most 80 ps                 33.5 ps
-scheduled offsets                within 150 ps of nominal and  -78.7 ps (plan -80), -54.9 ps
-                                 20 ps of plan                 (plan -60)
-hold buffers                     under 10% of cell area        5.01% (510.8 um2)
-SLVT cells                       at most 25% of cells, LVT     4.6% (2,856 of 61,979)
+skew among unscheduled flops     at most 80 ps                 27.0 ps
+scheduled offsets                within 150 ps of nominal and  clover -79.7 ps (plan -80),
+                                 20 ps of plan                 walker -69.5 (-60), even -95.7
+                                                               (-95), odd -73.6 (-75), halo
+                                                               -62.0 (-70); every sink within
+                                                               20 ps of its plan
+hold buffers                     under 10% of cell area        2.05% (201.9 um2), against the
+                                                               aim of 2.5%
+SLVT cells                       at most 25% of cells, LVT     5.6% (3,232 of 57,553)
                                  unrestricted
 outline                          1.2:1, wider than tall, at    1.200:1, 54.0% placed
                                  53% utilisation
@@ -1900,7 +2027,7 @@ edges                            hop engine west, network      every pin on its 
 layers                           signals M1 to M7 with a third no net above M7, and no M7
                                  of M7 reserved, M8 and M9 for shape in the band
                                  power
-static IR drop                   at most 3% per rail with the  2.13% VDD, 2.19% VSS
+static IR drop                   at most 3% per rail with the  2.11% VDD, 2.19% VSS
                                  macro powers of section 12.7
 clover MAC cycles                cycles per site times lanes   36 x 2 = 72
                                  at most 72
@@ -1917,10 +2044,12 @@ delay and skew at unscheduled flops, planned against achieved offsets,
 hold-buffer area, the SLVT share, the M7 band, pin edges and scan chains.
 Run 4 passed the floorplan and scan check on its 9 targets, the early
 sign-off items and the equivalence of the placed netlist with the RTL, a
-proof that leaves the RTL's unknown values free. Run 12, the final
-layout, passed every own check and the whole sign-off in both modes at
-SS, TT and FF, with setup +51.6 ps at SS, hold +7.6 ps at FF and a drop
-of 2.13% and 2.19%.
-Its thinnest hold margin lies on a write-data pin of u_even0, whose
+proof that leaves the RTL's unknown values free. Run 22, the final
+layout of release 1.1, passed every own check and the whole sign-off in
+both modes at SS, TT and FF, with setup +73.3 ps at SS, hold +4.6 ps at
+FF and a drop of 2.11% and 2.19% (run 12, release 1.0: +51.6 ps, +7.6 ps,
+2.13% and 2.19%). Its thinnest hold margin lies on a copy inside the halo
+receiver (``u_halo_rx.entry_flit`` into ``u_halo_rx.write_flit``), and the
+thinnest at an SRAM pin is +8.8 ps at a write-data pin of u_halo0, whose
 timing view is typical only, so that figure is an estimate. The README's
 table of targets gives each figure with its run.
