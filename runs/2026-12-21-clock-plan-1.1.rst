@@ -160,13 +160,116 @@ The clock report of run 22 (extracted wires) is below.
 The mean insertion rose from 278.6 to 290.2 ps at SS, because the joins
 now hang on the tree's upper nets (the even joins on the root net), and
 the walker moved with the mean to -69.5 ps, within 20 ps of its plan.
-The sign-off's slack check on run 22's layout (``--only
-slack,electrical,corners``) passed, with +73.3 ps of setup at SS and
-+4.6 ps of hold at FF in both modes, at ``u_halo_rx.write_flit[112]``
-(run 12: +51.6 and +7.6 ps). The worst setup path now ends at the
-renormaliser's width stage (``u_gather.u_renorm.u_width.clear[0]``).
+The flow's final stage read +64.7 ps of setup at SS and +6.1 ps of hold
+at FF. The sign-off (section 6) gives +73.3 ps of setup at SS, from
+``u_gather.read_word[368]`` into the renormaliser's width stage
+(``u_gather.u_renorm.u_width.clear[0]``), and +4.6 ps of hold at FF in
+both modes, on the copy ``u_halo_rx.entry_flit[112]`` into
+``u_halo_rx.write_flit[112]`` (run 12: +51.6 and +7.6 ps). That hold end
+reads 1.5 ps better in the flow than at sign-off, within the 6 ps aim's
+allowance of section 2. The worst hold at an SRAM pin is +8.8 ps at FF,
+at ``u_halo0.u_macro/wd_in[16]``, an estimate on the typical-only view.
 
-6 Not done
+6 Sign-off of run 22
+====================
+
+``make signoff NUM_THREADS=8 SIGNOFF_FLAGS="--record -j 8"`` rebuilt the
+layout from the RTL in the project's checkout, with the lock copied in,
+and took 28 minutes. It replaced a first build of the same commit whose
+sign-off had been cut off, and gave the same hold account, clock report
+and flow figures as that build, which sections 3 to 5 list. Every own
+check passed (floorplan check on the placed and final database and its
+self-test, feed points, clock report, hold account, scan shift of the 19
+chains through the final netlist), and so did the sign-off command, the
+views, their check and its self-test (16 items failed on the spoiled
+views, every spoiled item among them) and the integration report.
+``--record`` wrote ``runs/signoff.csv``. The sign-off's excerpt
+(``flow/signoff_excerpt.py``):
+
+::
+
+    verdict: PASS
+    PASS   lock         3 of 3 items passed
+    PASS   design       14 of 14 items passed
+    PASS   bench        17 of 17 items passed
+    PASS   coverage     3 of 3 items passed
+    PASS   mutants      2 of 2 items passed
+           pass  all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 2 set aside);
+    PASS   gatesim      24 of 24 items passed
+    PASS   size         2 of 2 items passed
+    PASS   equiv        6 of 6 items passed
+    PASS   rtl          7 of 7 items passed
+    PASS   structure    7 of 7 items passed
+    PASS   crossings    6 of 6 items passed
+    N/A    frozen       0 of 0 items passed
+    PASS   placement    4 of 4 items passed
+    PASS   macros       15 of 15 items passed
+    PASS   grid         7 of 7 items passed
+    PASS   routing      6 of 6 items passed
+    N/A    antenna      0 of 0 items passed
+    PASS   power        5 of 5 items passed
+    PASS   ir           2 of 2 items passed
+           pass  drop/VDD: 2.1077 % (at most 3), 14.8 mV at clkbuf_leaf_1__016998_ (115.83, 53.19)
+           pass  drop/VSS: 2.1856 % (at most 3), 15.3 mV at u_halo1.u_macro (35.36, 168.864)
+    PASS   drc          3 of 3 items passed
+    PASS   lvs          7 of 7 items passed
+    PASS   corners      11 of 11 items passed
+    PASS   parasitics   3 of 3 items passed
+    PASS   slack        36 of 36 items passed
+           pass  setup/func/SS: 0.073263 ns (at least 0), u_gather.read_word[368]$_DFF_P_/QN to u_gather
+           pass  hold/func/SS: 0.016744 ns (at least 0), u_clover.g_lane[0].u_lane.matrix_sum[5]$_DFF_P_
+           pass  setup/func/TT: 0.25645 ns (at least 0), ni_tx_ready to u_gather.send_ready$_DFF_P_/D
+           pass  hold/func/TT: 0.011243 ns (at least 0), u_clover.g_lane[0].u_lane.matrix_sum[5]$_DFF_P_
+           pass  setup/func/FF: 0.31029 ns (at least 0), ni_tx_ready to u_gather.send_ready$_DFF_P_/D
+           pass  hold/func/FF: 0.004571 ns (at least 0), u_halo_rx.entry_flit[112]$_DFF_P_/QN to u_halo_
+           ... and 3 more
+    PASS   clocks       13 of 13 items passed
+    PASS   electrical   13 of 13 items passed
+    PASS   sdc          24 of 24 items passed
+    PASS   constrained  19 of 19 items passed
+    PASS   exceptions   3 of 3 items passed
+    N/A    rebuilt      0 of 0 items passed
+    N/A    levels       0 of 0 items passed
+    PASS   goals        4 of 4 items passed
+           pass  die_area_um2: 44181 (at most 44200)
+    PASS   faults       3 of 3 items passed
+    N/A    record       0 of 0 items passed
+
+The figures of both releases are listed below. Power is the workload's
+at TT: the sign-off command's total, and the integration report's split
+by class from the same activity (run 12's split from *Orsay-HXE
+integration notes*, section 8, as released).
+
+=================================== ====================== ======================
+figure                              release 1.0 (run 12)   release 1.1 (run 22)
+=================================== ====================== ======================
+setup, func, SS                     +51.6 ps               +73.3 ps
+hold, func and shift, FF            +7.6 ps (SRAM pin)     +4.6 ps (register)
+setup, shift, SS                    +1041.3 ps             +1044.1 ps
+insertion at SS, mean and latest    278.6 ps, 293.7 ps     290.2 ps, 303.5 ps
+skew at SS                          33.5 ps                27.0 ps
+hold cells                          7,309, 510.8 um2,      2,816, 201.9 um2,
+                                    5.01%                  2.05%
+cells, cell area                    61,979, 10,194.4 um2   57,553, 9,859.9 um2
+SLVT share                          4.6%                   5.6%
+static drop, VDD and VSS            2.13%, 2.19%           2.11%, 2.19%
+wire length                         537,729 um             523,415 um
+power, sign-off, TT                 76.16 mW               76.11 mW
+sequential cells, TT                5.74 mW                5.74 mW
+combinational cells, TT             3.00 mW                2.97 mW
+clock tree, TT                      2.55 mW                2.56 mW
+logic, TT                           11.29 mW               11.27 mW
+SRAMs, Liberty and stated, TT       65.08 mW               65.05 mW
+=================================== ====================== ======================
+
+The logic's power barely moves: with 4,493 hold cells fewer, the
+combinational cells take 0.03 mW less, and the clock tree stays within
+0.01 mW. The SLVT share rose from 4.6% to 5.6%, because there are fewer
+cells in all (the hold cells are LVT) and 376 more SLVT cells, which the
+repairs after the tree chose; which paths those sit on was not read. It
+stays far under the 25% limit.
+
+7 Not done
 ==========
 
 - The input ports were not planned as an early group. Moving the port
