@@ -11,8 +11,8 @@ Orsay-HXE integration notes
 =======
 
 Orsay-HXE is hardened as one flat block, ``orsay_hxe``, on ASAP7. It runs
-at 875 MHz and holds eleven SRAM macros. The final layout of run 12
-(commit ``313acd2``) has 61,979 placed cells with 10,194.4 um2 of cell
+at 875 MHz and holds eleven SRAM macros. The final layout of run 22
+(commit ``7e1fa82``) has 57,553 placed cells with 9,859.9 um2 of cell
 area, clock and hold buffers included, as its sign-off report gives them.
 The ports, protocols and registers are specified in *Orsay-HXE port and
 register interface*, and the data formats in *Orsay-HXE halo-exchange
@@ -35,7 +35,7 @@ fakeram_256x64     4     16.72 x 42     halo buffer
 
 The macros cover 13,246.8 um2. The outline was fixed at RTL freeze from
 9,209.1 um2 of synthesized cells, each register counted at the size of its
-scan twin, at 53% utilisation and 1.2:1. The die and the core of run 12
+scan twin, at 53% utilisation and 1.2:1. The die and the core of run 22
 are given below in die coordinates.
 
 ====== ================ ================= ===================
@@ -69,7 +69,7 @@ The block is timed with a setup uncertainty of 35 ps on core_clk and
 150 ps on hclk, and a hold uncertainty of 8 ps on both.
 
 The insertion delay from each clock port to the register clock pins of
-run 12 is listed below, for the parent's balancing. Each figure is the
+run 22 is listed below, for the parent's balancing. Each figure is the
 mean of the early and the late arrival at a pin, on extracted wires. The
 unscheduled flops are those of no schedule group. The first registers of
 an interface are those that its inputs reach, and its last registers those
@@ -80,29 +80,46 @@ that drive its outputs (*Orsay-HXE halo-exchange engine*, section 14.3).
 clock    sinks                            count  SS (ps)               TT     FF (ps)
                                                  min, mean, max        mean   min, mean, max
 ======== ================================ ====== ===================== ====== =====================
-core_clk unscheduled flops                15,161 260.3, 278.6, 293.7   217.2  170.1, 185.0, 195.9
-core_clk hop engine, first registers      280    269.8, 279.4, 281.4   220.1  181.6, 189.1, 191.1
-core_clk hop engine, last registers       133    261.4, 282.8, 284.3   220.1  178.7, 187.5, 188.7
-core_clk network interface, first         218    263.8, 268.5, 271.8   208.4  172.6, 176.3, 183.5
+core_clk unscheduled flops                15,161 276.5, 290.2, 303.5   227.7  185.1, 195.4, 206.4
+core_clk hop engine, first registers      280    278.8, 286.6, 289.5   225.7  189.3, 194.2, 199.3
+core_clk hop engine, last registers       133    278.9, 288.6, 290.0   224.8  190.0, 192.2, 195.5
+core_clk network interface, first         218    284.3, 290.3, 293.6   228.2  192.7, 196.0, 200.9
          registers
-core_clk network interface, last          227    261.0, 270.9, 284.3   213.2  178.3, 182.5, 188.8
+core_clk network interface, last          227    278.5, 290.8, 292.6   231.3  191.7, 200.6, 202.4
          registers
-core_clk DMA, first registers             535    277.8, 284.0, 285.4   221.3  186.8, 188.5, 189.8
-core_clk DMA, last registers              3      261.4, 267.1, 278.5   211.2  178.7, 181.9, 188.1
-hclk     flops                            153    166.1, 167.5, 168.9   129.3  107.2, 108.6, 109.8
-hclk     AHB-Lite, first registers        138    166.1, 167.5, 168.9   129.3  107.2, 108.5, 109.8
-hclk     AHB-Lite, last registers         34     166.5, 167.6, 168.9   129.4  107.7, 108.6, 109.8
-scan_clk flops of the core_clk tree       15,161 303.2, 321.6, 336.7   250.6  198.4, 213.2, 224.1
-scan_clk flops of the hclk tree           153    309.8, 311.1, 312.6   243.2  206.3, 207.6, 208.9
-scan_clk first flops of the chains        19     303.4, 319.8, 327.8   248.9  205.7, 211.6, 217.5
-scan_clk last flops of the chains         19     306.6, 320.5, 330.1   250.0  206.2, 212.8, 220.1
+core_clk DMA, first registers             535    283.0, 289.1, 290.5   225.5  191.3, 192.8, 194.1
+core_clk DMA, last registers              3      278.9, 280.7, 284.4   223.7  192.8, 194.6, 195.5
+hclk     flops                            153    185.0, 186.2, 187.1   143.0  117.8, 119.1, 120.0
+hclk     AHB-Lite, first registers        138    185.0, 186.2, 187.1   143.0  117.8, 119.1, 120.0
+hclk     AHB-Lite, last registers         34     185.4, 186.1, 187.0   142.8  118.3, 119.0, 120.0
+scan_clk flops of the core_clk tree       15,161 319.5, 333.2, 346.5   261.0  213.4, 223.7, 234.6
+scan_clk flops of the hclk tree           153    330.9, 332.1, 333.0   258.9  218.8, 220.1, 221.0
+scan_clk first flops of the chains        19     320.8, 332.1, 341.6   260.0  214.1, 222.6, 230.2
+scan_clk last flops of the chains         19     323.9, 333.1, 339.3   261.1  218.7, 224.0, 229.1
 ======== ================================ ====== ===================== ====== =====================
 
-No port register is in a schedule group. Two groups inside the block run
-early by design. The clock pins of the three clover macros arrive 78.7 ps
-before the mean at SS (80 ps planned), and the gather's address loop
-54.9 ps before it (60 ps planned), as ``make clock-report`` gives them for
-run 12.
+No port register is in a schedule group. Five groups inside the block run
+early by design: the clock pins of the clover, even, odd and halo SRAM
+macros, and the gather's address loop (the walker's 18 flops). Their
+offsets against the mean at the unscheduled flops are listed below, as
+``make clock-report`` gives them for run 22 on extracted wires. The
+worst sink is the one furthest from the plan, and every sink stands
+within 10 ps of its plan at SS.
+
+============= ===== ======== ======== ========== ========
+group         sinks plan at  SS mean  SS worst   FF mean
+                    SS (ps)  (ps)     sink (ps)  (ps)
+============= ===== ======== ======== ========== ========
+clover SRAMs  3     -80      -79.7    -83.9      -54.6
+even SRAMs    2     -95      -95.7    -101.5     -66.6
+odd SRAMs     2     -75      -73.6    -71.4      -52.5
+halo SRAMs    4     -70      -62.0    -61.0      -37.4
+address loop  18    -60      -69.5    -69.8      -47.4
+============= ===== ======== ======== ========== ========
+
+The address loop stands 9.5 ps earlier than its plan, because its join
+was trimmed against the mean of the tree stage and the mean rose after
+it (*Orsay-HXE halo-exchange engine*, section 13.2).
 
 hclk and core_clk must be treated as asynchronous at all levels. Inside
 the block they meet only in the configuration and status snapshots, which
@@ -159,7 +176,7 @@ shift  1           1         scan_clk through both clock muxes
 gates and holds the chip enable of each SRAM low. Both must be held low in
 functional operation.
 
-Every flop is scanned. The chains of run 12 are listed below, from the
+Every flop is scanned. The chains of run 22 are listed below, from the
 flow's chain list (``build/orsay_hxe/3_scan_chains.txt``), which the report
 holds against the final layout (the flop count, and the first and last
 flop that each pair of scan ports reaches in shift mode).
@@ -204,27 +221,27 @@ drives the inputs and samples the outputs 2.0 ns after the mean arrival of
 ``scan_clk``.
 
 The table gives each interface with its worst setup slack at SS and its
-worst hold slack at FF in run 12, on extracted wires, for the input and
+worst hold slack at FF in run 22, on extracted wires, for the input and
 the output paths.
 
 ================== ====== ======== ======== ================== ===============
 interface          edge   clock    budget   setup at SS (ps)   hold at FF (ps)
                                             in, out            in, out
 ================== ====== ======== ======== ================== ===============
-hop engine         west   core_clk 515 ps   +227.8, +262.8     +13.0, +45.4
-network interface  north  core_clk 625 ps   +136.8, +146.8     +16.5, +20.7
-DMA                south  core_clk 460 ps   +335.9, +318.8     +19.3, +104.5
-AHB-Lite           east   hclk     2.5 ns   +1788.0, +2127.5   +24.7, +51.2
-scan, in shift     south  scan_clk 2.0 ns   +7718.8, +7645.9   +15.7, +48.2
+hop engine         west   core_clk 515 ps   +226.9, +256.4     +10.6, +31.2
+network interface  north  core_clk 625 ps   +152.3, +154.0     +10.4, +38.1
+DMA                south  core_clk 460 ps   +327.3, +326.2     +15.5, +96.4
+AHB-Lite           east   hclk     2.5 ns   +1786.8, +2142.0   +23.4, +48.8
+scan, in shift     south  scan_clk 2.0 ns   +7740.2, +7633.8   +8.1, +41.9
 ================== ====== ======== ======== ================== ===============
 
 These slacks take the reference register's clock arrival on the side
 that is worse for the check (the early arrival for the setup of an output,
 the late one for its hold), with pessimism removal on the part of the tree
 that it shares with the other register. The sign-off command takes the
-arrival on the other side, so it reads more on the outputs. In run 12 it
-gives +174.5 ps of output setup at SS on ``ni_send_ready`` and +40.3 ps of
-output hold at FF on ``ni_tx_data[115]``, each more than the table gives
+arrival on the other side, so it reads more on the outputs. In run 22 it
+gives +180.0 ps of output setup at SS on ``ni_send_ready`` and +46.3 ps of
+output hold at FF on ``ni_tx_data[130]``, each more than the table gives
 for the network interface's outputs.
 
 Each port is registered, and no port register carries a scheduled offset.
@@ -246,7 +263,7 @@ constrained.
 
 The pins are placed by interface on the edges below. West and east pins
 are on M6, which passes over the macros that stand against those edges,
-and north and south pins on M5. The table gives the pins of run 12, with
+and north and south pins on M5. The table gives the pins of run 22, with
 the centres of the first and the last pin of each group along its edge
 (y on the west and east edges, x on the north and south edges, in die
 coordinates).
@@ -299,11 +316,11 @@ with double width.
 
 The node's torus bus passes over the block on M7. One third of the M7
 tracks is reserved for it as a vertical band over the middle third of the
-core width, over the full height of the die. The band of run 12 is
+core width, over the full height of the die. The band of run 22 is
 listed below in die coordinates.
 
 =============================== ===============================
-item                            run 12
+item                            run 22
 =============================== ===============================
 x                               77.328 to 152.496 um
 y                               0 to 192.240 um
@@ -314,11 +331,11 @@ nearest M7 supply straps        x = 70.696 um and 156.360 um
 =============================== ===============================
 
 The block places no M7 wire and no via to M7 (V6 or V7) in the band, and
-the floorplan check found no M7 shape there in the final layout of run 12.
+the floorplan check found no M7 shape there in the final layout of run 22.
 The parent may route the torus bus on M7 inside the band only. The
 abstract LEF (section 10) obstructs M7 west and east of the band and
 leaves the band open, so a parent that places the block from the LEF
-sees the band free for the bus. On the views of run 12 the views check
+sees the band free for the bus. On the views of run 22 the views check
 found no shape of the LEF on M7, V6 or V7 in the band (``band_open``,
 section 10.4).
 
@@ -331,28 +348,28 @@ vertical routes inside it use M5 and M3.
 
 The block has one supply pair, VDD and VSS, in one voltage domain, so both
 rails carry the same current. Its power on the testbench's sustained
-workload is listed below for run 12. Every pin takes the activity that the
+workload is listed below for run 22. Every pin takes the activity that the
 sign-off command drew from that workload on the final netlist (3.87 us,
 without cell delays, so glitches are not counted), and each corner has its
 own libraries and extracted wires. The SRAMs have typical views only, so
-their Liberty power is the same at every corner. As at sign-off, a stated
-power of 4 mW for each 64x256 and 256x128 macro and 2 mW for each 256x64
-(36 mW in all) is added to it. Every total is therefore an estimate.
+their Liberty power is nearly the same at every corner. As at sign-off, a
+stated power of 4 mW for each 64x256 and 256x128 macro and 2 mW for each
+256x64 (36 mW in all) is added to it. Every total is therefore an estimate.
 
 =========================== ========= ========= =========
 item                        SS        TT        FF
 =========================== ========= ========= =========
 supply (V)                  0.63      0.70      0.77
 sequential cells (mW)       5.04      5.74      7.48
-combinational cells (mW)    3.02      3.00      3.91
-clock tree (mW)             2.40      2.55      3.40
-SRAMs, Liberty (mW)         29.06     29.08     29.11
+combinational cells (mW)    2.98      2.97      3.87
+clock tree (mW)             2.41      2.56      3.42
+SRAMs, Liberty (mW)         29.03     29.05     29.08
 SRAMs, stated (mW)          36.00     36.00     36.00
-total (mW)                  75.53     76.37     79.89
-current in each rail (mA)   119.9     109.1     103.8
+total (mW)                  75.47     76.32     79.84
+current in each rail (mA)   119.8     109.0     103.7
 =========================== ========= ========= =========
 
-At TT the sign-off command gives 76.16 mW for run 12 from the same
+At TT the sign-off command gives 76.11 mW for run 22 from the same
 activity.
 
 8.1 Grid
@@ -378,7 +395,7 @@ their crossings. The macros' supply pins are M4 rails, joined to the M5
 straps that pass over them. In the band the M7 straps and their V6 and V7
 vias stop at the band's edges. The M5 and M6 straps run through it, so the
 cells under the band are fed sideways on M5 and M6 from the nearest M7
-straps, 85.664 um apart in run 12 (section 7). The parent connects to the
+straps, 85.664 um apart in run 22 (section 7). The parent connects to the
 block's supply pins on M9.
 
 8.2 Static IR drop
@@ -401,14 +418,14 @@ The specification limits the static drop to 3% per rail (*Orsay-HXE
 halo-exchange engine*, sections 12.7 and 15), and the drops of the block
 and of the level above add. The sign-off command analyses the block's drop
 at TT (0.7 V, where 3% is 21 mV) at the workload's power, with these feed
-points. Its results for run 12 are listed below with the share of the 3%
+points. Its results for run 22 are listed below with the share of the 3%
 that the block takes and the part left to the level above. They rest on
 the SRAMs' stated power and are estimates.
 
 ====== ========= ========= ================ ========================
 rail   drop (%)  drop (mV) share of the 3%  left to the level above
 ====== ========= ========= ================ ========================
-VDD    2.13      14.9      71.1%            0.87%, 6.1 mV
+VDD    2.11      14.8      70.3%            0.89%, 6.2 mV
 VSS    2.19      15.3      72.9%            0.81%, 5.7 mV
 ====== ========= ========= ================ ========================
 
@@ -520,7 +537,7 @@ file                           content
 The kit has one set of extraction rules, so the three SPEF files hold the
 same extraction under each corner's name. In the abstract, M7 is
 obstructed west and east of the band of section 7 and open within it, from
-x = 77.328 um to 152.496 um in run 12. Arcs that touch the SRAMs rest on
+x = 77.328 um to 152.496 um in run 22. Arcs that touch the SRAMs rest on
 their typical-only views and are estimates. The block itself was closed to
 the port budgets of section 5.
 
@@ -571,12 +588,12 @@ The level above times scan shift from the shift-mode models, not from the
 netlist. The functional models hold no arc from ``scan_clk``, which is
 held low in functional mode. In shift mode every register is clocked from
 ``scan_clk`` through the two clock muxes, so its arrivals differ from
-those of either functional clock. In run 12 sign-off measured a mean
-arrival of 319.5 ps for ``scan_clk`` at SS, against 276.9 ps for
+those of either functional clock. In run 22 sign-off measured a mean
+arrival of 330.2 ps for ``scan_clk`` at SS, against 287.3 ps for
 ``core_clk``. The shift-mode models give the setup and hold of every input
 and the clock-to-output of every output against ``scan_clk``, the scan
 ports included. The level above can then time its own shift mode at the
-block's pins, without the 61,979 cells of the netlist and their
+block's pins, without the 57,553 cells of the netlist and their
 parasitics. Hold at FF is the check that binds there, because the block
 closes hold only on inputs that change no earlier than its mean arrival of
 ``scan_clk``. The netlist and the SPEF stay in the views for a flat check.
@@ -620,37 +637,40 @@ with every port delay at 0 and without uncertainty or driver. The model's
 are the same slacks with the model alone in a shell of the block's ports,
 under the block's derate.
 
-On the views of run 12 every item passed. The worst slacks of each view
+On the views of run 22 every item passed. The worst slacks of each view
 and of the project's constraints were equal, as listed below. They are
 the layout timer's figures. Sign-off, which extracts and times the layout
-on its own, read +51.6 ps of setup at SS and +7.6 ps of hold at FF in
-run 12. That hold path ends at the write data of ``u_even0``, so it rests
-on the SRAM's typical view and is an estimate.
+on its own, read +73.3 ps of setup at SS and +4.6 ps of hold at FF in
+run 22. That hold path runs between two registers of the halo receiver,
+from ``u_halo_rx.entry_flit[112]`` to ``u_halo_rx.write_flit[112]``, and
+touches no SRAM. The worst hold at an SRAM pin, +8.8 ps at FF at the
+write data of ``u_halo0``, rests on the SRAM's typical view and is an
+estimate.
 
 ====== ======= ================== =================
 mode   corner  setup, view and    hold, view and
                own (ps)           own (ps)
 ====== ======= ================== =================
-func   SS      +41.0, +41.0       +31.1, +31.1
-func   TT      +236.4, +236.4     +18.4, +18.4
-func   FF      +289.0, +289.0     +10.1, +10.1
-shift  SS      +1040.9, +1040.9   +30.4, +30.4
-shift  TT      +1070.0, +1070.0   +18.4, +18.4
-shift  FF      +1086.8, +1086.8   +9.3, +9.3
+func   SS      +64.7, +64.7       +16.2, +16.2
+func   TT      +253.1, +253.1     +11.0, +11.0
+func   FF      +307.9, +307.9     +6.1, +6.1
+shift  SS      +1049.8, +1049.8   +16.2, +16.2
+shift  TT      +1074.6, +1074.6   +11.0, +11.0
+shift  FF      +1089.1, +1089.1   +6.1, +6.1
 ====== ======= ================== =================
 
 The largest difference between a model and the block at each interface,
-over both modes and both corners, is listed below for run 12.
+over both modes and both corners, is listed below for run 22.
 
 =================== ======= ================== ==================
 interface           ports   setup and hold     clock-to-output
                             (ps)               (ps)
 =================== ======= ================== ==================
-hop engine          261     0.01               0.45
-network interface   426     0.01               0.59
-DMA                 268     0.01               0.62
-AHB-Lite            58      0.07               0.47
-scan                38      0.00               0.69
+hop engine          261     0.01               0.43
+network interface   426     0.01               0.60
+DMA                 268     0.01               0.71
+AHB-Lite            58      0.11               0.44
+scan                38      0.01               0.69
 =================== ======= ================== ==================
 
 ``make check-views-selftest`` copies the views, spoils the copy with
@@ -672,7 +692,7 @@ an M7 obstruction in the band                               ``band_open``
 the FF model in place of the SS model                       ``model_func_SS_dma``
 =========================================================== ====================
 
-On the views of run 12 the spoiled copy failed 16 items, these ten among
+On the views of run 22 the spoiled copy failed 16 items, these ten among
 them, and the self-test passed. The other six come from the same spoils.
 The hold budget of ``scan_in[18]`` also fails the shift view at SS and
 TT, and the FF model in place of the SS model fails the functional items
