@@ -23,9 +23,9 @@ flow run.
 
 The table lists every finding with the run that covers it. A bench run is
 named by its plusargs (``signoff/orsay_hxe.toml``, ``design.json``). Run
-numbers are those of *Orsay-HXE runs*, where run 12 is the final layout.
-Its sign-off runs every bench run on the RTL and on the synthesized and
-final netlists.
+numbers are those of *Orsay-HXE runs*, where run 22 is the final layout
+of release 1.1 and run 12 that of release 1.0. The sign-off of each runs
+every bench run on the RTL and on the synthesized and final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -48,8 +48,8 @@ final netlists.
        ir checks at the bump points of the integration notes. Run 7 read
        5.0% (VDD) and 4.7% (VSS) with the first grid, run 8 2.12% and
        2.19% after the M8 and M9 mesh was made denser and M6 wider, and
-       the final layout 2.13% and 2.19% (run 12), with the worst VDD point
-       under the band. The floorplan check's band test (no M7 shape in the
+       the final layouts 2.13% and 2.19% (run 12) and 2.11% and 2.19%
+       (run 22), with the worst VDD point under the band. The floorplan check's band test (no M7 shape in the
        band) is seen to fail on a spoiled database
        (``make check-floorplan-selftest``).
    * - R2
@@ -61,8 +61,11 @@ final netlists.
        SS) is listed in the offset report and used for the FF hold budget.
      - The clock report (``make clock-report``) on the final layout,
        run 12: offsets -78.7 and -54.9 ps at SS against -80 and -60,
-       -52.6 and -37.1 ps at FF. The sign-off's hold slack at FF is
-       +7.6 ps in func and in shift (run 12).
+       -52.6 and -37.1 ps at FF. Run 22, with five groups: clover -79.7,
+       walker -69.5, even -95.7, odd -73.6 and halo -62.0 ps at SS
+       against -80, -60, -95, -75 and -70, and -54.6, -47.4, -66.6,
+       -52.5 and -37.4 ps at FF. The sign-off's hold slack at FF is
+       +7.6 ps (run 12) and +4.6 ps (run 22) in func and in shift.
    * - R3
      - With the AHB reset through a synchroniser, a transfer in the first
        cycle after release found the slave still in reset.
@@ -71,7 +74,7 @@ final netlists.
        domain's synchronous reset directly; only its copy for the core
        domain is synchronised.
      - Bench run ``test=ahb_reset``: write and read in the first cycle
-       after ``ahb_hresetn`` ends. Passes in run 12's sign-off.
+       after ``ahb_hresetn`` ends. Passes in the sign-off of runs 12 and 22.
    * - R4
      - A send pulse one cycle after core reset was lost, and a request
        during a send had no defined outcome.
@@ -82,7 +85,7 @@ final netlists.
      - Bench runs ``test=core_reset`` (request in the first cycle after
        reset), ``test=arbitration`` (request during a send under egress
        backpressure) and ``test=workload`` (egress latency 6 cycles),
-       passing in run 12's sign-off.
+       passing in the sign-off of runs 12 and 22.
    * - R5
      - 256 slots cannot hold two exchanges of 160; a flit for a full slot
        stalled the ingress ahead of the flit that the merge waited for. A
@@ -94,7 +97,7 @@ final netlists.
        or READ, so a duplicate after a read is also dropped.
      - Murphi models (``make model``, *Halo slot protocol models*,
        section 5), and bench runs ``test=halo_errors`` and
-       ``test=protocol``, passing in run 12's sign-off.
+       ``test=protocol``, passing in the sign-off of runs 12 and 22.
    * - R6
      - A core reset alone split the configuration and could hang the
        fabric on a held handshake.
@@ -105,7 +108,7 @@ final netlists.
        until it arrives.
      - Bench run ``test=core_reset``: core reset in mid-traffic while AHB
        writes, readback, then a full operator application with the
-       programmed values. Passes in run 12's sign-off.
+       programmed values. Passes in the sign-off of runs 12 and 22.
    * - R7
      - The walker and the even spinor macros shared one offset, so the
        walker-driven macro pins had no hold credit.
@@ -117,7 +120,10 @@ final netlists.
      - The hold report (``make hold-report``), run 12: 21 hold cells on
        the 12 address pins (1.75 a pin) and 22 on the walker's outputs.
        The clock report puts all hold cells at 5.01% of the cell area,
-       under the 10% limit.
+       under the 10% limit. Release 1.1 moves the even macros to -95 ps
+       (section 4, R16), so the walker launches after their edge: run 22
+       has 1 hold cell on those pins and 18 on the walker's outputs, and
+       2.05% of the cell area in hold cells.
    * - R8
      - Macro pins were taken to be on the short edge. Every signal pin is
        on M4 along the long west edge, so a mirrored 64x256 pair needs a
@@ -126,7 +132,7 @@ final netlists.
      - Macros are placed R0 or MY only, channels sized from pin counts, C0
        faces the lanes and C1 and C2 form a mirrored pair.
      - Floorplan check (macro orientation, pin sides) on the placed and
-       the final layout, and the sign-off's routing check, run 12 (no
+       the final layout, and the sign-off's routing check, runs 12 and 22 (no
        router violation).
    * - R9
      - The hold cost that motivated the SRAM offset was overstated about
@@ -139,7 +145,9 @@ final netlists.
        (5.01% of the cell area), two thirds of them at input ports and
        between registers (*Orsay-HXE halo-exchange engine*, section
        14.4). Run 11 took 8.15% before the scan chains were reordered by
-       leaf net.
+       leaf net. Release 1.1 schedules the even, odd and halo macros too
+       (section 4): run 22 has 32 cells at SRAM inputs and 2,816 in all
+       (2.05%).
    * - R10
      - The odd spinor bank has three users and no rule for DMA against the
        merge, nor for a write and a read on one site.
@@ -148,7 +156,7 @@ final netlists.
        bank) and cycle order on one address, in the specification.
      - *Orsay-HXE port and register interface*, section 8.1, and bench
        run ``test=arbitration`` (DMA writes to the odd bank during a
-       merge), passing in run 12's sign-off.
+       merge), passing in the sign-off of runs 12 and 22.
    * - R11
      - The plan's 16 core_clk chains of at most 1,000 flops hold 16,000
        flops. The first synthesis of the full-size RTL gave 17,208
@@ -159,8 +167,8 @@ final netlists.
        ``scan_out[18:0]``), which leaves about 5% of room per chain.
      - The scan stitch stage (``flow/3_scan_stitch.tcl``), the floorplan
        check's chain test (count, length, walker segment) and the scan
-       shift through the final netlist, run 12 (18 chains of 843 or 844
-       flops and one of 153).
+       shift through the final netlist, runs 12 and 22 (18 chains of 843
+       or 844 flops and one of 153).
 
 3 Second review
 ===============
@@ -192,8 +200,8 @@ run that shows it on the design.
        accepted before it began.
      - Bench run ``test=dma_order``: even-bank writes with the send request
        in the next cycle, and clover words written just before their
-       site is read, each checked against the model. Passes in run 12's
-       sign-off.
+       site is read, each checked against the model. Passes in the sign-off
+       of runs 12 and 22.
    * - R13
      - A core reset alone in mid-exchange cleared the slot flags while the
        network interface, not reset, delivered the rest of the exchange and
@@ -207,8 +215,8 @@ run that shows it on the design.
        site 0; the node restarts the application on every engine.
      - Bench run ``test=core_reset``: reset after 80 of 160 flits and in
        the middle of a site, neighbours restarting on the two outputs, then
-       a full application checked against the model. Passes in run 12's
-       sign-off.
+       a full application checked against the model. Passes in the sign-off
+       of runs 12 and 22.
    * - R14
      - With a slot emptied by the merge's read, a late repeat of its flit
        matched the parity and was written, so the next exchange's flit for
@@ -219,7 +227,7 @@ run that shows it on the design.
        models first).
      - Bench run ``test=halo_errors``: every slot repeated after the merge
        has read it, ``ERR_DUPLICATE`` checked, results checked. Passes in
-       run 12's sign-off.
+       the sign-off of runs 12 and 22.
 
 4 Review of the release 1.1 clock plan
 ======================================
