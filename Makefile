@@ -370,6 +370,46 @@ scan-shift: $(SCAN_NETLIST) $(KIT_CELL_MODELS)
 	fi
 
 # ======================================================================
+# ECO 1: COMMAND[1] clears EXCHANGES, CAPABILITY revision
+# ======================================================================
+
+# The RTL and bench changes stand in eco/ as patches, applied to a copy
+# of the released sources under the ECO's build folder. The released
+# rtl/, tb/ and tests/cases/ stay as they are, so that the base layout
+# still rebuilds from them.
+ECO_NAME       = $(DESIGN)_eco1
+ECO_DIR        = build/$(ECO_NAME)
+ECO_SOURCE     = $(ECO_DIR)/src
+ECO_STAMP_DIR  = $(ECO_DIR)/stamps
+ECO_PATCHES    = eco/rtl.patch eco/bench.patch
+ECO_CONFIG     = signoff/$(ECO_NAME).toml
+ECO_SOURCE_INPUTS = $(ECO_PATCHES) eco/bench_runs.txt eco/design_copy.py design.json \
+                    $(RTL_FILES) $(wildcard tb/*.sv tb/*/*.sv)
+
+$(ECO_STAMP_DIR):
+	@mkdir -p $@
+
+$(ECO_STAMP_DIR)/sources.sum: FORCE | $(ECO_STAMP_DIR)
+	@sha256sum $(ECO_SOURCE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: eco-sources eco-bench
+eco-sources: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/design.json: $(ECO_STAMP_DIR)/sources.sum
+	@rm -rf $(ECO_SOURCE)
+	@mkdir -p $(ECO_SOURCE)
+	@cp -r rtl tb $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 eco/design_copy.py --design design.json --source $(ECO_SOURCE) \
+	  --runs eco/bench_runs.txt --output $@
+
+eco-bench: $(ECO_DIR)/design.json
+	$(SIGNOFF) run $(ECO_CONFIG) --only bench
+
+# ======================================================================
 # Continuous integration
 # ======================================================================
 

@@ -416,13 +416,15 @@ ignored.
 offset name           type reset value  content
 ====== ============== ==== ============ =======================================
 0x00   ID             RO   0x48584531   identifier ("HXE1" in ASCII)
-0x04   CAPABILITY     RO   0x0040A00n   [3:0] ``CLOVER_LANES``, [15:8] 160 halo
-                                        slots, [23:16] 64 sites per parity.
-                                        0x0040A002 at two lanes.
+0x04   CAPABILITY     RO   0x0140A00n   [3:0] ``CLOVER_LANES``, [15:8] 160 halo
+                                        slots, [23:16] 64 sites per parity,
+                                        [31:24] revision (section 6.5).
+                                        0x0140A002 at two lanes.
 0x08   BOUNDARY_SIGN  RW   0x00000000   [7:0] bit f negates the remote term of
                                         face f (specification, section 4.3)
 0x0C   COMMAND        WO   0x00000000   [0] write 1 to clear the four error
-                                        counters. Reads 0.
+                                        counters, [1] write 1 to clear
+                                        ``EXCHANGES``. Reads 0.
 0x10   STATUS         RO   0x00000003   see the next table
 0x14   ERR_RANGE      RO   0x00000000   [15:0] flits with a slot index of 160
                                         or more
@@ -441,8 +443,9 @@ bit name                           meaning
 === ============================== =====================================================
 0   core in reset                  the core domain is in reset, seen through a
                                    synchroniser on hclk
-1   configuration transfer pending a write to ``BOUNDARY_SIGN`` or ``COMMAND``, or a
-                                   reset of either domain, has not yet been
+1   configuration transfer pending a write to ``BOUNDARY_SIGN``, a write to
+                                   ``COMMAND`` with bit 0 or 1 set, or a reset
+                                   of either domain, has not yet been
                                    acknowledged by the core
 2   send busy                      from the acceptance of a send request until its
                                    last flit is transferred
@@ -455,8 +458,10 @@ After both resets, bits 0 and 1 read 1 until the core is out of reset and
 has acknowledged its first configuration snapshot.
 
 The error counters stop at 0xFFFF. A core reset clears the four error
-counters and ``EXCHANGES``. A write of 1 to ``COMMAND[0]`` clears the four
-error counters and leaves ``EXCHANGES``. An AHB reset clears none of them
+counters and ``EXCHANGES``. A write with ``COMMAND[0]`` set clears the four
+error counters, and one with ``COMMAND[1]`` set clears ``EXCHANGES``. A
+write of 3 clears all five counters at the same core edge, and a write of
+1 or 2 leaves the other kind counting. An AHB reset clears none of them
 (section 9.2).
 
 6.3 Configuration and status transfer
@@ -465,7 +470,8 @@ error counters and leaves ``EXCHANGES``. An AHB reset clears none of them
 The AHB registers are the master copy of the configuration. A write never
 waits for the core. The core works from a copy that is moved to core_clk as
 a snapshot, and a write that arrives while a snapshot is on its way is sent
-in the next one. ``COMMAND`` travels in the snapshot in the same way. The
+in the next one. The two clear bits of ``COMMAND`` travel in the snapshot
+in the same way. The
 core domain sends the status bits 2 to 4 and the five counters back to hclk
 as snapshots as well. A read of ``BOUNDARY_SIGN`` returns the master copy,
 which is not proof that the core has it. ``STATUS[1]`` reading 0 is.
@@ -476,8 +482,8 @@ which is not proof that the core has it. ``STATUS[1]`` reading 0 is.
 Each of the following completes within 16 hclk cycles (80 ns) while neither
 domain is in reset.
 
-- A write to ``BOUNDARY_SIGN`` or ``COMMAND`` reaches the core, and
-  ``STATUS[1]`` returns to 0.
+- A write to ``BOUNDARY_SIGN``, or a clear by ``COMMAND``, reaches the
+  core, and ``STATUS[1]`` returns to 0.
 - A change of the core's status (``STATUS`` bits 2 to 4 and the counters)
   becomes visible over AHB.
 - The entry of the core domain into reset, and its exit, become visible in
@@ -488,6 +494,15 @@ through the synchroniser and one to take in, and its acknowledge returns in
 up to three hclk edges. That is about 25 ns for a round trip. The bound
 covers a transfer already on its way when the write arrives, plus the one
 that carries it.
+
+6.5 Revision
+------------
+
+``CAPABILITY[31:24]`` counts the changes to the register map and its
+behaviour since the first release. It reads 0 in releases 1.0 and 1.1, and
+1 from release 1.2, which adds the ``EXCHANGES`` clear by ``COMMAND[1]``.
+Software that clears ``EXCHANGES`` reads the revision first, because a
+write of ``COMMAND[1]`` has no effect at revision 0.
 
 7 Scan mode
 ===========
@@ -669,7 +684,10 @@ only.
 
 A clear by ``COMMAND`` acts in the core when its snapshot arrives. A flit or
 DMA write counted within the crossing time before or after the clear may be
-counted before or after it. The order is free.
+counted before or after it. The order is free. The ``EXCHANGES`` clear
+acts at one core edge. An exchange that completes at that same edge is not
+counted, so ``EXCHANGES`` reads 0 after the clear and the next exchange
+makes it 1.
 
 9 Resets
 ========
@@ -715,7 +733,11 @@ DMA                  writes not yet in their bank are lost. Writes already in
                      a bank stay.
 memory contents      kept in all four banks, apart from the lost writes
 counters             the four error counters and ``EXCHANGES`` are 0, seen
-                     over AHB after the first status transfer
+                     over AHB after the first status transfer. A
+                     ``COMMAND`` clear in flight when the reset is asserted
+                     acts with the fresh snapshot or not at all, in either
+                     case before the first exchange after the reset can
+                     complete, so ``EXCHANGES`` counts from that exchange
 configuration        the core takes a fresh snapshot of the AHB registers,
                      with all values written before or during the reset
 AHB slave            works throughout with zero wait states and keeps its
@@ -761,8 +783,10 @@ data phase ends at such an edge has no effect. AMBA requires the master to
 keep ``ahb_htrans`` IDLE during the reset.
 
 The core keeps running on its last snapshot, its ports keep working and its
-counters keep counting. A ``COMMAND`` clear that has not yet reached the
-core may be lost. After the reset a fresh snapshot carries the reset value
+counters keep counting. A ``COMMAND`` clear of either kind that has not yet
+reached the core when ``ahb_hresetn`` falls acts once or is lost, so
+software that needs it writes it again after the reset and waits for
+``STATUS[1]`` = 0. A clear is never applied twice. After the reset a fresh snapshot carries the reset value
 of ``BOUNDARY_SIGN``, or a value written since, to the core. It applies
 from the next application whose first hop-sum beat is accepted after it
 arrives. The status bits 2 to 4 and the counters read 0 until the first

@@ -1,0 +1,1 @@
+# Bench runs that the bench patch adds, one plusarg set a line

@@ -1,0 +1,179 @@
+# ----------------------------------------------------------------------
+# orsay_hxe_eco1.toml
+# Sign-off configuration of ECO 1 on the released layout
+# ----------------------------------------------------------------------
+
+include  = ["signoff/orsay_hxe.limits.toml", "signoff/orsay_hxe.sources.toml"]
+design   = "build/orsay_hxe_eco1/design.json"
+patience = 3
+
+# The equivalence reference is a synthesis of the patched RTL; the
+# layout is the ECO's, made on release 1.1's routed database.
+[files]
+synth = "build/orsay_hxe_eco1/1_synth.v"
+def   = "build/orsay_hxe_eco1/6_final.def"
+gds   = "build/orsay_hxe_eco1/6_final.gds"
+
+# ======================================================================
+# Frozen layout
+# ======================================================================
+
+[frozen]
+start  = "build/orsay_hxe/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*"]
+reason = "fill and decap are taken out only in the sites where an ECO cell lands, and laid again around it"
+
+# The ECO's own targets: no start cell moved, and at most twice the
+# cells added and nets rerouted that the ECO plan estimates
+# (specification, section 15.2)
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 64
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 140
+
+# ======================================================================
+# Modes
+# ======================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/orsay_hxe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/orsay_hxe_shift.sdc"]
+
+# ======================================================================
+# Port budgets beyond the specification's
+# ======================================================================
+
+# The scan ports stand beside the DMA pins and take the DMA budget in
+# functional mode, where they carry no function.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.460]
+output_ns = [0.0, 0.460]
+
+# In scan shift the tester drives and samples every pin with a fifth of
+# the scan_clk period.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# ======================================================================
+# Macros
+# ======================================================================
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement"
+
+# ======================================================================
+# Crossings
+# ======================================================================
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stage1_q"]
+reason = "the core reset is asynchronous and enters only the core reset synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.config_request", "u_cdc.config_ack", "u_cdc.config_armed",
+          "u_cdc.status_request", "u_cdc.status_ack", "u_cdc.status_armed"]
+reason = "request, acknowledge and armed levels of the two snapshot transfers, each through a 2-stage hxe_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.config_snapshot"]
+to     = ["u_cdc.boundary_sign_q", "u_cdc.clear_counters", "u_cdc.clear_exchanges"]
+reason = "the configuration snapshot is held while the core's request is up and is captured on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.status_snapshot"]
+reason = "the status snapshot is held while the hclk side's request is up and is captured on the synchronised acknowledge"
+
+# ======================================================================
+# Structure
+# ======================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["ni_tx_data[209]", "ni_tx_data[210]", "ni_tx_data[211]",
+          "ni_tx_data[212]", "ni_tx_data[213]", "ni_tx_data[214]",
+          "ni_tx_data[215]", "ni_tx_data[216]", "ni_tx_data[217]",
+          "ni_tx_data[218]", "ni_tx_data[219]", "ni_tx_data[220]",
+          "ni_tx_data[221]", "ni_tx_data[222]", "ni_tx_data[223]",
+          "ni_tx_data[224]", "ni_tx_data[225]", "ni_tx_data[226]",
+          "ni_tx_data[227]", "ni_tx_data[228]", "ni_tx_data[229]",
+          "ni_tx_data[230]", "ni_tx_data[231]", "ni_tx_data[232]",
+          "ni_tx_data[233]", "ni_tx_data[234]", "ni_tx_data[235]",
+          "ni_tx_data[236]", "ni_tx_data[237]", "ni_tx_data[238]",
+          "ni_tx_data[239]", "ni_tx_data[240]", "ni_tx_data[241]",
+          "ni_tx_data[242]", "ni_tx_data[243]", "ni_tx_data[244]",
+          "ni_tx_data[245]", "ni_tx_data[246]", "ni_tx_data[247]",
+          "ni_tx_data[248]", "ni_tx_data[249]", "ni_tx_data[250]",
+          "ni_tx_data[251]", "ni_tx_data[252]", "ni_tx_data[253]",
+          "ni_tx_data[254]", "ni_tx_data[255]"]
+reason = "bits 255:209 of an egress flit are zero by the flit format"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]",
+          "ni_rx_data[209]", "ni_rx_data[210]", "ni_rx_data[211]",
+          "ni_rx_data[212]", "ni_rx_data[213]", "ni_rx_data[214]",
+          "ni_rx_data[215]", "ni_rx_data[216]", "ni_rx_data[217]",
+          "ni_rx_data[218]", "ni_rx_data[219]", "ni_rx_data[220]",
+          "ni_rx_data[221]", "ni_rx_data[222]", "ni_rx_data[223]",
+          "ni_rx_data[224]", "ni_rx_data[225]", "ni_rx_data[226]",
+          "ni_rx_data[227]", "ni_rx_data[228]", "ni_rx_data[229]",
+          "ni_rx_data[230]", "ni_rx_data[231]", "ni_rx_data[232]",
+          "ni_rx_data[233]", "ni_rx_data[234]", "ni_rx_data[235]",
+          "ni_rx_data[236]", "ni_rx_data[237]", "ni_rx_data[238]",
+          "ni_rx_data[239]", "ni_rx_data[240]", "ni_rx_data[241]",
+          "ni_rx_data[242]", "ni_rx_data[243]", "ni_rx_data[244]",
+          "ni_rx_data[245]", "ni_rx_data[246]", "ni_rx_data[247]",
+          "ni_rx_data[248]", "ni_rx_data[249]", "ni_rx_data[250]",
+          "ni_rx_data[251]", "ni_rx_data[252]", "ni_rx_data[253]",
+          "ni_rx_data[254]", "ni_rx_data[255]",
+          "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]",
+          "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]",
+          "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]",
+          "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]",
+          "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]",
+          "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
+          "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]",
+          "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "a slave treats SEQ as NONSEQ, ingress flit bits 255:209 are ignored by format, and no register is wider than 8 bits"
