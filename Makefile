@@ -121,16 +121,18 @@ $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.def
 
 # The kit ships no layout of the fake SRAMs, so they stay empty cells.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_MERGE = $(GDS_PYTHON) flow/merge_gds.py \
+  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+        $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+        $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  --empty 'fakeram*'
+
 $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds.sum
-	$(GDS_PYTHON) flow/merge_gds.py --def $(BUILD_DIR)/6_final.def \
-	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	        $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-	        $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-	  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
-	  --empty 'fakeram*' --out $@
+	$(GDS_MERGE) --def $(BUILD_DIR)/6_final.def --out $@
 
 # Hand-off views: GDS, abstract LEF and netlist of the final layout,
 # SPEF at SS, TT and FF, the constraints of each mode as timed after the
@@ -237,6 +239,7 @@ signoff: $(BUILD_DIR)/6_final.gds
 	$(MAKE) check-views || failed="$$failed check-views"; \
 	$(MAKE) check-views-selftest || failed="$$failed check-views-selftest"; \
 	$(MAKE) integration-report || failed="$$failed integration-report"; \
+	$(MAKE) eco-signoff || failed="$$failed eco-signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
@@ -321,9 +324,10 @@ bench:
 
 # Every bench run in the four-state simulator, from X: no control output
 # may be unknown after reset (the bench fails on it).
-BENCH_TOP      = $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
-BENCH_SOURCES  = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
-BENCH_RUNS     = $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+DESIGN_JSON   ?= design.json
+BENCH_TOP      = $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['bench']['top'])")
+BENCH_SOURCES  = $(shell python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print(' '.join(d['files'] + d['bench']['files']))")
+BENCH_RUNS     = $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))")
 LOCAL_MODELS   = tb/models/fakeram7_64x256.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/cells/ICGx1_ASAP7_75t_L.sv
 
 # Kit cells modelled from their slow-corner Liberty functions, for the
@@ -409,12 +413,101 @@ $(ECO_DIR)/design.json: $(ECO_STAMP_DIR)/sources.sum
 eco-bench: $(ECO_DIR)/design.json
 	$(SIGNOFF) run $(ECO_CONFIG) --only bench
 
+# A stamp of the ECO's own, under the ECO's build folder
+define eco_stamp
+$(ECO_STAMP_DIR)/$(1).sum: FORCE $(3) | $(ECO_STAMP_DIR)
+	@sha256sum $(2) $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_SCRIPTS   = flow/eco1_procs.tcl flow/settings/route.tcl flow/settings/cts.tcl flow/settings/scan.tcl \
+                $(CORNER_SETTINGS) $(SDC_FILE) $(SHIFT_SDC_FILE)
+
+$(eval $(call eco_stamp,synth,tools/synth.tcl tools/tools.mk flow/settings/platform.tcl $(SDC_FILE),$(ECO_DIR)/design.json))
+$(eval $(call eco_stamp,edit,flow/eco1_1_edit.tcl flow/eco1_netlist.tcl $(ECO_SCRIPTS),$(BUILD_DIR)/6_final.odb))
+$(eval $(call eco_stamp,final,flow/eco1_2_final.tcl $(ECO_SCRIPTS),$(ECO_DIR)/3_route.odb))
+$(eval $(call eco_stamp,gds,flow/merge_gds.py,$(ECO_DIR)/6_final.def))
+
+.PHONY: eco eco-synth eco-route eco-final eco-gds eco-checks eco-fourstate eco-signoff
+
+# The equivalence reference: the patched RTL synthesized as the release
+# was, by the same script
+eco-synth: $(ECO_DIR)/1_synth.v
+$(ECO_DIR)/1_synth.v: $(ECO_STAMP_DIR)/synth.sum
+	RESULTS_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(SYNTH_RUN) > $(ECO_DIR)/1_synth.log 2>&1 \
+	  || (tail -20 $(ECO_DIR)/1_synth.log; exit 1)
+
+# The layout ECO on release 1.1's routed database: the cells of the
+# patch, their placement and routing, then repair of the new paths, fill
+# and the final views
+define eco_stage
+	BASE_RESULTS_DIR=$(BUILD_DIR) ECO_DIR=$(ECO_DIR) $(PNR_RUN) flow/$(1).tcl > $(ECO_DIR)/$(1).log 2>&1 \
+	  || (tail -20 $(ECO_DIR)/$(1).log; exit 1)
+	@if grep -E "$(PNR_UNMATCHED)" $(ECO_DIR)/$(1).log; then rm -f $@; exit 1; fi
+	@grep -h "^ECO" $(ECO_DIR)/$(1).log | grep -v "^ECO: placed"
+endef
+
+eco-route: $(ECO_DIR)/3_route.odb
+eco-final: $(ECO_DIR)/6_final.def
+eco-gds: $(ECO_DIR)/6_final.gds
+eco: $(ECO_DIR)/6_final.gds $(ECO_DIR)/1_synth.v
+
+$(ECO_DIR)/3_route.odb: $(ECO_STAMP_DIR)/edit.sum
+	$(call eco_stage,eco1_1_edit)
+
+$(ECO_DIR)/6_final.def: $(ECO_STAMP_DIR)/final.sum
+	$(call eco_stage,eco1_2_final)
+
+$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.v $(ECO_DIR)/scan_chains.txt: $(ECO_DIR)/6_final.def
+
+$(ECO_DIR)/6_final.gds: $(ECO_STAMP_DIR)/gds.sum
+	$(GDS_MERGE) --def $(ECO_DIR)/6_final.def --out $@
+
+# The own checks of the final layout, on the ECO's database: floorplan
+# targets, feed points, clock report, hold account, scan shift through
+# every chain of the ECO netlist, each bench run of the patched bench in
+# the four-state simulator, and the views and integration figures. The
+# sub-make takes the ECO's folder as its build folder and rebuilds none
+# of its layout.
+ECO_MAKE = $(MAKE) BUILD_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_DIR)/design.json \
+             -o $(ECO_DIR)/6_final.def -o $(ECO_DIR)/6_final.odb -o $(ECO_DIR)/6_final.v -o $(ECO_DIR)/6_final.gds
+
+eco-fourstate: $(ECO_DIR)/design.json
+	$(ECO_MAKE) fourstate
+
+eco-checks: $(ECO_DIR)/6_final.gds
+	@failed=""; \
+	$(ECO_MAKE) check-final || failed="$$failed check-final"; \
+	$(ECO_MAKE) check-sources || failed="$$failed check-sources"; \
+	$(ECO_MAKE) clock-report || failed="$$failed clock-report"; \
+	$(ECO_MAKE) hold-report || failed="$$failed hold-report"; \
+	$(ECO_MAKE) scan-shift SCAN_NETLIST=$(ECO_DIR)/6_final.v SCAN_CHAIN_LIST=$(ECO_DIR)/scan_chains.txt \
+	  SCAN_SHIFT_DIR=$(ECO_DIR)/scan_shift_final || failed="$$failed scan-shift"; \
+	$(ECO_MAKE) fourstate || failed="$$failed fourstate"; \
+	if [ -n "$$failed" ]; then echo "make eco-checks: failed:$$failed"; exit 1; fi
+
+# The ECO's sign-off, then its hand-off views with their check and the
+# as-built figures for integration
+eco-signoff: $(ECO_DIR)/6_final.gds $(ECO_DIR)/1_synth.v
+	@failed=""; \
+	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed eco-signoff"; \
+	$(ECO_MAKE) views || failed="$$failed eco-views"; \
+	$(ECO_MAKE) check-views || failed="$$failed eco-check-views"; \
+	$(ECO_MAKE) check-views-selftest || failed="$$failed eco-check-views-selftest"; \
+	$(ECO_MAKE) integration-report SCAN_CHAIN_LIST=$(ECO_DIR)/scan_chains.txt \
+	  POWER_ACTIVITY=build/signoff/$(ECO_NAME)/activity/activity.tcl || failed="$$failed eco-integration-report"; \
+	if [ -n "$$failed" ]; then echo "make eco-signoff: failed:$$failed"; exit 1; fi
+
 # ======================================================================
 # Continuous integration
 # ======================================================================
 
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-sources
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest

@@ -2053,3 +2053,160 @@ receiver (``u_halo_rx.entry_flit`` into ``u_halo_rx.write_flit``), and the
 thinnest at an SRAM pin is +8.8 ps at a write-data pin of u_halo0, whose
 timing view is typical only, so that figure is an estimate. The README's
 table of targets gives each figure with its run.
+
+16 ECO 1: EXCHANGES clear and revision
+======================================
+
+Release 1.2 adds one register function to the signed-off layout of
+release 1.1 as a post-layout ECO. A write with ``COMMAND[1]`` set clears
+``EXCHANGES``, and ``CAPABILITY[31:24]`` reads the revision, 1 (*Orsay-HXE
+port and register interface*, sections 6.2 to 6.5). The RTL, the
+constraints and the flow of release 1.1 stay as they are, so that the
+base layout still rebuilds from them. The RTL change is a patch that the
+build applies to a copy of the sources, and the layout change is a script
+on release 1.1's routed database.
+
+16.1 Logic
+----------
+
+The change adds three registers and copies the logic of the
+``COMMAND[0]`` clear for the new bit.
+
+============================= ====== ==========================================
+register                      clock  next state
+============================= ====== ==========================================
+``clear_exchanges_pending``   hclk   set by a ``COMMAND`` write with bit 1,
+                                     cleared when a snapshot is sent, 0 in AHB
+                                     reset
+``config_snapshot[9]``        hclk   ``clear_exchanges_pending`` when a
+                                     snapshot is sent, held otherwise, no reset
+``clear_exchanges``           core   high for one cycle after the core takes in
+                                     a snapshot with bit 9 set, 0 in core reset
+============================= ====== ==========================================
+
+``exchange_count`` is cleared by ``reset | clear_exchanges``, so a clear
+wins over an exchange that completes at the same edge. ``config_write``
+also rises for ``COMMAND[1]``, which keeps ``STATUS[1]`` pending until the
+snapshot that carries the clear is acknowledged, as for ``COMMAND[0]``.
+Bit 24 of the read data is 1 for ``CAPABILITY`` only.
+
+16.2 Snapshot crossing and resets
+---------------------------------
+
+The new bit rides the configuration snapshot of section 10.6. It is
+captured with the other ten bits when the hclk side answers, is held while
+the core's request is up, and is taken in by the core at the edge that
+takes in ``boundary_sign_q``, on the synchronised acknowledge. Its
+crossing is therefore qualified by the same synchroniser as bits 0 to 8,
+and ``u_cdc.clear_exchanges`` joins the sign-off's qualified crossing of
+``u_cdc.config_snapshot``. The 16 hclk cycles of interface section 6.4
+hold unchanged, because the bit adds no handshake.
+
+An AHB reset clears ``clear_exchanges_pending``, so a clear that has not
+been sent is lost. A snapshot already sent has no reset and may still be
+taken in, so the clear acts once or not at all. A core reset clears the
+counters and ``clear_exchanges``. A clear still pending on the hclk side
+travels in the fresh snapshot that the core asks for after the reset, and
+acts two core edges after the core takes it in, while the halo buffer is
+still empty, so no exchange completed after the reset can be cleared.
+
+16.3 Cells
+----------
+
+The cells are written out by name from the patch in the layout ECO
+(``flow/eco1_netlist.tcl``), each beside the released cell that it
+copies, and each drives a new net of its name without the suffix
+``_cell``. No cell of release 1.1 is removed or replaced, and four released
+pins are moved to new nets (the AOI21 of ``config_write``, the D pins of
+``hrdata_q[24]`` and of the 16 ``exchange_count`` flops, and the SI pins
+of the three flops that follow a new one in its chain).
+
+========================================== ======= ============================================================
+cell                                       kind    copies or function
+========================================== ======= ============================================================
+``eco1_command_clear_any_cell``            OR2x2   ``hwdata[0] | hwdata[1]`` into the AOI21 of ``config_write``
+``u_cdc.clear_exchanges_pending``          SDFHx1  ``u_cdc.clear_pending``
+``eco1_clear_exchanges_pending_cell``      INVx1   its true output
+``eco1_clear_exchanges_pending_next_cell`` AO33x2  the AO33 of ``clear_pending``, with ``hwdata[1]``
+``u_cdc.config_snapshot[9]``               SDFHx1  ``u_cdc.config_snapshot[8]``
+``eco1_config_snapshot_9_cell``            INVx1   its true output
+``eco1_config_snapshot_9_next_cell``       AO32x1  the hold mux of ``config_snapshot[8]``
+``eco1_capability_select_cell``            AND4x1  offset 1 and ``hresetn``
+``eco1_read_revision_cell``                AO31x2  loads bit 24 on a read of ``CAPABILITY``
+``eco1_clear_exchanges_capture_cell``      AND3x1  the AND3 of ``clear_counters``
+``eco1_clear_exchanges_hold_cell``         HB2xp67 the hold cell of ``clear_counters``
+``u_cdc.clear_exchanges``                  SDFHx1  ``u_cdc.clear_counters``
+``eco1_keep_exchanges_cell``               BUFx4f  drives the 16 gates below
+``eco1_exchange_count_next_0_cell``        AND2x2  each counter bit's next state and not
+to ``eco1_exchange_count_next_15_cell``            ``clear_exchanges``, one for each bit
+========================================== ======= ============================================================
+
+16.4 Scan
+---------
+
+Each new flop is a scan flop on a leaf net of its own clock beside its
+drivers and loads, stitched into that leaf net's chain right after a flop
+of the same leaf net whose link to the next flop of the leaf is direct.
+
+=================================== ============================ ====================================
+flop                                leaf net                     chain position
+=================================== ============================ ====================================
+``u_cdc.clear_exchanges_pending``   ``clknet_leaf_0__016997_``   after ``u_cdc.clear_pending``, chain
+                                                                 18 (hclk), 153 to 155 flops
+``u_cdc.config_snapshot[9]``        ``clknet_leaf_1__016997_``   after ``u_cdc.config_snapshot[8]``,
+                                                                 chain 18
+``u_cdc.clear_exchanges``           ``clknet_leaf_30__016998_``  after ``u_cdc.exchange_count[12]``,
+                                                                 chain 13, 843 to 844 flops
+=================================== ============================ ====================================
+
+16.5 Layout ECO
+---------------
+
+The ECO starts from the base flow's ``6_final.odb`` and keeps every
+released cell where it stands. ``flow/eco1_1_edit.tcl`` adds the cells and
+connections of section 16.3, places each new cell in the free site nearest
+to the mean of its placed neighbours' pins (leaving out clock, scan-enable
+and other nets of more than 20 pins), within 10 um, and takes out only the
+fill under it. The router follows the edits incrementally, so that global
+and detailed routing redo only the touched nets, whose old wires are
+removed first. ``flow/eco1_2_final.tcl`` extracts the wires, times the
+paths through the touched nets in both modes at SS and FF, puts a delay
+cell at each end of such a path that misses the flow's hold aim of 6 ps
+(section 14.4) and routes it as before, fills the free sites again and
+writes the final layout, netlist and chain list. Each step saves its
+database.
+
+16.6 Equivalence and frozen layout
+----------------------------------
+
+The ECO has its own sign-off configuration with the same locked limits.
+Its equivalence reference is the patched RTL, synthesized by release
+1.1's synthesis script, and its RTL check reads the patched copy. Its
+``[frozen]`` table starts from release 1.1's ``6_final.odb`` and keeps the
+ports, pin shapes, pin order, outline and placement. Fill cells are
+excepted, because fill is taken out where an ECO cell lands and laid again
+around it. The project's own checks (floorplan targets, feed points,
+clock report, hold account, scan shift through every chain, four-state
+runs of the patched bench) run on the ECO's database and sources as on
+the release's.
+
+16.7 Estimate and goals
+-----------------------
+
+The estimate below was made from the patch before the layout ECO ran.
+The patch adds 29 cells and touches 69 nets: 13 new nets, 16 new D nets
+of the counter, 16 nets that lose a D pin, 3 leaf clock nets, 3 scan
+links split, 3 scan-enable nets and 15 released nets that gain or lose a
+load.
+Hold repair was expected to pad up to three ends, the scan links among
+them, each adding a cell and two nets. The ECO's own goals are at most
+twice these counts, with no start cell moved.
+
+========================== ========== ======================
+figure                     estimate   goal (sign-off)
+========================== ========== ======================
+cells added                32         at most 64
+nets rerouted              75         at most 150
+start cells moved          0          0
+cells removed              fill only  fill only (frozen)
+========================== ========== ======================

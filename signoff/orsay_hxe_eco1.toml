@@ -26,7 +26,7 @@ reason = "fill and decap are taken out only in the sites where an ECO cell lands
 
 # The ECO's own targets: no start cell moved, and at most twice the
 # cells added and nets rerouted that the ECO plan estimates
-# (specification, section 15.2)
+# (specification, section 16.7)
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -37,7 +37,7 @@ max    = 64
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 140
+max    = 150
 
 # ======================================================================
 # Modes
