@@ -390,6 +390,10 @@ ECO_CONFIG     = signoff/$(ECO_NAME).toml
 ECO_SOURCE_INPUTS = $(ECO_PATCHES) eco/bench_runs.txt eco/design_copy.py design.json \
                     $(RTL_FILES) $(wildcard tb/*.sv tb/*/*.sv)
 
+# The sub-makes that check the ECO's layout take its folder as their
+# build folder, and get none of the rules below.
+ifneq ($(BUILD_DIR),$(ECO_DIR))
+
 $(ECO_STAMP_DIR):
 	@mkdir -p $@
 
@@ -429,7 +433,8 @@ $(eval $(call eco_stamp,edit,flow/eco1_1_edit.tcl flow/eco1_netlist.tcl $(ECO_SC
 $(eval $(call eco_stamp,final,flow/eco1_2_final.tcl $(ECO_SCRIPTS),$(ECO_DIR)/3_route.odb))
 $(eval $(call eco_stamp,gds,flow/merge_gds.py,$(ECO_DIR)/6_final.def))
 
-.PHONY: eco eco-synth eco-route eco-final eco-gds eco-checks eco-fourstate eco-signoff
+.PHONY: eco eco-synth eco-route eco-final eco-gds eco-checks eco-fourstate eco-signoff eco-scan-shift \
+        eco-clock-report eco-fault-clocks
 
 # The equivalence reference: the patched RTL synthesized as the release
 # was, by the same script
@@ -464,6 +469,8 @@ $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.v $(ECO_DIR)/scan_chains.txt: $(ECO_DI
 $(ECO_DIR)/6_final.gds: $(ECO_STAMP_DIR)/gds.sum
 	$(GDS_MERGE) --def $(ECO_DIR)/6_final.def --out $@
 
+endif
+
 # The own checks of the final layout, on the ECO's database: floorplan
 # targets, feed points, clock report, hold account, scan shift through
 # every chain of the ECO netlist, each bench run of the patched bench in
@@ -476,14 +483,26 @@ ECO_MAKE = $(MAKE) BUILD_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_DIR)/design.json \
 eco-fourstate: $(ECO_DIR)/design.json
 	$(ECO_MAKE) fourstate
 
+# These two read the ECO's final layout as it stands, so that a fault
+# planted in it is not built over
+eco-scan-shift:
+	$(ECO_MAKE) scan-shift SCAN_NETLIST=$(ECO_DIR)/6_final.v SCAN_CHAIN_LIST=$(ECO_DIR)/scan_chains.txt \
+	  SCAN_SHIFT_DIR=$(ECO_DIR)/scan_shift_final
+
+eco-clock-report:
+	$(ECO_MAKE) clock-report
+
+# The clock report's fault, planted in the ECO's final database
+eco-fault-clocks:
+	$(ECO_MAKE) fault-clocks
+
 eco-checks: $(ECO_DIR)/6_final.gds
 	@failed=""; \
 	$(ECO_MAKE) check-final || failed="$$failed check-final"; \
 	$(ECO_MAKE) check-sources || failed="$$failed check-sources"; \
-	$(ECO_MAKE) clock-report || failed="$$failed clock-report"; \
+	$(MAKE) eco-clock-report || failed="$$failed clock-report"; \
 	$(ECO_MAKE) hold-report || failed="$$failed hold-report"; \
-	$(ECO_MAKE) scan-shift SCAN_NETLIST=$(ECO_DIR)/6_final.v SCAN_CHAIN_LIST=$(ECO_DIR)/scan_chains.txt \
-	  SCAN_SHIFT_DIR=$(ECO_DIR)/scan_shift_final || failed="$$failed scan-shift"; \
+	$(MAKE) eco-scan-shift || failed="$$failed scan-shift"; \
 	$(ECO_MAKE) fourstate || failed="$$failed fourstate"; \
 	if [ -n "$$failed" ]; then echo "make eco-checks: failed:$$failed"; exit 1; fi
 

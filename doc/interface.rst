@@ -444,9 +444,10 @@ bit name                           meaning
 0   core in reset                  the core domain is in reset, seen through a
                                    synchroniser on hclk
 1   configuration transfer pending a write to ``BOUNDARY_SIGN``, a write to
-                                   ``COMMAND`` with bit 0 or 1 set, or a reset
-                                   of either domain, has not yet been
-                                   acknowledged by the core
+                                   ``COMMAND`` with bit 0 or 1 set, or an AHB
+                                   reset, has not yet been acknowledged by the
+                                   core. A core reset alone does not set it
+                                   (section 9.1)
 2   send busy                      from the acceptance of a send request until its
                                    last flit is transferred
 3   expected exchange parity       the parity that the receiver expects on ingress
@@ -474,7 +475,9 @@ in the next one. The two clear bits of ``COMMAND`` travel in the snapshot
 in the same way. The
 core domain sends the status bits 2 to 4 and the five counters back to hclk
 as snapshots as well. A read of ``BOUNDARY_SIGN`` returns the master copy,
-which is not proof that the core has it. ``STATUS[1]`` reading 0 is.
+which is not proof that the core has it. ``STATUS[1]`` reading 0 is, except
+across a core reset, after which the core takes a fresh snapshot before
+its ports open (section 9.1).
 
 6.4 Crossing time
 -----------------
@@ -735,17 +738,19 @@ memory contents      kept in all four banks, apart from the lost writes
 counters             the four error counters and ``EXCHANGES`` are 0, seen
                      over AHB after the first status transfer. A
                      ``COMMAND`` clear in flight when the reset is asserted
-                     acts with the fresh snapshot or not at all, in either
-                     case before the first exchange after the reset can
-                     complete, so ``EXCHANGES`` counts from that exchange
+                     acts before the reset takes effect, with the fresh
+                     snapshot, or not at all, in every case before the
+                     first exchange after the reset can complete, so
+                     ``EXCHANGES`` counts from that exchange
 configuration        the core takes a fresh snapshot of the AHB registers,
                      with all values written before or during the reset
 AHB slave            works throughout with zero wait states and keeps its
-                     registers. ``STATUS[0]`` reads 1 within the crossing time
-                     and ``STATUS[1]`` reads 1 until the fresh snapshot is
-                     acknowledged. The other status bits and the counters
-                     keep their last values until the first status transfer
-                     after the reset.
+                     registers. ``STATUS[0]`` reads 1 within the crossing time.
+                     ``STATUS[1]`` does not show the fresh snapshot and keeps
+                     its value, since the core ports stay closed until the
+                     snapshot has arrived. The other status bits and the
+                     counters keep their last values until the first status
+                     transfer after the reset.
 ==================== ===========================================================
 
 When ``core_rst_n`` rises, the synchronised reset falls at edge 3 after the
@@ -784,9 +789,10 @@ keep ``ahb_htrans`` IDLE during the reset.
 
 The core keeps running on its last snapshot, its ports keep working and its
 counters keep counting. A ``COMMAND`` clear of either kind that has not yet
-reached the core when ``ahb_hresetn`` falls acts once or is lost, so
-software that needs it writes it again after the reset and waits for
-``STATUS[1]`` = 0. A clear is never applied twice. After the reset a fresh snapshot carries the reset value
+reached the core when ``ahb_hresetn`` falls acts once, within the crossing
+time after the fall, or is lost. It is never applied twice, and never by
+the fresh snapshot after the reset. Software that needs it writes it
+again after the reset and waits for ``STATUS[1]`` = 0. After the reset a fresh snapshot carries the reset value
 of ``BOUNDARY_SIGN``, or a value written since, to the core. It applies
 from the next application whose first hop-sum beat is accepted after it
 arrives. The status bits 2 to 4 and the counters read 0 until the first

@@ -2182,10 +2182,11 @@ database.
 The ECO has its own sign-off configuration with the same locked limits.
 Its equivalence reference is the patched RTL, synthesized by release
 1.1's synthesis script, and its RTL check reads the patched copy. Its
-``[frozen]`` table starts from release 1.1's ``6_final.odb`` and keeps the
-ports, pin shapes, pin order, outline and placement. Fill cells are
-excepted, because fill is taken out where an ECO cell lands and laid again
-around it. The project's own checks (floorplan targets, feed points,
+``[frozen]`` table starts from release 1.1's final database, as the final
+step wrote it in DEF beside ``6_final.odb`` (the sign-off's layout reader
+does not read the router's own database format), and keeps the ports, pin
+shapes, pin order, outline and placement. The check leaves fill and decap
+cells out of its comparison. The project's own checks (floorplan targets, feed points,
 clock report, hold account, scan shift through every chain, four-state
 runs of the patched bench) run on the ECO's database and sources as on
 the release's.
@@ -2193,8 +2194,10 @@ the release's.
 16.7 Estimate and goals
 -----------------------
 
-The estimate below was made from the patch before the layout ECO ran.
-The patch adds 29 cells and touches 69 nets: 13 new nets, 16 new D nets
+The estimate below counts the cells of the patch and the nets that its
+connections touch, as the netlist step lists them before any placement
+or routing, with an allowance for hold repair. The patch adds 29 cells
+and touches 69 nets: 13 new nets, 16 new D nets
 of the counter, 16 nets that lose a D pin, 3 leaf clock nets, 3 scan
 links split, 3 scan-enable nets and 15 released nets that gain or lose a
 load.

@@ -133,19 +133,121 @@
    logic         status_core_in_reset;
    logic         status_pending;
    logic         status_send_busy;
-@@ -337,6 +338,7 @@
-     .boundary_sign          (config_boundary_sign),
-     .config_write           (config_write),
-     .clear_request          (clear_request),
+@@ -322,62 +323,64 @@
+   hxe_ahb #(
+     .CLOVER_LANES (CLOVER_LANES)
+   ) u_ahb (
+-    .hclk                   (ahb_clock),
+-    .hresetn                (ahb_hresetn),
+-    .hsel                   (ahb_hsel),
+-    .haddr                  (ahb_haddr),
+-    .htrans                 (ahb_htrans),
+-    .hwrite                 (ahb_hwrite),
+-    .hsize                  (ahb_hsize),
+-    .hwdata                 (ahb_hwdata),
+-    .hready                 (ahb_hready),
+-    .hreadyout              (ahb_hreadyout),
+-    .hrdata                 (ahb_hrdata),
+-    .hresp                  (ahb_hresp),
+-    .boundary_sign          (config_boundary_sign),
+-    .config_write           (config_write),
+-    .clear_request          (clear_request),
+-    .status_core_in_reset   (status_core_in_reset),
+-    .status_pending         (status_pending),
+-    .status_send_busy       (status_send_busy),
+-    .status_expected_parity (status_expected_parity),
+-    .status_egress_parity   (status_egress_parity),
+-    .status_err_range       (status_err_range),
+-    .status_err_duplicate   (status_err_duplicate),
+-    .status_err_parity      (status_err_parity),
+-    .status_err_dma         (status_err_dma),
+-    .status_exchanges       (status_exchanges)
++    .hclk                    (ahb_clock),
++    .hresetn                 (ahb_hresetn),
++    .hsel                    (ahb_hsel),
++    .haddr                   (ahb_haddr),
++    .htrans                  (ahb_htrans),
++    .hwrite                  (ahb_hwrite),
++    .hsize                   (ahb_hsize),
++    .hwdata                  (ahb_hwdata),
++    .hready                  (ahb_hready),
++    .hreadyout               (ahb_hreadyout),
++    .hrdata                  (ahb_hrdata),
++    .hresp                   (ahb_hresp),
++    .boundary_sign           (config_boundary_sign),
++    .config_write            (config_write),
++    .clear_request           (clear_request),
 +    .clear_exchanges_request (clear_exchanges_request),
-     .status_core_in_reset   (status_core_in_reset),
-     .status_pending         (status_pending),
-     .status_send_busy       (status_send_busy),
-@@ -355,6 +357,7 @@
-     .config_boundary_sign   (config_boundary_sign),
-     .config_write           (config_write),
-     .clear_request          (clear_request),
++    .status_core_in_reset    (status_core_in_reset),
++    .status_pending          (status_pending),
++    .status_send_busy        (status_send_busy),
++    .status_expected_parity  (status_expected_parity),
++    .status_egress_parity    (status_egress_parity),
++    .status_err_range        (status_err_range),
++    .status_err_duplicate    (status_err_duplicate),
++    .status_err_parity       (status_err_parity),
++    .status_err_dma          (status_err_dma),
++    .status_exchanges        (status_exchanges)
+   );
+ 
+   hxe_cdc u_cdc (
+-    .hclk                   (ahb_clock),
+-    .hresetn                (ahb_hresetn),
+-    .config_boundary_sign   (config_boundary_sign),
+-    .config_write           (config_write),
+-    .clear_request          (clear_request),
+-    .status_core_in_reset   (status_core_in_reset),
+-    .status_pending         (status_pending),
+-    .status_send_busy       (status_send_busy),
+-    .status_expected_parity (status_expected_parity),
+-    .status_egress_parity   (status_egress_parity),
+-    .status_err_range       (status_err_range),
+-    .status_err_duplicate   (status_err_duplicate),
+-    .status_err_parity      (status_err_parity),
+-    .status_err_dma         (status_err_dma),
+-    .status_exchanges       (status_exchanges),
+-    .clk                    (core_clock),
+-    .reset                  (reset),
+-    .reset_early            (reset_early),
+-    .error_range            (error_range),
+-    .error_duplicate        (error_duplicate),
+-    .error_parity           (error_parity),
+-    .error_unmapped         (error_unmapped),
+-    .exchange_done          (exchange_done),
+-    .busy                   (gather_busy),
+-    .expected_parity        (expected_parity),
+-    .tx_parity              (gather_tx_parity),
+-    .run                    (run),
+-    .boundary_sign          (boundary_sign)
++    .hclk                    (ahb_clock),
++    .hresetn                 (ahb_hresetn),
++    .config_boundary_sign    (config_boundary_sign),
++    .config_write            (config_write),
++    .clear_request           (clear_request),
 +    .clear_exchanges_request (clear_exchanges_request),
-     .status_core_in_reset   (status_core_in_reset),
-     .status_pending         (status_pending),
-     .status_send_busy       (status_send_busy),
++    .status_core_in_reset    (status_core_in_reset),
++    .status_pending          (status_pending),
++    .status_send_busy        (status_send_busy),
++    .status_expected_parity  (status_expected_parity),
++    .status_egress_parity    (status_egress_parity),
++    .status_err_range        (status_err_range),
++    .status_err_duplicate    (status_err_duplicate),
++    .status_err_parity       (status_err_parity),
++    .status_err_dma          (status_err_dma),
++    .status_exchanges        (status_exchanges),
++    .clk                     (core_clock),
++    .reset                   (reset),
++    .reset_early             (reset_early),
++    .error_range             (error_range),
++    .error_duplicate         (error_duplicate),
++    .error_parity            (error_parity),
++    .error_unmapped          (error_unmapped),
++    .exchange_done           (exchange_done),
++    .busy                    (gather_busy),
++    .expected_parity         (expected_parity),
++    .tx_parity               (gather_tx_parity),
++    .run                     (run),
++    .boundary_sign           (boundary_sign)
+   );
+ 
+   // ======================================================================

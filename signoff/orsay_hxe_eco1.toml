@@ -18,11 +18,12 @@ gds   = "build/orsay_hxe_eco1/6_final.gds"
 # Frozen layout
 # ======================================================================
 
+# The start is release 1.1's final database as the final step wrote it
+# in DEF beside 6_final.odb: the sign-off's layout reader does not read
+# the router's database format.
 [frozen]
-start  = "build/orsay_hxe/6_final.odb"
+start  = "build/orsay_hxe/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill and decap are taken out only in the sites where an ECO cell lands, and laid again around it"
 
 # The ECO's own targets: no start cell moved, and at most twice the
 # cells added and nets rerouted that the ECO plan estimates
@@ -177,3 +178,37 @@ names  = ["ahb_htrans[0]",
           "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]",
           "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "a slave treats SEQ as NONSEQ, ingress flit bits 255:209 are ignored by format, and no register is wider than 8 bits"
+
+# ======================================================================
+# Faults of the own checks on the ECO
+# ======================================================================
+
+# The scan shift through the ECO netlist with release 1.1's chain list,
+# whose chains 13 and 18 are shorter than the ECO's
+[[fault]]
+name    = "stale_chain_list"
+build   = "cp build/orsay_hxe/3_scan_chains.txt build/orsay_hxe_eco1/scan_chains.txt"
+command = "make eco-scan-shift"
+says    = "Scan shift: FAIL"
+needs   = ["build/orsay_hxe/3_scan_chains.txt", "build/orsay_hxe_eco1/6_final.def",
+           "build/orsay_hxe_eco1/6_final.v", "build/orsay_hxe_eco1/scan_chains.txt"]
+
+# The clock report on the ECO's final database with a clover SRAM clock
+# joined at the tree's root
+[[fault]]
+name    = "misjoined_clover_clock"
+build   = "make eco-fault-clocks"
+command = "make eco-clock-report"
+says    = "Clock report: FAIL"
+needs   = ["build/orsay_hxe_eco1/6_final.def", "build/orsay_hxe_eco1/6_final.odb"]
+release = true
+
+# The four-state runs of the patched bench on patched RTL whose DMA stage
+# flag has no reset
+[[fault]]
+name    = "dma_stage_no_reset"
+patch   = "tests/faults/dma_stage_no_reset.patch"
+command = "make eco-fourstate"
+says    = "Four-state: +test=workload FAIL"
+release = true
+
