@@ -277,3 +277,55 @@ below were found.
        pins are budgeted at about one hold cell each.
      - The hold report's class for the walker-driven even address pins
        (cells on 12 pins) and the clock report's credit after CRPR, run 22.
+
+5 Review of ECO 1
+=================
+
+The plan of ECO 1 (specification section 16, with the register change in
+the interface's sections 6.2 to 6.5, 8.7 and 9) was reviewed against the
+requirements only. The cases worked through were the register semantics
+of ``COMMAND`` and ``CAPABILITY`` on the ECO netlist, the snapshot
+crossing of the new bit over 2,000 phases of the two clocks, clears in
+flight across each reset at 120 offsets each and right after each reset
+ends, every released net that the new cells read traced to its source,
+the leaf nets, chain positions and lengths of the new scan flops, and the
+equivalence setting. Those cases passed, and the two faults below were
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - Write ``BOUNDARY_SIGN`` = 0xA5, wait for ``STATUS`` = 0, then hold
+       ``core_rst_n`` low with ``ahb_hresetn`` high and poll ``STATUS``.
+       The interface said that ``STATUS[1]`` reads 1 until the fresh
+       snapshot after a core reset is acknowledged, but it reads 0
+       throughout, on the RTL and on the ECO netlist, while the core's
+       copy of ``BOUNDARY_SIGN`` is 0. The core ports stay closed until
+       the fresh snapshot has arrived, so no data is wrong. Releases 1.0
+       and 1.1 behave the same.
+     - major
+     - The interface states the built behaviour (sections 6.2, 6.3 and
+       9.1): a core reset shows in ``STATUS[0]`` only, and the core takes
+       the fresh snapshot before its ports open. The hardware is kept,
+       since release 1.2 changes only ``COMMAND[1]`` and the revision.
+     - The core_reset run of the patched bench reads ``STATUS`` through a
+       core reset with no write pending (bit 1 stays 0, bit 0 rises). It
+       fails on RTL whose ``STATUS[1]`` follows the core reset.
+   * - R18
+     - The integration notes gave release 1.1's chain lengths (chain 13
+       of 843 flops, chain 18 of 153). On the ECO layout they hold 844
+       and 155, so a tester program built from the notes would unload
+       chain 13 one cycle short and expect it inverted.
+     - minor
+     - The integration notes give the chains of the ECO layout, from the
+       chain list that the ECO writes (``scan_chains.txt``).
+     - The scan shift through every chain of the ECO netlist with that
+       list, and the sign-off fault ``stale_chain_list``, in which the
+       shift fails with release 1.1's list.
