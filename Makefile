@@ -434,7 +434,7 @@ $(eval $(call eco_stamp,final,flow/eco1_2_final.tcl $(ECO_SCRIPTS),$(ECO_DIR)/3_
 $(eval $(call eco_stamp,gds,flow/merge_gds.py,$(ECO_DIR)/6_final.def))
 
 .PHONY: eco eco-synth eco-route eco-final eco-gds eco-checks eco-fourstate eco-signoff eco-scan-shift \
-        eco-clock-report eco-fault-clocks
+        eco-clock-report eco-fault-clocks eco-picture
 
 # The equivalence reference: the patched RTL synthesized as the release
 # was, by the same script
@@ -491,6 +491,10 @@ eco-scan-shift:
 
 eco-clock-report:
 	$(ECO_MAKE) clock-report
+
+# The committed picture of the routed layout, from the ECO's final DEF
+eco-picture:
+	$(ECO_MAKE) picture-routed
 
 # The clock report's fault, planted in the ECO's final database
 eco-fault-clocks:

@@ -11,17 +11,20 @@ Orsay-HXE integration notes
 =======
 
 Orsay-HXE is hardened as one flat block, ``orsay_hxe``, on ASAP7. It runs
-at 875 MHz and holds eleven SRAM macros. The final layout of run 22
-(commit ``7e1fa82``) has 57,553 placed cells with 9,859.9 um2 of cell
-area, clock and hold buffers included, as its sign-off report gives them.
-The ports, protocols and registers are specified in *Orsay-HXE port and
-register interface*, and the data formats in *Orsay-HXE halo-exchange
-engine*.
+at 875 MHz and holds eleven SRAM macros. Release 1.2 adds 30 cells, and
+moves none, to the final layout of release 1.1 (run 22, commit
+``7e1fa82``) as a post-layout ECO (section 1.1). The ECO layout of run 25
+has 57,583 placed cells with 9,863.5 um2 of cell area, clock and hold
+buffers included, as the ECO's sign-off report gives them. The ports,
+protocols and registers are specified in *Orsay-HXE port and register
+interface*, and the data formats in *Orsay-HXE halo-exchange engine*.
 
 The as-built figures in these notes were printed by ``make
-integration-report`` (``flow/report_integration.tcl``) from that layout at
-SS, TT and FF, unless a figure names another source. The same target
-gives them again for any later layout.
+integration-report`` (``flow/report_integration.tcl``) from the ECO layout
+of run 25 at SS, TT and FF, unless a figure names another source. ``make
+eco-signoff`` runs that target on the ECO's build folder
+(``build/orsay_hxe_eco1/``), and the same target gives the figures again
+for any later layout.
 
 The macros are listed below.
 
@@ -35,8 +38,8 @@ fakeram_256x64     4     16.72 x 42     halo buffer
 
 The macros cover 13,246.8 um2. The outline was fixed at RTL freeze from
 9,209.1 um2 of synthesized cells, each register counted at the size of its
-scan twin, at 53% utilisation and 1.2:1. The die and the core of run 22
-are given below in die coordinates.
+scan twin, at 53% utilisation and 1.2:1. The ECO keeps the outline. The
+die and the core of run 25 are given below in die coordinates.
 
 ====== ================ ================= ===================
 area   lower left (um)  upper right (um)  size (um)
@@ -48,6 +51,36 @@ core   2.160, 2.160     227.664, 190.080  225.504 x 187.920
 The macros have typical Liberty views only, which the constraints derate by
 10% each way. Every timing and power figure that rests on them, including
 those of the hand-off views, is an estimate.
+
+1.1 Release 1.2
+---------------
+
+Release 1.2 changes two registers of the AHB-Lite slave (*Orsay-HXE port
+and register interface*, sections 6.2 to 6.5). A write with
+``COMMAND[1]`` set clears ``EXCHANGES``, as ``COMMAND[0]`` clears the four
+error counters, so a write of 3 clears all five counters at the same core
+edge. ``CAPABILITY[31:24]`` reads the revision, which is 1 from release
+1.2 and 0 in releases 1.0 and 1.1. The two registers are compared below
+at two lanes.
+
+============== ====== ============================ ============================
+register       offset release 1.1                  release 1.2
+============== ====== ============================ ============================
+``CAPABILITY`` 0x04   0x0040A002, revision 0       0x0140A002, revision 1
+``COMMAND``    0x0C   [0] clears the four error    [0] as before, [1] clears
+                      counters, [1] has no effect  ``EXCHANGES``
+============== ====== ============================ ============================
+
+Software must read the revision before it uses ``COMMAND[1]``, because a
+write of that bit has no effect at revision 0. The clear travels to the
+core in the configuration snapshot, like the other writes, so it takes
+effect within the crossing time of the same document (section 6.4), and
+``STATUS[1]`` reads 1 until the core has acknowledged it.
+
+The change adds three scan flops, two on hclk and one on core_clk, and
+30 cells in all. The ECO keeps every port, pin and cell placement of
+release 1.1, and only the two scan chains that take the new flops grow,
+by one and two flops (section 4).
 
 2 Clocks
 ========
@@ -69,7 +102,7 @@ The block is timed with a setup uncertainty of 35 ps on core_clk and
 150 ps on hclk, and a hold uncertainty of 8 ps on both.
 
 The insertion delay from each clock port to the register clock pins of
-run 22 is listed below, for the parent's balancing. Each figure is the
+run 25 is listed below, for the parent's balancing. Each figure is the
 mean of the early and the late arrival at a pin, on extracted wires. The
 unscheduled flops are those of no schedule group. The first registers of
 an interface are those that its inputs reach, and its last registers those
@@ -80,29 +113,29 @@ that drive its outputs (*Orsay-HXE halo-exchange engine*, section 14.3).
 clock    sinks                            count  SS (ps)               TT     FF (ps)
                                                  min, mean, max        mean   min, mean, max
 ======== ================================ ====== ===================== ====== =====================
-core_clk unscheduled flops                15,161 276.5, 290.2, 303.5   227.7  185.1, 195.4, 206.4
+core_clk unscheduled flops                15,162 276.5, 290.2, 303.5   227.7  185.1, 195.4, 206.4
 core_clk hop engine, first registers      280    278.8, 286.6, 289.5   225.7  189.3, 194.2, 199.3
-core_clk hop engine, last registers       133    278.9, 288.6, 290.0   224.8  190.0, 192.2, 195.5
-core_clk network interface, first         218    284.3, 290.3, 293.6   228.2  192.7, 196.0, 200.9
+core_clk hop engine, last registers       133    279.0, 288.6, 290.0   224.8  190.0, 192.2, 195.6
+core_clk network interface, first         218    284.4, 290.3, 293.6   228.2  192.7, 196.0, 200.9
          registers
-core_clk network interface, last          227    278.5, 290.8, 292.6   231.3  191.7, 200.6, 202.4
+core_clk network interface, last          227    278.6, 290.8, 292.6   231.3  191.7, 200.6, 202.5
          registers
 core_clk DMA, first registers             535    283.0, 289.1, 290.5   225.5  191.3, 192.8, 194.1
-core_clk DMA, last registers              3      278.9, 280.7, 284.4   223.7  192.8, 194.6, 195.5
-hclk     flops                            153    185.0, 186.2, 187.1   143.0  117.8, 119.1, 120.0
-hclk     AHB-Lite, first registers        138    185.0, 186.2, 187.1   143.0  117.8, 119.1, 120.0
-hclk     AHB-Lite, last registers         34     185.4, 186.1, 187.0   142.8  118.3, 119.0, 120.0
-scan_clk flops of the core_clk tree       15,161 319.5, 333.2, 346.5   261.0  213.4, 223.7, 234.6
-scan_clk flops of the hclk tree           153    330.9, 332.1, 333.0   258.9  218.8, 220.1, 221.0
-scan_clk first flops of the chains        19     320.8, 332.1, 341.6   260.0  214.1, 222.6, 230.2
-scan_clk last flops of the chains         19     323.9, 333.1, 339.3   261.1  218.7, 224.0, 229.1
+core_clk DMA, last registers              3      279.0, 280.8, 284.4   223.8  192.8, 194.6, 195.6
+hclk     flops                            155    185.2, 186.6, 187.3   143.2  118.0, 119.3, 120.2
+hclk     AHB-Lite, first registers        139    185.2, 186.6, 187.3   143.2  118.0, 119.3, 120.2
+hclk     AHB-Lite, last registers         34     185.7, 186.4, 187.3   143.1  118.4, 119.1, 120.2
+scan_clk flops of the core_clk tree       15,162 319.5, 333.2, 346.5   261.0  213.4, 223.7, 234.6
+scan_clk flops of the hclk tree           155    331.1, 332.5, 333.2   259.2  218.9, 220.3, 221.2
+scan_clk first flops of the chains        19     320.9, 332.2, 341.6   260.0  214.1, 222.7, 230.2
+scan_clk last flops of the chains         19     324.5, 333.1, 339.4   261.2  218.7, 224.0, 229.1
 ======== ================================ ====== ===================== ====== =====================
 
 No port register is in a schedule group. Five groups inside the block run
 early by design: the clock pins of the clover, even, odd and halo SRAM
 macros, and the gather's address loop (the walker's 18 flops). Their
 offsets against the mean at the unscheduled flops are listed below, as
-``make clock-report`` gives them for run 22 on extracted wires. The
+``make eco-clock-report`` gives them for run 25 on extracted wires. The
 worst sink is the one furthest from the plan, and every sink stands
 within 10 ps of its plan at SS.
 
@@ -111,9 +144,9 @@ group         sinks plan at  SS mean  SS worst   FF mean
                     SS (ps)  (ps)     sink (ps)  (ps)
 ============= ===== ======== ======== ========== ========
 clover SRAMs  3     -80      -79.7    -83.9      -54.6
-even SRAMs    2     -95      -95.7    -101.5     -66.6
-odd SRAMs     2     -75      -73.6    -71.4      -52.5
-halo SRAMs    4     -70      -62.0    -61.0      -37.4
+even SRAMs    2     -95      -95.7    -101.6     -66.6
+odd SRAMs     2     -75      -73.7    -71.5      -52.5
+halo SRAMs    4     -70      -62.0    -61.0      -37.5
 address loop  18    -60      -69.5    -69.8      -47.4
 ============= ===== ======== ======== ========== ========
 
@@ -176,17 +209,18 @@ shift  1           1         scan_clk through both clock muxes
 gates and holds the chip enable of each SRAM low. Both must be held low in
 functional operation.
 
-Every flop is scanned. The chains of run 22 are listed below, from the
-flow's chain list (``build/orsay_hxe/3_scan_chains.txt``), which the report
-holds against the final layout (the flop count, and the first and last
-flop that each pair of scan ports reaches in shift mode).
+Every flop is scanned. The 19 chains of run 25 hold 15,335 flops and are
+listed below, from the chain list that the ECO writes
+(``build/orsay_hxe_eco1/scan_chains.txt``), which the report holds against
+the ECO layout (the flop count, and the first and last flop that each pair
+of scan ports reaches in shift mode).
 
 ====== ==================================== ======== ==================================
 chains ports                                clock    flops
 ====== ==================================== ======== ==================================
 0-17   ``scan_in[k]`` and ``scan_out[k]``   core_clk 843 each, 844 in chains 1, 5, 8,
-                                                     12 and 16 (15,179 in all)
-18     ``scan_in[18]`` and ``scan_out[18]`` hclk     153
+                                                     12, 13 and 16 (15,180 in all)
+18     ``scan_in[18]`` and ``scan_out[18]`` hclk     155
 ====== ==================================== ======== ==================================
 
 The longest chain takes 844 shift cycles to load, 8.44 us at 100 MHz. The
@@ -194,8 +228,16 @@ chains are stitched by placement after the first global placement. Once
 the clock tree is built, the flops between the first and the last of each
 chain are reordered by leaf clock net, so that most neighbours in a chain
 share a leaf net. The registers of the gather's address loop form one
-contiguous segment, and no chain ends on the first stage of a
-synchroniser.
+contiguous segment, and no chain ends at its scan output on the first
+stage of a synchroniser.
+
+The ECO of release 1.2 stitched each of its three flops into the chain of
+its leaf clock net, right after a flop on the same leaf net, and kept the
+first and last flop of every chain. Chain 13 gained
+``u_cdc.clear_exchanges`` (843 to 844 flops), and chain 18 gained
+``u_cdc.clear_exchanges_pending`` and ``u_cdc.config_snapshot[9]`` (153
+to 155 flops). Test patterns written for release 1.1 therefore do not fit
+the chains of release 1.2.
 
 No SRAM is read or written while ``scan_en`` is high, so shifting keeps the
 memory contents. A capture cycle (``scan_mode`` high, ``scan_en`` low) can
@@ -221,26 +263,26 @@ drives the inputs and samples the outputs 2.0 ns after the mean arrival of
 ``scan_clk``.
 
 The table gives each interface with its worst setup slack at SS and its
-worst hold slack at FF in run 22, on extracted wires, for the input and
+worst hold slack at FF in run 25, on extracted wires, for the input and
 the output paths.
 
 ================== ====== ======== ======== ================== ===============
 interface          edge   clock    budget   setup at SS (ps)   hold at FF (ps)
                                             in, out            in, out
 ================== ====== ======== ======== ================== ===============
-hop engine         west   core_clk 515 ps   +226.9, +256.4     +10.6, +31.2
-network interface  north  core_clk 625 ps   +152.3, +154.0     +10.4, +38.1
-DMA                south  core_clk 460 ps   +327.3, +326.2     +15.5, +96.4
-AHB-Lite           east   hclk     2.5 ns   +1786.8, +2142.0   +23.4, +48.8
-scan, in shift     south  scan_clk 2.0 ns   +7740.2, +7633.8   +8.1, +41.9
+hop engine         west   core_clk 515 ps   +226.3, +271.2     +10.3, +30.9
+network interface  north  core_clk 625 ps   +151.8, +147.0     +10.1, +33.3
+DMA                south  core_clk 460 ps   +326.7, +332.1     +15.2, +96.1
+AHB-Lite           east   hclk     2.5 ns   +1718.7, +2141.9   +19.2, +48.9
+scan, in shift     south  scan_clk 2.0 ns   +7740.0, +7633.2   +8.4, +42.1
 ================== ====== ======== ======== ================== ===============
 
 These slacks take the reference register's clock arrival on the side
 that is worse for the check (the early arrival for the setup of an output,
 the late one for its hold), with pessimism removal on the part of the tree
 that it shares with the other register. The sign-off command takes the
-arrival on the other side, so it reads more on the outputs. In run 22 it
-gives +180.0 ps of output setup at SS on ``ni_send_ready`` and +46.3 ps of
+arrival on the other side, so it reads more on the outputs. In run 25 it
+gives +179.3 ps of output setup at SS on ``ni_send_ready`` and +46.0 ps of
 output hold at FF on ``ni_tx_data[130]``, each more than the table gives
 for the network interface's outputs.
 
@@ -263,7 +305,7 @@ constrained.
 
 The pins are placed by interface on the edges below. West and east pins
 are on M6, which passes over the macros that stand against those edges,
-and north and south pins on M5. The table gives the pins of run 22, with
+and north and south pins on M5. The table gives the pins of run 25, with
 the centres of the first and the last pin of each group along its edge
 (y on the west and east edges, x on the north and south edges, in die
 coordinates).
@@ -316,11 +358,11 @@ with double width.
 
 The node's torus bus passes over the block on M7. One third of the M7
 tracks is reserved for it as a vertical band over the middle third of the
-core width, over the full height of the die. The band of run 22 is
+core width, over the full height of the die. The band of run 25 is
 listed below in die coordinates.
 
 =============================== ===============================
-item                            run 22
+item                            run 25
 =============================== ===============================
 x                               77.328 to 152.496 um
 y                               0 to 192.240 um
@@ -331,11 +373,11 @@ nearest M7 supply straps        x = 70.696 um and 156.360 um
 =============================== ===============================
 
 The block places no M7 wire and no via to M7 (V6 or V7) in the band, and
-the floorplan check found no M7 shape there in the final layout of run 22.
+the floorplan check found no M7 shape there in the ECO layout of run 25.
 The parent may route the torus bus on M7 inside the band only. The
 abstract LEF (section 10) obstructs M7 west and east of the band and
 leaves the band open, so a parent that places the block from the LEF
-sees the band free for the bus. On the views of run 22 the views check
+sees the band free for the bus. On the views of run 25 the views check
 found no shape of the LEF on M7, V6 or V7 in the band (``band_open``,
 section 10.4).
 
@@ -348,7 +390,7 @@ vertical routes inside it use M5 and M3.
 
 The block has one supply pair, VDD and VSS, in one voltage domain, so both
 rails carry the same current. Its power on the testbench's sustained
-workload is listed below for run 22. Every pin takes the activity that the
+workload is listed below for run 25. Every pin takes the activity that the
 sign-off command drew from that workload on the final netlist (3.87 us,
 without cell delays, so glitches are not counted), and each corner has its
 own libraries and extracted wires. The SRAMs have typical views only, so
@@ -360,16 +402,16 @@ stated power of 4 mW for each 64x256 and 256x128 macro and 2 mW for each
 item                        SS        TT        FF
 =========================== ========= ========= =========
 supply (V)                  0.63      0.70      0.77
-sequential cells (mW)       5.04      5.74      7.48
+sequential cells (mW)       5.05      5.74      7.48
 combinational cells (mW)    2.98      2.97      3.87
 clock tree (mW)             2.41      2.56      3.42
 SRAMs, Liberty (mW)         29.03     29.05     29.08
 SRAMs, stated (mW)          36.00     36.00     36.00
-total (mW)                  75.47     76.32     79.84
+total (mW)                  75.47     76.32     79.85
 current in each rail (mA)   119.8     109.0     103.7
 =========================== ========= ========= =========
 
-At TT the sign-off command gives 76.11 mW for run 22 from the same
+At TT the sign-off command gives 76.12 mW for run 25 from the same
 activity.
 
 8.1 Grid
@@ -395,7 +437,7 @@ their crossings. The macros' supply pins are M4 rails, joined to the M5
 straps that pass over them. In the band the M7 straps and their V6 and V7
 vias stop at the band's edges. The M5 and M6 straps run through it, so the
 cells under the band are fed sideways on M5 and M6 from the nearest M7
-straps, 85.664 um apart in run 22 (section 7). The parent connects to the
+straps, 85.664 um apart in run 25 (section 7). The parent connects to the
 block's supply pins on M9.
 
 8.2 Static IR drop
@@ -418,7 +460,7 @@ The specification limits the static drop to 3% per rail (*Orsay-HXE
 halo-exchange engine*, sections 12.7 and 15), and the drops of the block
 and of the level above add. The sign-off command analyses the block's drop
 at TT (0.7 V, where 3% is 21 mV) at the workload's power, with these feed
-points. Its results for run 22 are listed below with the share of the 3%
+points. Its results for run 25 are listed below with the share of the 3%
 that the block takes and the part left to the level above. They rest on
 the SRAMs' stated power and are estimates.
 
@@ -512,8 +554,12 @@ application only after that site's first result beat of the current one.
 10 Hand-off views
 =================
 
-``make views`` writes the views that the level above reads into
-``build/orsay_hxe/views/``, from the final layout. They are listed below.
+``make views`` writes, from the final layout, the views that the level
+above reads. The views of release 1.2 (GDS, LEF, netlist, SPEF, Liberty
+and SDC) were written in run 25 from the ECO's database, where ``make
+eco-signoff`` runs the same target on the ECO's build folder and writes
+them into ``build/orsay_hxe_eco1/views/``. They passed their own check
+(section 10.4) and are listed below.
 
 ============================== =================================================
 file                           content
@@ -537,7 +583,7 @@ file                           content
 The kit has one set of extraction rules, so the three SPEF files hold the
 same extraction under each corner's name. In the abstract, M7 is
 obstructed west and east of the band of section 7 and open within it, from
-x = 77.328 um to 152.496 um in run 22. Arcs that touch the SRAMs rest on
+x = 77.328 um to 152.496 um in run 25. Arcs that touch the SRAMs rest on
 their typical-only views and are estimates. The block itself was closed to
 the port budgets of section 5.
 
@@ -555,7 +601,8 @@ which the view names as the reference pin of the delay
 clocks.
 
 The reference pins belong to the final netlist, so the views hold for that
-netlist only and are written again with every layout. Sign-off reads one
+netlist only and are written again with every layout. The views of
+release 1.1 do not hold for the netlist of release 1.2. Sign-off reads one
 corner at a time and may take a neighbouring register as the reference.
 The driving cell of the inputs (``BUFx2_ASAP7_75t_L``) is named without
 its library, so that the views read at every corner.
@@ -588,12 +635,12 @@ The level above times scan shift from the shift-mode models, not from the
 netlist. The functional models hold no arc from ``scan_clk``, which is
 held low in functional mode. In shift mode every register is clocked from
 ``scan_clk`` through the two clock muxes, so its arrivals differ from
-those of either functional clock. In run 22 sign-off measured a mean
+those of either functional clock. In run 25 sign-off measured a mean
 arrival of 330.2 ps for ``scan_clk`` at SS, against 287.3 ps for
 ``core_clk``. The shift-mode models give the setup and hold of every input
 and the clock-to-output of every output against ``scan_clk``, the scan
 ports included. The level above can then time its own shift mode at the
-block's pins, without the 57,553 cells of the netlist and their
+block's pins, without the 57,583 cells of the netlist and their
 parasitics. Hold at FF is the check that binds there, because the block
 closes hold only on inputs that change no earlier than its mean arrival of
 ``scan_clk``. The netlist and the SPEF stay in the views for a flat check.
@@ -637,40 +684,45 @@ with every port delay at 0 and without uncertainty or driver. The model's
 are the same slacks with the model alone in a shell of the block's ports,
 under the block's derate.
 
-On the views of run 22 every item passed. The worst slacks of each view
-and of the project's constraints were equal, as listed below. They are
-the layout timer's figures. Sign-off, which extracts and times the layout
-on its own, read +73.3 ps of setup at SS and +4.6 ps of hold at FF in
-run 22. That hold path runs between two registers of the halo receiver,
-from ``u_halo_rx.entry_flit[112]`` to ``u_halo_rx.write_flit[112]``, and
-touches no SRAM. The worst hold at an SRAM pin, +8.8 ps at FF at the
-write data of ``u_halo0``, rests on the SRAM's typical view and is an
-estimate.
+On the views of run 25 all 40 items passed. The check found the 14 views
+present, 1,178 pins (1,176 signal bits in 40 ports, and the two supplies)
+and 14 obstructions in the LEF, 1,176 port bits in the netlist and 1,176
+pins in each of the six models, and delays on 725 inputs and 446 outputs
+in each SDC view. The pins lie on their edges, 261 west, 520 north, 311
+south and 84 east. The worst slacks of each view and of the project's
+constraints were equal, as listed below. They are the layout timer's
+figures. Sign-off, which extracts and times the layout on its own, read
++73.3 ps of setup at SS and +4.6 ps of hold at FF in run 25. That hold
+path runs between two registers of the halo receiver, from
+``u_halo_rx.entry_flit[112]`` to ``u_halo_rx.write_flit[112]``, and
+touches no SRAM. The worst hold at an SRAM pin was read for run 22 only.
+It was +8.8 ps at FF at the write data of ``u_halo0``, which rests on the
+SRAM's typical view and is an estimate.
 
 ====== ======= ================== =================
 mode   corner  setup, view and    hold, view and
                own (ps)           own (ps)
 ====== ======= ================== =================
 func   SS      +64.7, +64.7       +16.2, +16.2
-func   TT      +253.1, +253.1     +11.0, +11.0
-func   FF      +307.9, +307.9     +6.1, +6.1
+func   TT      +253.0, +253.0     +11.0, +11.0
+func   FF      +307.8, +307.8     +6.1, +6.1
 shift  SS      +1049.8, +1049.8   +16.2, +16.2
 shift  TT      +1074.6, +1074.6   +11.0, +11.0
 shift  FF      +1089.1, +1089.1   +6.1, +6.1
 ====== ======= ================== =================
 
 The largest difference between a model and the block at each interface,
-over both modes and both corners, is listed below for run 22.
+over both modes and both corners, is listed below for run 25.
 
 =================== ======= ================== ==================
 interface           ports   setup and hold     clock-to-output
                             (ps)               (ps)
 =================== ======= ================== ==================
-hop engine          261     0.01               0.43
+hop engine          261     0.01               0.44
 network interface   426     0.01               0.60
 DMA                 268     0.01               0.71
-AHB-Lite            58      0.11               0.44
-scan                38      0.01               0.69
+AHB-Lite            58      0.10               0.43
+scan                38      0.01               0.68
 =================== ======= ================== ==================
 
 ``make check-views-selftest`` copies the views, spoils the copy with
@@ -692,7 +744,7 @@ an M7 obstruction in the band                               ``band_open``
 the FF model in place of the SS model                       ``model_func_SS_dma``
 =========================================================== ====================
 
-On the views of run 22 the spoiled copy failed 16 items, these ten among
+On the views of run 25 the spoiled copy failed 16 items, these ten among
 them, and the self-test passed. The other six come from the same spoils.
 The hold budget of ``scan_in[18]`` also fails the shift view at SS and
 TT, and the FF model in place of the SS model fails the functional items

@@ -18,7 +18,7 @@ the local hop sums of the odd sites, and applies the inverted clover term to
 every odd site. It is one flat ASAP7 block, ``orsay_hxe``, clocked at
 875 MHz (1142 ps), with eleven SRAM macros. The final layout holds 57,553
 cells, with the clock trees and 2,816 hold cells (run 22), from 51,161
-cells at synthesis.
+cells at synthesis. Release 1.2 adds 30 cells to it by ECO (section 16).
 
 The block is hardened as one flat level. At this size a partition would add
 abstracts, a budget split and a flat-timing step without shortening any
@@ -1992,7 +1992,8 @@ The targets are listed below with the figures of the final layout of
 release 1.1 (run 22). Timing is signed off at SS (0.63 V, 100 C) with
 OCV, and hold also at FF. Release 1.0's figures (run 12) stand in the
 README's record of releases and in *Runs 15 to 22: hold cells recovered
-at their causes (release 1.1)*.
+at their causes (release 1.1)*. Release 1.2's ECO keeps them, as section
+16.8 lists.
 
 ================================ ============================= ===============================
 target                           value                         final layout (run 22)
@@ -2213,3 +2214,17 @@ nets rerouted              75         at most 150
 start cells moved          0          0
 cells removed              fill only  fill only (frozen)
 ========================== ========== ======================
+
+16.8 Result
+-----------
+
+The ECO of run 25 added the 29 cells of the patch and one hold cell, on
+the scan link of ``u_cdc.clear_exchanges_pending`` from ``ahb_hwdata[1]``
+in shift mode (+4.1 ps before it, +6.9 ps after). It rerouted 72 nets,
+the 69 touched, the hold cell's net and two neighbours that the detailed
+router moved, and moved or removed no released cell (*Run 25: ECO 1 on
+release 1.1's routed layout*). Every target of release 1.1 holds on the
+ECO's database with the same figures as run 22 but these: 57,583 cells,
+2,818 hold cells (2.05% of the cell area), the odd SRAM offset at
+-73.7 ps and 76.12 mW at TT. The new paths have at least +521.9 ps of
+setup at SS and +15.6 ps of hold at FF in functional mode.
