@@ -983,7 +983,8 @@ domain (fed by the error pulses, ``exchange_done``, ``busy`` and the
 parities) and six 2-stage synchronisers (``hxe_sync``). It gives the core
 ``run`` and ``boundary_sign``. The configuration snapshot is 9 bits (the
 clear flag and ``BOUNDARY_SIGN``), answered on hclk and asked for by the
-core. The status snapshot is 84 bits (the core's run state, the five
+core, and 10 bits from release 1.2, with the ``EXCHANGES`` clear flag
+(section 16). The status snapshot is 84 bits (the core's run state, the five
 counters and status bits 2 to 4), answered on core_clk and asked for by
 hclk. Snapshot registers have no reset. One transfer takes an hclk cycle to
 capture, up to three core_clk edges through the synchroniser and one to

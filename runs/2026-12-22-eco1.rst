@@ -129,7 +129,7 @@ cells, cell area             57,553, 9,859.9 um2    57,583, 9,863.5 um2
 SLVT share                   5.6% (3,232)           5.6% (3,232)
 static drop VDD, VSS         2.11%, 2.19%           2.11%, 2.19%
 power at TT, workload        76.11 mW               76.12 mW
-wire length                  523,415 um             523,680 um
+wire length                  523,415 um             523,684 um
 scan chains                  19, 153 to 844 flops   19, 155 to 844 flops
 ============================ ====================== ======================
 

@@ -17,3 +17,21 @@ orsay_hxe,setup_slack_ns,0.073263
 orsay_hxe,synth_cells,51161
 orsay_hxe,timed_endpoints,65643
 orsay_hxe,wire_length_um,523415
+orsay_hxe_eco1,bench_clover_lanes,2
+orsay_hxe_eco1,bench_clover_site_cycles,36
+orsay_hxe_eco1,bench_cycles,3386
+orsay_hxe_eco1,bench_egress_latency_cycles,6
+orsay_hxe_eco1,cell_area_um2,9863.52
+orsay_hxe_eco1,clover_mac_cycles,72
+orsay_hxe_eco1,core_area_um2,36085.2
+orsay_hxe_eco1,die_area_um2,44181.4
+orsay_hxe_eco1,excepted_endpoints,204
+orsay_hxe_eco1,exceptions,15
+orsay_hxe_eco1,hold_slack_ns,0.004571
+orsay_hxe_eco1,max_delays_ns,1.142
+orsay_hxe_eco1,period_ns,1.142
+orsay_hxe_eco1,power_mw,76.1171
+orsay_hxe_eco1,setup_slack_ns,0.073286
+orsay_hxe_eco1,synth_cells,50525
+orsay_hxe_eco1,timed_endpoints,65655
+orsay_hxe_eco1,wire_length_um,523684
