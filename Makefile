@@ -25,7 +25,16 @@ GDS_PYTHON     ?= $(or $(PYTHON_EXE),python3)
 export DESIGN NUM_THREADS RTL_FILES SDC_FILE SHIFT_SDC_FILE SDC_DIR
 export RESULTS_DIR = $(BUILD_DIR)
 
-.PHONY: all model cases bench synth floorplan place early equivalence check-floorplan check-floorplan-selftest check-final check-sources sources clock-report hold-report integration-report signoff views picture picture-routed fourstate scan-shift fault-floorplan fault-clocks ci clean FORCE
+# A speed grade names the folder of its own settings, which the layout
+# scripts read after the release's (flow/settings/*.tcl), and the core
+# clock period of its bench runs. The release leaves the first unset.
+BENCH_PERIOD_NS ?= 1.142
+ifdef GRADE_SETTINGS
+export GRADE_SETTINGS
+GRADE_SETTINGS_FILES = $(sort $(wildcard $(GRADE_SETTINGS)/*.tcl))
+endif
+
+.PHONY: path-classes all model cases bench synth floorplan place early equivalence check-floorplan check-floorplan-selftest check-final check-sources sources clock-report hold-report integration-report signoff views picture picture-routed fourstate scan-shift fault-floorplan fault-clocks ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -47,18 +56,19 @@ $(STAMP_DIR):
 	@mkdir -p $@
 
 FLOW_SETTINGS     = tools/tools.mk flow/load.tcl flow/check_stage.tcl \
-                    flow/settings/platform.tcl flow/settings/floorplan.tcl
+                    flow/settings/platform.tcl flow/settings/floorplan.tcl $(GRADE_SETTINGS_FILES)
 FLOORPLAN_SCRIPTS = flow/2_floorplan.tcl flow/2_macros.tcl flow/2_tapcell.tcl flow/2_pins.tcl \
-                    flow/2_pdn.tcl flow/2_scan_swap.tcl flow/settings/pdn.tcl
+                    flow/2_pdn.tcl flow/2_scan_swap.tcl flow/2_spares.tcl flow/settings/pdn.tcl \
+                    flow/settings/spares.tcl
 PLACE_SCRIPTS     = flow/3_place.tcl flow/3_scan_stitch.tcl flow/2_pins.tcl flow/port_buffers.tcl \
                     flow/settings/place.tcl flow/settings/scan.tcl
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk flow/settings/platform.tcl,))
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk flow/settings/platform.tcl $(GRADE_SETTINGS_FILES),))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_SCRIPTS) $(FLOW_SETTINGS) $(SDC_FILE),$(BUILD_DIR)/1_synth.v))
 $(eval $(call content_stamp,place,$(PLACE_SCRIPTS) $(FLOW_SETTINGS) $(SDC_FILE),$(BUILD_DIR)/2_floorplan.odb))
 
 CORNER_SETTINGS = flow/load_corners.tcl flow/settings/platform.tcl flow/settings/floorplan.tcl tools/tools.mk \
-                  tools/layout_hooks.tcl
+                  tools/layout_hooks.tcl $(GRADE_SETTINGS_FILES)
 CTS_SCRIPTS     = flow/4_cts.tcl flow/4_scan_restitch.tcl flow/clock_sinks.tcl flow/hold_aim.tcl flow/settings/cts.tcl \
                   flow/settings/place.tcl flow/settings/scan.tcl
 ROUTE_SCRIPTS   = flow/5_route.tcl flow/clock_sinks.tcl flow/hold_aim.tcl flow/settings/route.tcl flow/settings/cts.tcl flow/settings/place.tcl
@@ -142,7 +152,7 @@ VIEWS_DIR = $(BUILD_DIR)/views
 VIEW_STEPS = constraints SS TT FF
 views: $(VIEWS_DIR)/$(DESIGN).lef
 
-$(eval $(call content_stamp,views,flow/7_views.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) flow/settings/platform.tcl flow/settings/floorplan.tcl,$(BUILD_DIR)/6_final.gds))
+$(eval $(call content_stamp,views,flow/7_views.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) flow/settings/platform.tcl flow/settings/floorplan.tcl $(GRADE_SETTINGS_FILES),$(BUILD_DIR)/6_final.gds))
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(STAMP_DIR)/views.sum
 	@rm -rf $(VIEWS_DIR)
@@ -169,7 +179,8 @@ define views_check
 	    $(PNR_RUN) flow/check_views.tcl > $(2)/$$step.log 2>&1 || true; \
 	done
 	@python3 flow/check_views.py --views $(1) --checks $(2) --design $(DESIGN) \
-	  --sdc $(SDC_FILE) $(SHIFT_SDC_FILE) > $(2)/check_views.log || true
+	  --sdc $(SDC_FILE) $(SHIFT_SDC_FILE) $(if $(VIEWS_REFERENCE_LEF),--reference-lef $(VIEWS_REFERENCE_LEF)) \
+	  > $(2)/check_views.log || true
 	@cat $(2)/check_views.log
 endef
 
@@ -183,7 +194,7 @@ check-views: $(VIEWS_DIR)/$(DESIGN).lef
 VIEWS_SPOILED_ITEMS = files:$(DESIGN).gds liberty_parsed:shift_TT sdc_plain_func:source \
                       sdc_plain_shift:set_load sdc_read_func:ni_tx_dat sdc_shift_FF:hold \
                       pins_agree:dma_ready pin_edges:hop_sum_valid band_open:band \
-                      model_func_SS_dma:setup
+                      model_func_SS_dma:setup $(if $(VIEWS_REFERENCE_LEF),released_place:hop_sum_valid)
 check-views-selftest: $(VIEWS_DIR)/$(DESIGN).lef
 	tclsh tests/checks/bad_views.tcl $(VIEWS_DIR) $(BUILD_DIR)/views_spoiled $(DESIGN)
 	$(call views_check,$(BUILD_DIR)/views_spoiled,$(BUILD_DIR)/check_views_spoiled)
@@ -204,6 +215,15 @@ integration-report: $(BUILD_DIR)/6_final.def
 	    $(PNR_RUN) flow/report_integration.tcl > $$log 2>&1 || (tail -20 $$log; exit 1) || exit 1; \
 	  sed -n '/^Integration report of/,$$p' $$log | grep -v "^\[WARNING"; \
 	done
+
+# Worst setup slack by path class at SS, of the final layout or of
+# another database, constraints and wires (PATHS_INPUT, PATHS_SDC,
+# PATHS_SPEF)
+PATHS_OUTPUT ?= $(BUILD_DIR)/paths_SS.txt
+path-classes:
+	PATHS_OUTPUT=$(PATHS_OUTPUT) $(PNR_RUN) flow/report_paths.tcl > $(BUILD_DIR)/report_paths.log 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/report_paths.log; exit 1)
+	@python3 flow/path_classes.py $(PATHS_OUTPUT)
 
 # Insertion, skew, offsets and hold-buffer area of the final layout
 clock-report: $(BUILD_DIR)/6_final.def
@@ -240,6 +260,7 @@ signoff: $(BUILD_DIR)/6_final.gds
 	$(MAKE) check-views-selftest || failed="$$failed check-views-selftest"; \
 	$(MAKE) integration-report || failed="$$failed integration-report"; \
 	$(MAKE) eco-signoff || failed="$$failed eco-signoff"; \
+	$(MAKE) grade-signoff || failed="$$failed grade-signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
@@ -248,7 +269,7 @@ check-floorplan: $(BUILD_DIR)/3_place.odb
 
 # The drop analysis's feed points, from the final DEF's M9 straps: the
 # committed file must equal what the layout gives
-SOURCES_FILE = signoff/$(DESIGN).sources.toml
+SOURCES_FILE ?= signoff/$(DESIGN).sources.toml
 sources: $(BUILD_DIR)/6_final.def
 	python3 flow/bump_sources.py $< --output $(SOURCES_FILE)
 
@@ -343,7 +364,7 @@ fourstate: $(KIT_CELL_MODELS)
 	@for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | tr ',' ' '); \
 	  log=$(BUILD_DIR)/fourstate/$$(echo $$run | tr '+=,' '__-').log; \
-	  if $(FOURSTATE_RUN) $(BENCH_TOP) $(BENCH_SOURCES) $(LOCAL_MODELS) $(KIT_CELL_MODELS) $$args +period_ns=1.142 > $$log 2>&1 \
+	  if $(FOURSTATE_RUN) $(BENCH_TOP) $(BENCH_SOURCES) $(LOCAL_MODELS) $(KIT_CELL_MODELS) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 \
 	     && tail -n 1 $$log | grep -q "^BENCH PASS"; then \
 	    echo "Four-state: $$run pass"; \
 	  else \
@@ -390,9 +411,12 @@ ECO_CONFIG     = signoff/$(ECO_NAME).toml
 ECO_SOURCE_INPUTS = $(ECO_PATCHES) eco/bench_runs.txt eco/design_copy.py design.json \
                     $(RTL_FILES) $(wildcard tb/*.sv tb/*/*.sv)
 
-# The sub-makes that check the ECO's layout take its folder as their
-# build folder, and get none of the rules below.
-ifneq ($(BUILD_DIR),$(ECO_DIR))
+GRADE_NAME     = $(DESIGN)_1g
+GRADE_DIR      = build/$(GRADE_NAME)
+
+# The sub-makes that check the ECO's layout or build the grade take their
+# own folder as their build folder, and get none of the rules below.
+ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR)),)
 
 $(ECO_STAMP_DIR):
 	@mkdir -p $@
@@ -522,6 +546,114 @@ eco-signoff: $(ECO_DIR)/6_final.gds $(ECO_DIR)/1_synth.v
 	$(ECO_MAKE) integration-report SCAN_CHAIN_LIST=$(ECO_DIR)/scan_chains.txt \
 	  POWER_ACTIVITY=build/signoff/$(ECO_NAME)/activity/activity.tcl || failed="$$failed eco-integration-report"; \
 	if [ -n "$$failed" ]; then echo "make eco-signoff: failed:$$failed"; exit 1; fi
+
+# ======================================================================
+# Release 1.3: the 1 GHz grade
+# ======================================================================
+
+# Release 1.2's function built at a core_clk period of 1.000 ns, beside
+# the released design and in a folder of its own. Its sources are the
+# ECO's patched copy, with the grade's own RTL patch where it has one
+# (grade/rtl.patch); its constraints are constraints/orsay_hxe_1g_*.sdc
+# and its settings flow/settings/1g/, read after the release's. The
+# outline follows from the frozen cell area as in release 1.2, and the
+# pins are made as release 1.2's final layout has them.
+GRADE_SOURCE     = $(GRADE_DIR)/src
+GRADE_STAMP_DIR  = $(GRADE_DIR)/stamps
+GRADE_PATCHES    = $(wildcard grade/rtl.patch)
+GRADE_CONFIG     = signoff/$(GRADE_NAME).toml
+GRADE_SETTINGS_DIR = flow/settings/1g
+GRADE_PERIOD_NS  = 1.0
+GRADE_RTL_FILES  = $(addprefix $(GRADE_SOURCE)/,$(RTL_FILES))
+GRADE_PINS       = $(GRADE_SETTINGS_DIR)/pin_placement.tcl
+GRADE_SDC        = constraints/$(GRADE_NAME)_func.sdc
+GRADE_SHIFT_SDC  = constraints/$(GRADE_NAME)_shift.sdc
+
+# The base targets, run with the grade's folder, sources, constraints,
+# settings and sign-off configuration
+GRADE_MAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) DESIGN_JSON=$(GRADE_DIR)/design.json \
+               RTL_FILES="$(GRADE_RTL_FILES)" SDC_FILE=$(GRADE_SDC) SHIFT_SDC_FILE=$(GRADE_SHIFT_SDC) \
+               GRADE_SETTINGS=$(GRADE_SETTINGS_DIR) SIGNOFF_CONFIG=$(GRADE_CONFIG) \
+               SOURCES_FILE=signoff/$(GRADE_NAME).sources.toml BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) \
+               VIEWS_REFERENCE_LEF=$(ECO_DIR)/views/$(DESIGN).lef
+
+ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR)),)
+
+$(GRADE_STAMP_DIR):
+	@mkdir -p $@
+
+GRADE_SOURCE_INPUTS = grade/design_grade.py $(GRADE_PATCHES) $(ECO_SOURCE_INPUTS)
+
+$(GRADE_STAMP_DIR)/sources.sum: FORCE $(ECO_DIR)/design.json | $(GRADE_STAMP_DIR)
+	@sha256sum $(GRADE_SOURCE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: grade-sources grade-signoff grade-checks grade-pins grade-check-pins
+
+grade-sources: $(GRADE_DIR)/design.json
+
+$(GRADE_DIR)/design.json: $(GRADE_STAMP_DIR)/sources.sum
+	@rm -rf $(GRADE_SOURCE)
+	@mkdir -p $(GRADE_SOURCE)
+	@cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(GRADE_SOURCE)/
+	@for patch in $(GRADE_PATCHES); do \
+	  patch -s -p1 -d $(GRADE_SOURCE) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 grade/design_grade.py --design $(ECO_DIR)/design.json --release-source $(ECO_SOURCE) \
+	  --source $(GRADE_SOURCE) --clock core_clk --period-ns $(GRADE_PERIOD_NS) --sdc $(GRADE_SDC) --output $@
+
+# Any base target of the grade: make grade-place, grade-early,
+# grade-equivalence, grade-gds, grade-check-floorplan and so on
+grade-%: $(GRADE_DIR)/design.json
+	$(GRADE_MAKE) $*
+
+# The grade's pins are release 1.2's: the committed list is made from
+# the ECO's final DEF, and must equal what that DEF gives
+grade-pins: $(ECO_DIR)/6_final.def
+	python3 flow/pins_from_def.py $< --output $(GRADE_PINS)
+
+grade-check-pins: $(ECO_DIR)/6_final.def
+	@mkdir -p $(GRADE_DIR)
+	python3 flow/pins_from_def.py $< --output $(GRADE_DIR)/pin_placement.tcl
+	@cmp -s $(GRADE_DIR)/pin_placement.tcl $(GRADE_PINS) || \
+	  (echo "Grade pins: $(GRADE_PINS) differs from release 1.2's final layout; run make grade-pins"; exit 1)
+	@echo "Grade pins: $(GRADE_PINS) matches release 1.2's final layout"
+
+# The own checks of the grade's layout: floorplan targets on the placed
+# and the final layout with the check's self-test, feed points, pins
+# against release 1.2, clock report, hold account, scan shift through
+# every chain of the final netlist, and each bench run in the four-state
+# simulator at the grade's period
+grade-checks: $(GRADE_DIR)/design.json
+	@failed=""; \
+	$(GRADE_MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	$(GRADE_MAKE) check-floorplan-selftest || failed="$$failed check-floorplan-selftest"; \
+	$(GRADE_MAKE) check-final || failed="$$failed check-final"; \
+	$(GRADE_MAKE) check-sources || failed="$$failed check-sources"; \
+	$(MAKE) grade-check-pins || failed="$$failed check-pins"; \
+	$(GRADE_MAKE) clock-report || failed="$$failed clock-report"; \
+	$(GRADE_MAKE) hold-report || failed="$$failed hold-report"; \
+	$(GRADE_MAKE) scan-shift SCAN_NETLIST=$(GRADE_DIR)/6_final.v SCAN_SHIFT_DIR=$(GRADE_DIR)/scan_shift_final \
+	  || failed="$$failed scan-shift"; \
+	$(GRADE_MAKE) fourstate || failed="$$failed fourstate"; \
+	if [ -n "$$failed" ]; then echo "make grade-checks: failed:$$failed"; exit 1; fi
+
+# The grade's layout, its own checks and sign-off, then its hand-off
+# views with their check (the LEF's outline and pins against release
+# 1.2's) and the as-built figures for integration
+grade-signoff: $(GRADE_DIR)/design.json
+	$(GRADE_MAKE) gds
+	@failed=""; \
+	$(MAKE) grade-checks || failed="$$failed grade-checks"; \
+	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed grade-signoff"; \
+	$(GRADE_MAKE) views || failed="$$failed grade-views"; \
+	$(GRADE_MAKE) check-views || failed="$$failed grade-check-views"; \
+	$(GRADE_MAKE) check-views-selftest || failed="$$failed grade-check-views-selftest"; \
+	$(GRADE_MAKE) integration-report POWER_ACTIVITY=build/signoff/$(GRADE_NAME)/activity/activity.tcl \
+	  || failed="$$failed grade-integration-report"; \
+	if [ -n "$$failed" ]; then echo "make grade-signoff: failed:$$failed"; exit 1; fi
+
+endif
 
 # ======================================================================
 # Continuous integration

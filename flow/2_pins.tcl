@@ -16,6 +16,38 @@ proc port_names {patterns} {
   return $names
 }
 
+# A grade that takes a released block's place keeps its pins exactly:
+# each signal pin is made with the released shape and fixed, and the pin
+# placer does not run.
+if {[info exists PIN_PLACEMENT_FILE]} {
+  source $PIN_PLACEMENT_FILE
+  set fixed_pins 0
+  foreach {name layer_name x1 y1 x2 y2} $PIN_SHAPES {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "Pins: no port $name for the released pin"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus FIRM
+    incr fixed_pins
+  }
+  set signal_ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signal_ports
+    }
+  }
+  if {$fixed_pins != $signal_ports} {
+    error "Pins: $fixed_pins released pins for $signal_ports signal ports"
+  }
+  puts "Pins: $fixed_pins pins fixed as released ([file tail $PIN_PLACEMENT_FILE])"
+  return
+}
+
 set core_box   [$block getCoreArea]
 set die_box    [$block getDieArea]
 set band_left  [expr {([$core_box xMin] + $BAND_FIRST * [$core_box dx]) / double($dbu)}]

@@ -295,6 +295,7 @@ def main():
     parser.add_argument("--checks", required=True, help="folder of the timing steps' results")
     parser.add_argument("--design", required=True)
     parser.add_argument("--sdc", nargs=2, required=True, metavar=("FUNC", "SHIFT"))
+    parser.add_argument("--reference-lef", help="the LEF of the release whose place on the chip this block takes")
     args = parser.parse_args()
     design, views = args.design, args.views
 
@@ -391,6 +392,31 @@ def main():
     else:
         for label in ("pin_edges", "band_open"):
             item(label, False, "cannot run without the LEF")
+
+    # Outline and pins against the released block's
+    if args.reference_lef:
+        reference = parsed("released_place", read_lef, args.reference_lef)
+        if lef and reference:
+            released_size, released_pins = reference[0], reference[1]
+            differences, names = [], []
+            if size != released_size:
+                differences.append(f"outline {size[0]:g} x {size[1]:g} um, released {released_size[0]:g} x {released_size[1]:g}")
+                names.append("outline")
+            for name in sorted(set(pins) | set(released_pins)):
+                own, released = pins.get(name), released_pins.get(name)
+                if own is None or released is None:
+                    differences.append(f"{name} {'absent' if own is None else 'present'} here, "
+                                       f"{'absent' if released is None else 'present'} in the release")
+                    names.append(name)
+                elif own[:2] != released[:2] or sorted(own[2]) != sorted(released[2]):
+                    differences.append(f"{name} differs in direction, use, layer or shape")
+                    names.append(name)
+            item("released_place", not differences,
+                 f"outline {size[0]:g} x {size[1]:g} um and {len(pins)} pins equal to "
+                 f"{os.path.basename(args.reference_lef)}'s" if not differences else
+                 f"{len(differences)} differences from the release ({' '.join(names[:10])}), first: {differences[0]}")
+        elif reference:
+            item("released_place", False, "cannot run without the LEF")
 
     # Timing steps
     for step in TIMING_STEPS:

@@ -100,3 +100,10 @@ set HOLD_AREA_AIM   0.025
 # scan_clk arrival must come to that of the core_clk flops, in ps
 set HCLK_TRIM      BUFx2_ASAP7_75t_L
 set HCLK_TOLERANCE 6
+
+# A speed grade's own values, where it has a file of this name, follow
+# and override the release's
+if {[info exists ::env(GRADE_SETTINGS)]
+    && [file exists $::env(GRADE_SETTINGS)/[file tail [info script]]]} {
+  source $::env(GRADE_SETTINGS)/[file tail [info script]]
+}

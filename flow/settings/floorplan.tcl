@@ -65,3 +65,10 @@ set TAPCELL_DISTANCE  25
 set TAP_REACH         30
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
+
+# A speed grade's own values, where it has a file of this name, follow
+# and override the release's
+if {[info exists ::env(GRADE_SETTINGS)]
+    && [file exists $::env(GRADE_SETTINGS)/[file tail [info script]]]} {
+  source $::env(GRADE_SETTINGS)/[file tail [info script]]
+}

@@ -40,3 +40,10 @@ set PDN_LAYER_RESISTANCE {
   M8 8.4e-3
   M9 8.9e-3
 }
+
+# A speed grade's own values, where it has a file of this name, follow
+# and override the release's
+if {[info exists ::env(GRADE_SETTINGS)]
+    && [file exists $::env(GRADE_SETTINGS)/[file tail [info script]]]} {
+  source $::env(GRADE_SETTINGS)/[file tail [info script]]
+}

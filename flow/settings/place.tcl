@@ -29,3 +29,10 @@ set CLOCK_MUXES {
                        u_core_clock_mux.u_select    core_clk
                        u_hclk_mux.u_select          hclk
 }
+
+# A speed grade's own values, where it has a file of this name, follow
+# and override the release's
+if {[info exists ::env(GRADE_SETTINGS)]
+    && [file exists $::env(GRADE_SETTINGS)/[file tail [info script]]]} {
+  source $::env(GRADE_SETTINGS)/[file tail [info script]]
+}

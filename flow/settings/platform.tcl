@@ -64,3 +64,10 @@ set TAP_CELL_NAME TAPCELL_ASAP7_75t_L
 set TIEHI_CELL    {TIEHIx1_ASAP7_75t_L H}
 set TIELO_CELL    {TIELOx1_ASAP7_75t_L L}
 set FILL_CELLS    {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# A speed grade's own values, where it has a file of this name, follow
+# and override the release's
+if {[info exists ::env(GRADE_SETTINGS)]
+    && [file exists $::env(GRADE_SETTINGS)/[file tail [info script]]]} {
+  source $::env(GRADE_SETTINGS)/[file tail [info script]]
+}

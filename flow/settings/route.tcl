@@ -27,3 +27,10 @@ set GLOBAL_ROUTE_ADJUSTMENTS {
 # Wall-clock bound of the detailed router, in seconds; a route that has
 # not closed by then stops with its violations reported.
 set DETAILED_ROUTE_TIME_LIMIT 3600
+
+# A speed grade's own values, where it has a file of this name, follow
+# and override the release's
+if {[info exists ::env(GRADE_SETTINGS)]
+    && [file exists $::env(GRADE_SETTINGS)/[file tail [info script]]]} {
+  source $::env(GRADE_SETTINGS)/[file tail [info script]]
+}

@@ -25,3 +25,10 @@ set SCAN_SEGMENTS {
 set SCAN_NOT_LAST {
   *.stage1_q*
 }
+
+# A speed grade's own values, where it has a file of this name, follow
+# and override the release's
+if {[info exists ::env(GRADE_SETTINGS)]
+    && [file exists $::env(GRADE_SETTINGS)/[file tail [info script]]]} {
+  source $::env(GRADE_SETTINGS)/[file tail [info script]]
+}
