@@ -32,6 +32,7 @@ BENCH_PERIOD_NS ?= 1.142
 ifdef GRADE_SETTINGS
 export GRADE_SETTINGS
 GRADE_SETTINGS_FILES = $(sort $(wildcard $(GRADE_SETTINGS)/*.tcl))
+GRADE_PLATFORM       = $(wildcard $(GRADE_SETTINGS)/platform.tcl)
 endif
 
 .PHONY: path-classes all model cases bench synth floorplan place early equivalence check-floorplan check-floorplan-selftest check-final check-sources sources clock-report hold-report integration-report signoff views picture picture-routed fourstate scan-shift fault-floorplan fault-clocks ci clean FORCE
@@ -63,7 +64,7 @@ FLOORPLAN_SCRIPTS = flow/2_floorplan.tcl flow/2_macros.tcl flow/2_tapcell.tcl fl
 PLACE_SCRIPTS     = flow/3_place.tcl flow/3_scan_stitch.tcl flow/2_pins.tcl flow/port_buffers.tcl \
                     flow/settings/place.tcl flow/settings/scan.tcl
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk flow/settings/platform.tcl $(GRADE_SETTINGS_FILES),))
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk flow/settings/platform.tcl $(GRADE_PLATFORM),))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_SCRIPTS) $(FLOW_SETTINGS) $(SDC_FILE),$(BUILD_DIR)/1_synth.v))
 $(eval $(call content_stamp,place,$(PLACE_SCRIPTS) $(FLOW_SETTINGS) $(SDC_FILE),$(BUILD_DIR)/2_floorplan.odb))
 
@@ -280,12 +281,14 @@ check-sources: $(BUILD_DIR)/6_final.def
 	@echo "Feed points: $(SOURCES_FILE) matches the final layout"
 
 # The floorplan check must fail on a placed database spoiled on purpose,
-# once for each of the five targets that the spoiler breaks
+# once for each of the five targets that the spoiler breaks, and for the
+# spare cells where the floorplan planned them (its plan file exists)
 check-floorplan-selftest: $(BUILD_DIR)/3_place.odb
 	BAD_INPUT=$< BAD_OUTPUT=$(BUILD_DIR)/bad_floorplan.odb $(PNR_RUN) tests/checks/bad_floorplan.tcl > $(BUILD_DIR)/bad_floorplan.log 2>&1
 	-CHECK_INPUT=$(BUILD_DIR)/bad_floorplan.odb $(PNR_RUN) flow/check_floorplan.tcl > $(BUILD_DIR)/check_bad_floorplan.log 2>&1
 	@grep "^  FAIL" $(BUILD_DIR)/check_bad_floorplan.log
-	@for target in macro_orientation band_clear pin_sides scan_chains slvt_share; do \
+	@for target in macro_orientation band_clear pin_sides scan_chains slvt_share \
+	    $$(test -f $(BUILD_DIR)/2_spares.txt && echo spare_cells); do \
 	  grep -q "^  FAIL  $$target " $(BUILD_DIR)/check_bad_floorplan.log || \
 	    (echo "Floorplan check self-test: $$target not caught"; exit 1) || exit 1; \
 	done
@@ -553,14 +556,15 @@ eco-signoff: $(ECO_DIR)/6_final.gds $(ECO_DIR)/1_synth.v
 
 # Release 1.2's function built at a core_clk period of 1.000 ns, beside
 # the released design and in a folder of its own. Its sources are the
-# ECO's patched copy, with the grade's own RTL patch where it has one
-# (grade/rtl.patch); its constraints are constraints/orsay_hxe_1g_*.sdc
-# and its settings flow/settings/1g/, read after the release's. The
-# outline follows from the frozen cell area as in release 1.2, and the
-# pins are made as release 1.2's final layout has them.
+# ECO's patched copy, with the grade's own RTL and bench patches where
+# it has them (grade/rtl.patch, grade/bench.patch). Its constraints are
+# constraints/orsay_hxe_1g_*.sdc and its settings flow/settings/1g/,
+# read after the release's. The outline follows from the frozen cell
+# area as in release 1.2, and the pins are made as release 1.2's final
+# layout has them.
 GRADE_SOURCE     = $(GRADE_DIR)/src
 GRADE_STAMP_DIR  = $(GRADE_DIR)/stamps
-GRADE_PATCHES    = $(wildcard grade/rtl.patch)
+GRADE_PATCHES    = $(wildcard grade/rtl.patch grade/bench.patch)
 GRADE_CONFIG     = signoff/$(GRADE_NAME).toml
 GRADE_SETTINGS_DIR = flow/settings/1g
 GRADE_PERIOD_NS  = 1.0
@@ -670,6 +674,13 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) fourstate
 	$(MAKE) scan-shift
+	$(MAKE) grade-sources
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench
+	$(MAKE) grade-place
+	$(MAKE) grade-check-floorplan
+	$(MAKE) grade-check-floorplan-selftest
+	$(MAKE) grade-early
+	$(MAKE) grade-equivalence
 
 clean:
 	rm -rf $(BUILD_DIR)

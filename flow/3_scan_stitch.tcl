@@ -32,9 +32,10 @@ proc matches_any {name patterns} {
 # Scan flops by clock
 # ======================================================================
 
+# Spare flops (spare_*) stay off the chains, their inputs tied low
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     dict set scan_flops [plain_name $inst] $inst
   }
 }

@@ -17,6 +17,7 @@ source flow/load.tcl
 source flow/settings/place.tcl
 source flow/settings/scan.tcl
 source flow/settings/checks.tcl
+source flow/settings/spares.tcl
 
 set failures 0
 proc verdict {name passed detail} {
@@ -291,14 +292,16 @@ proc next_stops {net} {
   return $stops
 }
 
+# Spare flops (spare_*) are judged with the spare cells below
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }
 
 set chain_faults {}
+set chain_members {}
 set chained 0
 set lengths {}
 set chain_count 0
@@ -322,6 +325,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
       break
     }
     lappend members [plain_name $object]
+    dict set chain_members [plain_name $object] $index
     set net [[$object findITerm QN] getNet]
     if {[llength $members] > $scan_flops} {
       lappend chain_faults "chain $index loops"
@@ -383,6 +387,208 @@ foreach inst [$block getInsts] {
 set slvt_share [expr {100.0 * $slvt_cells / max($logic_cells, 1)}]
 verdict slvt_share [expr {$logic_cells > 0 && $slvt_share <= $SLVT_SHARE_LIMIT}] \
   [format "%d of %d cells SLVT (%.1f%%), limit %.0f%%" $slvt_cells $logic_cells $slvt_share $SLVT_SHARE_LIMIT]
+
+# ======================================================================
+# Spare cells
+# ======================================================================
+
+# The count is that of the floorplan's plan (2_spares.txt), and the
+# places are judged against the grid of the settings.
+set spare_insts {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_insts $inst
+  }
+}
+
+if {![llength $SPARE_GROUP_CELLS]} {
+  if {[llength $spare_insts]} {
+    verdict spare_cells 0 "[llength $spare_insts] spare cells, none planned"
+  } else {
+    puts [format "  info  %-22s %s" spare_cells "no spare cells planned"]
+  }
+} else {
+  set spare_faults {}
+
+  # Plan of the floorplan stage
+  set planned {}
+  set plan_file $::env(RESULTS_DIR)/2_spares.txt
+  if {![file exists $plan_file]} {
+    lappend spare_faults "no plan $plan_file"
+  } else {
+    set file [open $plan_file]
+    foreach text [split [read $file] \n] {
+      if {[regexp {^(\d+)\s+(\d+)\s.*\s(placed|moved)$} $text -> column row]} {
+        dict set planned ${column}_$row 1
+      }
+    }
+    close $file
+    if {![dict size $planned]} {
+      lappend spare_faults "no group in $plan_file"
+    }
+  }
+
+  # Expected kinds with the tie
+  set expected [dict create $SPARE_TIE_CELL 1]
+  set group_size 1
+  foreach {cell count} $SPARE_GROUP_CELLS {
+    dict incr expected $cell $count
+    incr group_size $count
+  }
+
+  # Cells and outline by group
+  set groups {}
+  set outlines {}
+  foreach inst $spare_insts {
+    if {![regexp {^spare_(\d+)_(\d+)_(\d+|tie)$} [$inst getName] -> column row slot]} {
+      lappend spare_faults "[$inst getName] belongs to no group"
+      continue
+    }
+    set group ${column}_$row
+    dict lappend groups $group $inst
+    set box [$inst getBBox]
+    if {[dict exists $outlines $group]} {
+      lassign [dict get $outlines $group] x_low y_low x_high y_high
+      dict set outlines $group [list [expr {min($x_low, [$box xMin])}] [expr {min($y_low, [$box yMin])}] \
+        [expr {max($x_high, [$box xMax])}] [expr {max($y_high, [$box yMax])}]]
+    } else {
+      dict set outlines $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  # Count against the plan
+  foreach group [dict keys $planned] {
+    if {![dict exists $groups $group]} {
+      lappend spare_faults "group $group missing"
+    }
+  }
+  foreach group [dict keys $groups] {
+    if {![dict exists $planned $group]} {
+      lappend spare_faults "group $group not planned"
+    }
+  }
+
+  # Kinds and grid places
+  set pitch     [expr {round($SPARE_PITCH * $dbu)}]
+  set tolerance [expr {round($SPARE_GRID_TOLERANCE * $dbu)}]
+  lassign $SPARE_GRID_ORIGIN origin_x origin_y
+  set worst_distance 0
+  dict for {group members} $groups {
+    set kinds {}
+    foreach inst $members {
+      dict incr kinds [[$inst getMaster] getName]
+    }
+    if {[lsort -stride 2 $kinds] ne [lsort -stride 2 $expected]} {
+      lappend spare_faults "group $group holds [lsort -stride 2 $kinds]"
+    }
+    lassign [split $group _] column row
+    set point_x [expr {[$core_box xMin] + round($origin_x * $dbu) + $column * $pitch}]
+    set point_y [expr {[$core_box yMin] + round($origin_y * $dbu) + $row * $pitch}]
+    lassign [dict get $outlines $group] x_low y_low x_high y_high
+    set distance [expr {abs(($x_low + $x_high) / 2 - $point_x) + abs(($y_low + $y_high) / 2 - $point_y)}]
+    set worst_distance [expr {max($worst_distance, $distance)}]
+    if {$distance > $tolerance} {
+      lappend spare_faults [format "group %s %.2f um from its point" $group [expr {$distance / double($dbu)}]]
+    }
+  }
+
+  # Ties, outputs, chains and status
+  set untied 0
+  set driven 0
+  set chained_spares 0
+  set loose 0
+  foreach inst $spare_insts {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "FIRM" || ![$inst isDoNotTouch]} {
+      incr loose
+      lappend spare_faults "$name [$inst getPlacementStatus][expr {[$inst isDoNotTouch] ? {} : {, not dont_touch}}]"
+    }
+    if {[dict exists $chain_members [plain_name $inst]]} {
+      incr chained_spares
+      lappend spare_faults "$name on chain [dict get $chain_members [plain_name $inst]]"
+    }
+    set tie [string match *_tie $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set pin "$name/[[$iterm getMTerm] getName]"
+      set net [$iterm getNet]
+      if {[$iterm getIoType] eq "OUTPUT" && !$tie} {
+        if {$net ne "NULL"} {
+          incr driven
+          lappend spare_faults "$pin drives [$net getName]"
+        }
+        continue
+      }
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set drivers {}
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            lappend drivers [$other getInst]
+          }
+        }
+        if {[llength [$net getBTerms]]} {
+          lappend drivers port
+        }
+      }
+      set driver [lindex $drivers 0]
+      if {$net eq "NULL" || [llength $drivers] != 1 || $driver eq "port"
+          || [[$driver getMaster] getName] ne $SPARE_TIE_CELL || ![$net isDoNotTouch]} {
+        incr untied
+        lappend spare_faults "$pin not tied"
+      }
+    }
+  }
+
+  # Free legal sites
+  set rows_at {}
+  foreach row [$block getRows] {
+    dict lappend rows_at [lindex [$row getOrigin] 1] $row
+  }
+  set cells_at {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend cells_at [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set illegal 0
+  foreach inst $spare_insts {
+    set box [$inst getBBox]
+    set legal 0
+    if {[dict exists $rows_at [$box yMin]]} {
+      foreach row [dict get $rows_at [$box yMin]] {
+        set row_box [$row getBBox]
+        set step [[$row getSite] getWidth]
+        if {[$box xMin] >= [$row_box xMin] && [$box xMax] <= [$row_box xMax]
+            && ([$box xMin] - [lindex [$row getOrigin] 0]) % $step == 0
+            && [$inst getOrient] eq [$row getOrient]} {
+          set legal 1
+        }
+      }
+    }
+    foreach other [dict get $cells_at [$box yMin]] {
+      lassign $other low high neighbour
+      if {$neighbour ne $inst && $low < [$box xMax] && $high > [$box xMin]} {
+        set legal 0
+      }
+    }
+    if {!$legal} {
+      incr illegal
+      lappend spare_faults "[$inst getName] off a free site"
+    }
+  }
+
+  set spare_area 0.0
+  foreach inst $spare_insts {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  verdict spare_cells [expr {![llength $spare_faults]}] \
+    [format "%d groups of %d (%d planned), %d cells, %.1f um2, within %.1f um of their points, %d untied inputs, %d driven outputs, %d on chains, %d not FIRM and dont_touch, %d off sites %s" \
+      [dict size $groups] $group_size [dict size $planned] [llength $spare_insts] $spare_area \
+      [expr {$worst_distance / double($dbu)}] $untied $driven $chained_spares $loose $illegal \
+      [join [lrange $spare_faults 0 4] {, }]]
+}
 
 # ======================================================================
 # Routing layers

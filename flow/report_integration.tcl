@@ -12,6 +12,7 @@ source flow/settings/platform.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/cts.tcl
 source flow/settings/scan.tcl
+source flow/settings/spares.tcl
 source flow/clock_sinks.tcl
 
 set design      $::env(DESIGN)
@@ -485,7 +486,7 @@ if {$corner eq "SS"} {
 
   set scan_flops 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       incr scan_flops
     }
   }
@@ -516,6 +517,44 @@ if {$corner eq "SS"} {
     error "Integration report: in $chain_list the ends of chains [join $mismatches {, }] are not at their scan ports"
   }
   line "  $listed flops on [llength $chains] chains, every chain's ends at its scan ports"
+
+  # Spare cells by kind, with each group's place in a file of its own
+  set spare_kinds {}
+  set spare_groups {}
+  set spare_area 0.0
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_(\d+)_} [$inst getName] -> column row]} continue
+    set master [$inst getMaster]
+    dict incr spare_kinds [$master getName]
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set box [$inst getBBox]
+    dict lappend spare_groups [format "%2d %2d" $column $row] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  line ""
+  if {![dict size $spare_kinds]} {
+    line "Spare cells: none"
+  } else {
+    set places_file $report_dir/integration_spares.txt
+    set file [open $places_file w]
+    puts $file "# column row x_low y_low x_high y_high of each spare group, in um"
+    foreach group [lsort -dictionary [dict keys $spare_groups]] {
+      set boxes [dict get $spare_groups $group]
+      puts $file [format "%s %10s %10s %10s %10s" $group \
+        [microns [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]] \
+        [microns [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]] \
+        [microns [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]] \
+        [microns [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]]]
+    }
+    close $file
+    set spare_count [tcl::mathop::+ {*}[dict values $spare_kinds]]
+    line [format "Spare cells: %d groups on a %.2f um grid, inputs tied low, outputs open (places in %s)" \
+      [dict size $spare_groups] $SPARE_PITCH $places_file]
+    line [format "  %-24s %6s" kind cells]
+    foreach kind [lsort [dict keys $spare_kinds]] {
+      line [format "  %-24s %6d" $kind [dict get $spare_kinds $kind]]
+    }
+    line [format "  %-24s %6d   %.1f um2" total $spare_count $spare_area]
+  }
 }
 
 set report [open $report_dir/integration_$corner.rpt w]

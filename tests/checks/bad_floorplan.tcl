@@ -4,9 +4,11 @@
 # ----------------------------------------------------------------------
 # Reads BAD_INPUT (a placed checkpoint), then turns a macro and moves it
 # into the band, moves a hop pin to the top edge, cuts a scan link, puts
-# an M7 strap into the band and swaps two thirds of the LVT cells to
-# SLVT, and writes BAD_OUTPUT. make check-floorplan-selftest expects the
-# floorplan check to fail on it for each of these five targets.
+# an M7 strap into the band, swaps two thirds of the LVT cells to SLVT
+# and, where the layout has spare cells, drives a net from one spare and
+# cuts another's tie, and writes BAD_OUTPUT. make
+# check-floorplan-selftest expects the floorplan check to fail on it for
+# each of these targets.
 
 read_db $::env(BAD_INPUT)
 set block [ord::get_db_block]
@@ -35,6 +37,7 @@ $bpin setPlacementStatus PLACED
 # The first scan link found, cut
 foreach inst [$block getInsts] {
   set si [$inst findITerm SI]
+  if {[string match spare_* [$inst getName]]} continue
   if {$si ne "NULL" && [$si getNet] ne "NULL"} {
     $si disconnect
     break
@@ -56,6 +59,34 @@ foreach inst [$block getInsts] {
   if {$twin ne "NULL"} {
     $inst swapMaster $twin
   }
+}
+
+# A spare gate's output on a net of its own, and a spare flop's clock
+# cut from its tie. dont_touch on the cells and the tie net bars both
+# edits, so it is lifted for each and set again.
+set gate ""
+set flop ""
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {$gate eq "" && [string match AND2* $master]} {
+    set gate $inst
+  }
+  if {$flop eq "" && [string match SDFH* $master]} {
+    set flop $inst
+  }
+}
+if {$gate ne "" && $flop ne ""} {
+  $gate setDoNotTouch 0
+  [$gate findITerm Y] connect [odb::dbNet_create $block spoiled_spare_output]
+  $gate setDoNotTouch 1
+  set tie_net [[$flop findITerm CLK] getNet]
+  $flop setDoNotTouch 0
+  $tie_net setDoNotTouch 0
+  [$flop findITerm CLK] disconnect
+  $flop setDoNotTouch 1
+  $tie_net setDoNotTouch 1
+  puts "Spoiled: [$gate getName]/Y driving a net, [$flop getName]/CLK cut from its tie"
 }
 
 write_db $::env(BAD_OUTPUT)
