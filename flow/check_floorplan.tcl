@@ -588,6 +588,39 @@ if {![llength $SPARE_GROUP_CELLS]} {
       [dict size $groups] $group_size [dict size $planned] [llength $spare_insts] $spare_area \
       [expr {$worst_distance / double($dbu)}] $untied $driven $chained_spares $loose $illegal \
       [join [lrange $spare_faults 0 4] {, }]]
+
+  # Reach: the farthest row site from a group's centre, sampled every
+  # 2 um and at each row's last site
+  set centres [lmap outline [dict values $outlines] {
+    lassign $outline x_low y_low x_high y_high
+    list [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]
+  }]
+  set reach 0
+  set reach_at {0 0}
+  set step [expr {2 * $dbu}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set samples {}
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $step} {
+      lappend samples $x
+    }
+    lappend samples [$box xMax]
+    foreach x $samples {
+      set nearest 1e12
+      foreach centre $centres {
+        lassign $centre centre_x centre_y
+        set nearest [expr {min($nearest, abs($x - $centre_x) + abs($y - $centre_y))}]
+      }
+      if {$nearest > $reach} {
+        set reach $nearest
+        set reach_at [list $x $y]
+      }
+    }
+  }
+  puts [format "  info  %-22s farthest row site %.1f um (x plus y) from a group's centre, at (%.1f, %.1f)" \
+    spare_reach [expr {$reach / double($dbu)}] [expr {[lindex $reach_at 0] / double($dbu)}] \
+    [expr {[lindex $reach_at 1] / double($dbu)}]]
 }
 
 # ======================================================================

@@ -189,7 +189,8 @@ foreach inst [$block getInsts] {
       || [string match FILLER* [$master getName]]} continue
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [$inst getName]] || [string match HB* [$master getName]]} {
+  if {([string match hold* [$inst getName]] || [string match HB* [$master getName]])
+      && ![string match spare_* [$inst getName]]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $area}]
   }

@@ -28,7 +28,8 @@ proc line {text} {
 # ======================================================================
 
 proc is_hold {inst} {
-  expr {[string match hold* [$inst getName]] || [string match HB* [[$inst getMaster] getName]]}
+  expr {([string match hold* [$inst getName]] || [string match HB* [[$inst getMaster] getName]])
+        && ![string match spare_* [$inst getName]]}
 }
 
 # Terminals are told apart by their handle's type

@@ -8,12 +8,14 @@
 # ======================================================================
 
 # Kinds after ECO 1 (scan flop, AND, OR, AO, NAND, NOR, inverter,
-# buffer), in the order in which they stand in a row. The HB delay
-# cells of its hold repair are left out, since the platform bars them.
+# buffer, hold delay), in the order in which they stand in a row. ECO 1
+# put 16 AND2 gates on one counter, so a group holds four, and its hold
+# cells were HB2 delay cells, which the platform bars from the repairs
+# but not from a metal-only ECO.
 #                         cell                  count
 set SPARE_GROUP_CELLS {
                           SDFHx1_ASAP7_75t_L    1
-                          AND2x2_ASAP7_75t_L    2
+                          AND2x2_ASAP7_75t_L    4
                           AND3x1_ASAP7_75t_L    1
                           AND4x1_ASAP7_75t_L    1
                           OR2x2_ASAP7_75t_L     1
@@ -26,6 +28,7 @@ set SPARE_GROUP_CELLS {
                           NOR2x1_ASAP7_75t_L    1
                           INVx1_ASAP7_75t_L     2
                           BUFx4f_ASAP7_75t_L    1
+                          HB2xp67_ASAP7_75t_L   1
 }
 
 # Every input of a group is tied low by its own tie cell
