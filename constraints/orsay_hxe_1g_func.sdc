@@ -66,16 +66,17 @@ set_load 5 [all_outputs]
 #   walker         u_gather walker address loop        -60 ps   -40 ps
 #   even SRAM      u_even0..1 macro clock pins         -95 ps   -64 ps
 #   odd SRAM       u_odd0..1 macro clock pins          -75 ps   -50 ps
-#   halo SRAM      u_halo0..3 macro clock pins         -70 ps   -47 ps
+#   halo SRAM      u_halo0..3 macro clock pins         -60 ps   -40 ps
 #
 # The even, odd and halo macros move early for hold at their inputs: a
 # staging flop's clock to output at FF is 30 to 36 ps against the macros'
-# 55 ps hold check. Their input paths keep over 320 ps of setup at SS with
-# the offsets, so these three stand at nominal until the tree is built.
-# With that much slack they would not change synthesis or placement.
-# The walker stays
-# 35 ps after the even macros, so its address path pays 35 ps of setup
-# and its hold needs no cells.
+# 55 ps hold check. At 1.000 ns their input paths keep over 220 ps of
+# setup at SS with the offsets, so these three stand at nominal until the
+# tree is built. With that much slack they would not change synthesis or
+# placement. The halo macros reach no earlier than about -60 ps on the
+# grade's tree, which sets their plan. The walker stays 35 ps after the
+# even macros, so its address path pays 35 ps of setup and its hold needs
+# no cells.
 
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   # The clover macros launch 80 ps early, which the clover reads into
