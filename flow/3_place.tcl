@@ -58,6 +58,7 @@ source flow/port_buffers.tcl
 set clock_ports [lmap {mux port} $CLOCK_MUXES { set port }]
 lappend clock_ports scan_clk
 set unbuffered [unbuffered_ports $clock_ports]
+set held_buffers {}
 foreach name $unbuffered {
   set bterm [$block findBTerm $name]
   set label [regsub -all {[^A-Za-z0-9_]} $name _]
@@ -65,14 +66,23 @@ foreach name $unbuffered {
     set loads [lmap iterm [[$bterm getNet] getITerms] {
       get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }]
-    insert_buffer -buffer_cell $PORT_BUFFER -load_pins $loads \
-      -buffer_name port_$label -net_name port_$label
+    lappend held_buffers [insert_buffer -buffer_cell $PORT_BUFFER -load_pins $loads \
+      -buffer_name port_$label -net_name port_$label]
   } else {
-    insert_buffer -buffer_cell $PORT_BUFFER -net [get_nets [[$bterm getNet] getName]] \
-      -buffer_name port_$label -net_name port_$label
+    lappend held_buffers [insert_buffer -buffer_cell $PORT_BUFFER -net [get_nets [[$bterm getNet] getName]] \
+      -buffer_name port_$label -net_name port_$label]
   }
 }
 puts "Place: [llength $unbuffered] port buffers added where buffer_ports left none"
+
+# Both modes hold these ports constant, so their buffers carry no timed
+# path, and the setup repair may take them out unless they are kept
+if {$KEEP_HELD_PORT_BUFFERS} {
+  foreach buffer $held_buffers {
+    set_dont_touch $buffer
+  }
+  puts "Place: [llength $held_buffers] port buffers of held ports kept from the repairs"
+}
 
 # ======================================================================
 # Repair and legal placement

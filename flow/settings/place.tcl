@@ -23,6 +23,10 @@ set TNS_END_PERCENT    100
 # Buffer between each port that switches and its logic
 set PORT_BUFFER BUFx4_ASAP7_75t_L
 
+# The buffers of scan_en and scan_mode stay free in release 1.1, whose
+# repairs left them in place
+set KEEP_HELD_PORT_BUFFERS 0
+
 # Clock muxes placed beside their functional clock pin
 #                      mux                          pin
 set CLOCK_MUXES {
