@@ -206,6 +206,8 @@ check-views-selftest: $(VIEWS_DIR)/$(DESIGN).lef
 	@grep -q "^Views check: fail" $(BUILD_DIR)/check_views_spoiled/check_views.log
 	@echo "Views check self-test: pass (every spoiled item caught)"
 
+LIMITS_FILE ?= signoff/$(DESIGN).limits.toml
+
 # Clock insertion, port slack and workload power at SS, TT and FF, with
 # the band, pins and scan chains of the final layout (into REPORT_DIR)
 integration-report: $(BUILD_DIR)/6_final.def
@@ -213,6 +215,7 @@ integration-report: $(BUILD_DIR)/6_final.def
 	@for corner in SS TT FF; do \
 	  log=$(or $(REPORT_DIR),$(BUILD_DIR))/integration_$$corner.log; \
 	  REPORT_CORNER=$$corner REPORT_DIR=$(or $(REPORT_DIR),$(BUILD_DIR)) SCAN_CHAIN_LIST=$(SCAN_CHAIN_LIST) \
+	  LIMITS_FILE=$(LIMITS_FILE) \
 	    $(PNR_RUN) flow/report_integration.tcl > $$log 2>&1 || (tail -20 $$log; exit 1) || exit 1; \
 	  sed -n '/^Integration report of/,$$p' $$log | grep -v "^\[WARNING"; \
 	done
@@ -579,7 +582,7 @@ GRADE_MAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) DESIGN_JSON=$(GRADE_DIR)/design.json
                RTL_FILES="$(GRADE_RTL_FILES)" SDC_FILE=$(GRADE_SDC) SHIFT_SDC_FILE=$(GRADE_SHIFT_SDC) \
                GRADE_SETTINGS=$(GRADE_SETTINGS_DIR) SIGNOFF_CONFIG=$(GRADE_CONFIG) \
                SOURCES_FILE=signoff/$(GRADE_NAME).sources.toml BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) \
-               VIEWS_REFERENCE_LEF=$(ECO_DIR)/views/$(DESIGN).lef
+               VIEWS_REFERENCE_LEF=$(ECO_DIR)/views/$(DESIGN).lef LIMITS_FILE=signoff/$(GRADE_NAME).limits.toml
 
 ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR)),)
 

@@ -313,7 +313,8 @@ foreach corner {SS FF} {
       if {$gap > 5.0} {
         set passed 0
       }
-      lappend parts [expr {$gap == Inf ? "$label missing at $port" : [format "%s %.2f ps" $label $gap]}]
+      lappend parts [expr {$gap == Inf ? "$label missing at $port" :
+        $gap > 5.0 ? [format "%s %.2f ps at %s" $label $gap $port] : [format "%s %.2f ps" $label $gap]}]
     }
     set count [expr {[dict exists $members $name] ? [dict size [dict get $members $name]] : 0}]
     item model_${mode}_${corner}_$name [expr {$passed && [llength $parts]}] \

@@ -15,8 +15,8 @@ import sys
 
 # Class, start pattern, end pattern; the first match wins
 CLASSES = (
-    ("gather read word into width stage", r"u_gather\.read_word", r"u_gather\.u_renorm\.u_width\."),
-    ("gather renormaliser shift",         r"u_gather\.",          r"u_gather\.u_renorm\."),
+    ("gather width stage",                r"u_gather\.",          r"u_gather\.u_renorm\.u_width\."),
+    ("gather shift stage",                r"u_gather\.",          r"u_gather\.u_renorm\.u_shift\."),
     ("lane partial products",             r"u_clover\.",          r"u_lane\.k[123]_(low|high)"),
     ("lane complex product",              r"u_clover\.",          r"u_lane\.product_(real|imag)"),
     ("lane accumulate",                   r"u_clover\.",          r"u_lane\.(matrix_sum|vector_sum|vector_difference|sum_real|sum_imag)"),

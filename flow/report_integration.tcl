@@ -280,7 +280,8 @@ if {![regexp {voltage_map\s*\(\s*VDD\s*,\s*([0-9.]+)\s*\)} $head -> volts]} {
 }
 
 # Stated macro power from the limits, added to Liberty's as at sign-off
-set file [open signoff/$design.limits.toml]
+set limits_file [expr {[info exists ::env(LIMITS_FILE)] ? $::env(LIMITS_FILE) : "signoff/$design.limits.toml"}]
+set file [open $limits_file]
 set limits [read $file]
 close $file
 set allowance 0.0
