@@ -329,3 +329,105 @@ found.
      - The scan shift through every chain of the ECO netlist with that
        list, and the sign-off fault ``stale_chain_list``, in which the
        shift fails with release 1.1's list.
+
+6 Review of the 1 GHz grade
+===========================
+
+The plan of release 1.3 (specification section 17) was reviewed against
+the requirements and the locked limits of the grade. The cases worked
+through were release 1.1's layout at 1.000 ns by path class (run 28,
+reproduced exactly), the grade's first layouts at 1.000 ns by class, the
+thinnest hold paths at FF and the SLVT cells on them, the drop with the
+grade's macro power, the die, latency and throughput goals, and the spare
+cells' count, kinds, ties, open outputs, chains, reach and effect on
+placement density and routing. Those cases passed but for the faults
+below. R19 was found by the sign-off of run 29 before the review, and is
+listed here with the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - The ECO's patched bench at 1.000 ns (run 29): run ``test=protocol``
+       fails its own tally, ``clear_exchange_end: 1 trials with the clear
+       first, 2 with the exchange first, 10 either``, so bench, coverage,
+       mutants and the gate-level runs fail. The late trial offset of 64
+       core cycles was sized at 875 MHz and no longer clears the clear's
+       acknowledge, which follows hclk, and at 1.000 ns, where hclk is
+       exactly five core cycles, none of the middle trials made the clear
+       and the end of an exchange act at one core edge (the nearest was
+       24 edges short).
+     - major
+     - ``grade/bench.patch``, applied after the ECO's bench patch to the
+       grade's copy, takes the late offset from the crossing bound at the
+       run's period and shifts the middle offsets with the period. The
+       checks and the pass criterion are unchanged. The middle offsets
+       are calibrated at 1.000 and 1.142 ns: with them two trials meet on
+       one edge at 1.000 ns and one at 1.142 ns, with trials on both
+       sides; at 1.05, 1.1 and 1.2 ns none meets.
+     - The grade's sign-off (bench, coverage, mutants and gate-level runs
+       at 1.000 ns) and its four-state runs. That a trial meets was shown
+       once with a copy of the bench that prints both edges; the bench's
+       tally cannot tell a meeting from a near miss.
+   * - R20
+     - Section 17.5 gave 46 mW for the eleven macros; the grade's limits
+       give 7 x 4.6 + 4 x 2.3 = 41.4 mW.
+     - minor
+     - The text gives 41.4 mW.
+     - The sign-off's drop of each grade run, which reads the limits.
+   * - R21
+     - Section 17.4 said that the SRAM inputs' hold budget is unchanged.
+       On the grade's layout with spares at three threads the halo group
+       stood at -55.0 ps (worst sink -51.9 ps, 18.1 ps from its plan of
+       -70 ps, 1.9 ps inside the limit), and its inputs took 152 hold
+       cells against 32 in release 1.1.
+     - minor
+     - The halo macros' plan is -60 ps in the grade
+       (``flow/settings/1g/cts.tcl``), the arrival that the grade's tree
+       can give them, with the reason in the specification (section
+       17.3); section 17.4 gives the halo inputs' hold cells.
+     - The clock report of every grade run (every sink within 20 ps of
+       its plan) and the hold report by class.
+   * - R22
+     - Section 17.6 gave 20.6 um as the farthest row site from a group,
+       from samples every 2 um along each row. Each row's last site was
+       not sampled: the last sites of the rows west of u_clover0 lie
+       22.55 um from the nearest group's centre (18.84 um from the
+       nearest spare cell).
+     - minor
+     - The floorplan check prints the reach on every run, each row's
+       last site included, and section 17.6 gives it.
+     - The ``spare_reach`` line of the floorplan check.
+   * - R23
+     - A repeat of ECO 1 at its own place cannot find its cells near by:
+       only one group lay within ECO 1's 10 um placement rule of the
+       ``exchange_count`` flops, the 16 AND2 gates needed the eight
+       nearest groups (the eighth 35.6 um away), and no group held a
+       delay cell, though ECO 1 placed two HB2 cells.
+     - major
+     - Each group holds four AND2 gates and one HB2 delay cell, so that
+       four groups carry a change of ECO 1's size (run 31). The
+       platform's dont-use list binds the repairs, not the spare step.
+     - The floorplan check's ``spare_cells`` target (kinds and count of
+       every group). No metal-only ECO was replayed on the spares.
+   * - R24
+     - The grade's functional constraints kept release 1.1's reason for
+       the SRAM offsets, "over 320 ps of setup at SS"; at 1.000 ns the
+       SRAM inputs keep +236.6 ps on release 1.1's layout and +229.4 ps
+       on a grade layout.
+     - minor
+     - The reason now reads "over 220 ps at 1.000 ns".
+     - ``make path-classes`` on every grade run (class SRAM input).
+   * - R25
+     - The requirements ask that every cell serve the function, and the
+       grade's spare cells drive no net.
+     - note
+     - Release 1.3's request asks for spare cells for later metal-only
+       ECOs; section 17.6 gives their purpose, count and place.
+     - The floorplan check's ``spare_cells`` target.

@@ -749,3 +749,137 @@ them, and the self-test passed. The other six come from the same spoils.
 The hold budget of ``scan_in[18]`` also fails the shift view at SS and
 TT, and the FF model in place of the SS model fails the functional items
 at SS of every interface, not only the DMA's.
+
+11 Release 1.3: the 1 GHz grade
+===============================
+
+Release 1.3 is release 1.2's function with core_clk at 1.000 ns
+(1 GHz), rebuilt as a block of its own from the same sources. It takes
+release 1.2's place: its outline, pin shapes, pin order and edges equal
+release 1.2's, so its LEF replaces release 1.2's without a change at the
+level above, and the views check compares the two LEFs (item
+``released_place``). Its registers, their behaviour at every port and
+the scan ports are release 1.2's, and sections 2 to 10 hold for it but
+for the figures below. Its hand-off views are made and checked as in
+section 10 by ``make grade-views`` and ``make grade-check-views``. The
+figures of this section come from the integration report of run 31 and
+those of release 1.2 from run 25, each on its own extracted wires.
+
+11.1 Clocks and ports
+---------------------
+
+core_clk runs at 1.000 ns, with the same uncertainties as before. hclk
+and scan_clk keep 5.0 ns and 10 ns, and the port budgets keep their
+values in ps. The insertion delays at the unscheduled core_clk flops are
+compared below.
+
+=========== ============================ ============================
+corner      release 1.2 (run 25)         release 1.3 (run 31)
+            min, mean, max (ps)          min, mean, max (ps)
+=========== ============================ ============================
+SS          276.5, 290.2, 303.5          276.8, 290.4, 305.6
+FF          185.1, 195.4, 206.4          184.3, 197.7, 206.4
+=========== ============================ ============================
+
+The worst port slacks against the budgets are compared below, setup at
+SS and hold at FF, for the inputs and the outputs. The network
+interface's input is the tightest, because the grade has 142 ps less of
+the period for the same budget.
+
+================== ======== ========================== ==========================
+interface          budget   release 1.2 (run 25)       release 1.3 (run 31)
+                            setup in, out / hold in,   setup in, out / hold in,
+                            out (ps)                   out (ps)
+================== ======== ========================== ==========================
+hop engine         515 ps   +226.3, +271.2 /           +112.5, +126.3 /
+                            +10.3, +30.9               +10.4, +43.8
+network interface  625 ps   +151.8, +147.0 /           +26.4, +84.9 /
+                            +10.1, +33.3               +10.1, +23.6
+DMA                460 ps   +326.7, +332.1 /           +160.1, +218.5 /
+                            +15.2, +96.1               +10.2, +66.7
+AHB-Lite           2.5 ns   +1718.7, +2141.9 /         +1752.8, +2134.4 /
+                            +19.2, +48.9               +21.8, +47.5
+scan, in shift     2.0 ns   +7740.0, +7633.2 /         +7730.0, +7608.8 /
+                            +8.4, +42.1                +6.3, +46.4
+================== ======== ========================== ==========================
+
+11.2 Power and drop
+-------------------
+
+The workload power at TT is compared below, with the logic apart from
+the SRAMs. The stated SRAM power of the grade's limits is 4.6 mW for
+each 64x256 and 256x128 macro and 2.3 mW for each 256x64, 41.4 mW in
+all, against 36 mW at 875 MHz.
+
+=========================== ===================== =====================
+item at TT                  release 1.2 (run 25)  release 1.3 (run 31)
+=========================== ===================== =====================
+sequential cells (mW)       5.74                  6.53
+combinational cells (mW)    2.97                  3.29
+clock tree (mW)             2.56                  3.08
+logic in all (mW)           11.27                 12.90
+SRAMs, Liberty (mW)         29.05                 32.98
+SRAMs, stated (mW)          36.00                 41.40
+total (mW)                  76.32                 87.28
+current in each rail (mA)   109.0                 124.7
+=========================== ===================== =====================
+
+The sign-off command gives 76.12 mW for run 25 and 87.05 mW for run 31
+from the same activity. The static drop at
+TT with the same feed points is listed below (sign-off). The level above
+is left 0.5% to 0.6% of the 3% with the grade, against 0.8% to 0.9%.
+
+====== ===================== =====================
+rail   release 1.2 (run 25)  release 1.3 (run 31)
+====== ===================== =====================
+VDD    2.11%, 14.8 mV        2.35%, 16.4 mV
+VSS    2.19%, 15.3 mV        2.50%, 17.5 mV
+====== ===================== =====================
+
+The SS timing models of the grade (func and shift) ask 229.05 ps of
+hold on a falling ``hop_sum_valid``, 5.10 ps more than the block needs
+(223.95 ps), because the layout tool's model writer overstates one
+endpoint's hold (``u_merge.port_beat[2]``). The views check fails those
+two items against its 5 ps bound, and the item stays open. The error is
+on the safe side, and the level above may take the block's figure.
+
+11.3 Spare cells
+----------------
+
+The grade carries 82 groups of 20 spare cells for metal-only ECOs, all
+LVT (*Orsay-HXE halo-exchange engine*, section 17.6): one SDFHx1 scan
+flop, four AND2x2, one each of AND3x1, AND4x1, OR2x2, AO21x1, AO31x2,
+AO32x1, AO33x2, OA21x2, NAND2x1, NOR2x1 and BUFx4f, two INVx1, one
+HB2xp67 delay cell and the TIELOx1 cell that ties every input of the
+group low. Every output is open, and no spare flop is on a scan chain.
+The cells are fixed and named ``spare_COLUMN_ROW_SLOT``, with the tie
+cell ``spare_COLUMN_ROW_tie``. An ECO that uses a spare cuts its inputs
+from the tie net and connects them on metal, leaving the tie cell for
+the group's other cells.
+
+The groups stand on a grid of 19.98 um in x and y. The table below gives
+the centre of each group in die coordinates by grid row (run 31,
+``integration_spares.txt`` of the integration report, which gives each
+group's outline). A group whose point fell on a macro or in a channel
+moved to the nearest free rows, so a few centres stand off their row.
+
+==== ============ ==================================================================
+row  y (um)       x of the group centres (um)
+==== ============ ==================================================================
+0    6.3          45.0, 64.9, 84.9, 104.9, 124.9, 144.9, 204.6
+1    26.3         45.0, 64.9, 84.9, 104.9, 124.9, 144.9, 204.6
+2    46.3         45.0, 64.9, 84.9, 104.9, 124.9, 144.9, 204.6
+3    66.3         45.0, 64.9, 84.9, 104.9, 124.9, 144.9, 204.6
+4    86.3         45.0, 64.9, 84.9, 104.9, 124.9, 144.9, 164.8 (87.9),
+                  184.8 (88.2), 204.6
+5    106.2        21.0 (102.3), 45.0 (102.5), 64.9, 84.9, 104.9, 124.9,
+                  144.9, 164.8, 184.8
+6    126.2        23.4, 50.0, 64.9, 84.9, 104.9, 124.9, 144.9, 164.8, 184.8
+7    146.2        23.4, 50.0, 64.9, 84.9, 104.9, 124.9, 144.9, 164.8, 184.8
+8    166.2        23.4, 50.0, 64.9, 84.9, 104.9, 124.9, 144.9, 164.8, 184.8
+9    186.2        23.4, 50.0, 64.9, 84.9, 104.9, 124.9, 144.9, 164.8, 184.8
+==== ============ ==================================================================
+
+A centre in parentheses gives its own y. Rows 0 to 4 have no group
+between x = 150 and 200 um, where the clover macros stand, and rows 5 to
+9 none east of 190 um, where the even macros stand.

@@ -2229,3 +2229,281 @@ ECO's database with the same figures as run 22 but these: 57,583 cells,
 2,818 hold cells (2.05% of the cell area), the odd SRAM offset at
 -73.7 ps and 76.12 mW at TT. The new paths have at least +521.9 ps of
 setup at SS and +15.6 ps of hold at FF in functional mode.
+
+17 Release 1.3: the 1 GHz grade
+===============================
+
+Release 1.3 is a speed grade of release 1.2's function with core_clk at
+1.000 ns. It takes the same place on the chip as release 1.2, with the
+same outline, pin shapes, pin order and edges, so that its abstract can
+replace release 1.2's, and it carries spare cells for later metal-only
+ECOs. It is built beside the released design from the ECO's patched
+sources, in a folder of its own, with its own constraints
+(``constraints/orsay_hxe_1g_func.sdc`` and ``_shift.sdc``), settings
+(``flow/settings/1g/``, read after the release's) and sign-off
+configuration (``signoff/orsay_hxe_1g.toml``, with the locked limits of
+the grade). Against release 1.2's limits these change the core_clk period
+and the crossing bound to 1.000 ns and the macro power of the drop to
+4.6 mW for each 64x256 and 256x128 macro and 2.3 mW for each 256x64. The
+port budgets stay the same in ps, because the neighbours' wires and the
+tile crossing do not speed up with the clock.
+
+17.1 Paths at 1.000 ns
+----------------------
+
+The plan starts from release 1.1's final layout (run 22, the database
+that release 1.2 keeps for every path but the ECO's) timed at 1.000 ns
+with the grade's functional constraints on the sign-off's SS extraction
+(run 28, ``make path-classes``). A core_clk stage then has 1,000 ps, of
+which the setup uncertainty takes 35 ps, an LVT scan flop about 70 ps
+clock to output and 25 ps setup, and the 5% derate about 45 ps, which
+leaves about 825 ps for logic and wire, 125 ps less than at 875 MHz.
+The table below gives the worst setup slack at SS of each path class and
+its endpoints under zero. The classes follow the units of section 10.
+
+=================================== =============== ========= ===================================================
+class                               worst slack     failing   worst path
+                                                    endpoints
+=================================== =============== ========= ===================================================
+gather width stage                  -69.4 ps        31        ``u_gather.read_word[368]`` to
+                                                              ``u_gather.u_renorm.u_width.clear[0]``
+lane complex product                -65.0 ps        20        ``g_lane[0].u_lane.partial_conjugate`` to
+                                                              ``product_real[32]``
+merge spin sums                     -52.0 ps        13        ``u_merge.shift_halo[141]`` to ``sum_chain[43]``
+lane partial products               -51.8 ps        32        ``g_lane[0].u_lane.b[9]`` to ``k3_high[23]``
+clover renormaliser                 -34.8 ps        81        ``g_bank[5].g_row[1].row_real[39]`` to
+                                                              ``u_clover.u_width.exponent_out[7]``
+merge renormaliser                  -20.1 ps        1         ``u_merge.sum_chain[329]`` to
+                                                              ``u_merge.u_width.exponent_out[7]``
+lane accumulate                     -17.1 ps        11        ``u_clover.group[1]`` to
+                                                              ``g_lane[0].u_lane.matrix_sum[13]``
+network interface output            +6.7 ps         0         ``u_dma.stage1_valid`` to ``ni_send_ready``
+network interface input             +11.1 ps        0         ``ni_send_valid`` to ``u_gather.even_ce``
+gather renormaliser shift           +13.0 ps        0         ``u_renorm.u_width.shift[0]`` to
+                                                              ``u_renorm.u_shift.mantissas[2]``
+other registers                     +40.4 ps        0         ``u_merge.start_record`` to
+                                                              ``hold_drop_local[0]``
+hop engine ports                    +87.7 ps        0         ``hop_sum_valid`` to a skid buffer's clock gate
+SRAM input                          +236.6 ps       0         ``u_merge.write_valid`` to ``u_odd1`` address
+walker address into the even banks  +601.4 ps       0         ``u_gather.walker_address[1]`` to ``u_even0``
+                                                              address
+SRAM read                           +722.9 ps       0         ``u_clover1`` read data to ``captured_row2``
+DMA, scan and AHB-Lite ports        +194.9 ps       0         ``term[128]`` of the merge to ``scan_out[13]``
+=================================== =============== ========= ===================================================
+
+Release 1.1 at 1.000 ns misses setup by 69.4 ps on 189 endpoints, every
+one of them inside a data path, and the network interface keeps only
++6.7 ps and +11.1 ps at the released insertion. Every SRAM path and
+every other port keeps over 87 ps, so the skew schedule and the SRAM
+staging of section 13 serve the grade unchanged. The walker's address
+reaches the even banks with 601 ps to spare.
+
+17.2 Fixes by class
+-------------------
+
+Every failing class lies inside a multiplier, an adder tree or a
+renormaliser between two registers, and none of them has a scheduled
+sink, so the schedule cannot reach them without moving a whole unit's
+registers. They were built at 1.142 ns, where synthesis met its own
+estimate with 5 ps to spare and the repairs stopped at zero slack. The
+grade's first fix is to build them at 1.000 ns: synthesis maps the
+failing cones for delay, with SLVT cells where a path needs them, and the
+placement, tree and routing repairs size and swap cells against the
+1.000 ns constraints. The SLVT share may reach 25% of the cells, against
+5.6% in release 1.1, so the repairs have room. The table below gives the
+fix for each class, in the order in which it was to be tried, and where
+each class ended in the grade's runs.
+
+=================================== ============================================ =========== ===========
+class                               fix                                          run 29      run 31
+=================================== ============================================ =========== ===========
+gather width stage                  synthesis and repair at 1.000 ns; if short,  +59.5 ps    +55.7 ps
+                                    the read word registers move early, since
+                                    their SRAM read paths keep over 700 ps
+lane complex product                synthesis and repair at 1.000 ns             +42.4 ps    +41.9 ps
+merge spin sums                     synthesis and repair at 1.000 ns             +71.8 ps    +65.7 ps
+lane partial products               synthesis and repair at 1.000 ns             +53.5 ps    +50.8 ps
+clover renormaliser                 synthesis and repair at 1.000 ns             +57.3 ps    +43.2 ps
+merge renormaliser                  synthesis and repair at 1.000 ns             +66.4 ps    +66.3 ps
+lane accumulate                     synthesis and repair at 1.000 ns; the loop   +84.8 ps    +65.3 ps
+                                    stays unscheduled (section 13.6)
+network interface input             port registers at their pins (section 14.3) +54.4 ps    +25.1 ps
+                                    and repair; if short, their clock arrival
+network interface output            as the inputs                                +95.7 ps    +80.3 ps
+=================================== ============================================ =========== ===========
+
+The figures are the flow's, on its own extraction of the final layout
+(``make grade-path-classes``). Run 29 is the grade without spare cells
+and run 31 the grade as released (section 17.8). In run 31 the worst
+network interface input, ``ni_tx_ready`` into the gather's
+``spare1_valid`` register, carries two HB2 cells of hold repair, which
+the input's minimum delay of 0 calls for.
+
+No class needed a second fix, and no RTL change is made for the grade.
+The grade's RTL is release 1.2's, so its cycle behaviour at every port,
+its 6-cycle egress latency and its 36 cycles per site at two lanes are
+release 1.2's. ``grade/rtl.patch`` would hold a change of the grade's
+own, applied after the ECO's patch, and does not exist. The patched
+bench did not run unchanged at 1.000 ns: one of its own trial sweeps was
+sized in core cycles at 875 MHz, and ``grade/bench.patch`` derives it from
+the period (finding R19 of the *Orsay-HXE design review*). Every check
+of the bench stays as it was.
+
+17.3 Skew schedule
+------------------
+
+The grade keeps the schedule of section 13.2, with its groups and
+reasons, but for the halo macros. At 1.000 ns the clover reads still earn
+what their offset gives, and the even, odd and halo inputs keep over
+220 ps of setup with their offsets (+236.6 ps in run 28), so none needs
+to move for setup. The walker's 60 ps still pays for its address into the
+even banks, which keeps 601 ps. The halo macros stand in the north-west
+corner, farthest from the tree's root. On the grade's first trees they
+reached no earlier than -55 to -62 ps, and one sink stood 18.1 ps from
+the plan of -70 ps (finding R21 of the *Orsay-HXE design review*), so the
+grade plans them at -60 ps (``flow/settings/1g/cts.tcl``), where the tree
+can reach. That is 10 ps less hold credit at their 249 inputs, which the
+hold repair makes up. Every offset must stay within 150 ps of nominal
+and within 20 ps of its plan at every sink, and the insertion at the
+unscheduled flops at most 350 ps with at most 80 ps of skew, as in
+release 1.1. The clock report of the grade measures them.
+
+17.4 Hold at FF
+---------------
+
+SLVT cells and faster paths bring hold closer at FF. An SLVT cell is 13
+to 15% faster than its LVT twin at FF, so a short path built of SLVT
+cells loses a few ps of hold. The hold aim stays at 6 ps beyond the
+uncertainty (section 14.4), and the repairs at each stage pad the misses.
+The offsets shrink at FF in about the ratio of the whole tree, as in
+release 1.1. The halo macros, planned 10 ps later than in release 1.1,
+leave their inputs less hold credit, and in the grade's first layout
+with spares their inputs took 152 hold cells against 32 in release 1.1.
+The hold cells of the whole grade stay under the aim of 2.5% of the cell
+area.
+
+17.5 Power and drop at 1 GHz
+----------------------------
+
+The grade's workload power scales with the clock. Release 1.2 reads
+76.12 mW at TT and 875 MHz, so about 87 mW is expected at 1 GHz, plus the
+leakage of the added SLVT cells. The drop is judged with the macro powers
+of the grade's limits, 41.4 mW for the eleven macros against 36 mW, and
+the logic's power at 1.000 ns. Release 1.1 read 2.11% and 2.19%, so about
+2.5% is expected, under the 3% limit, on the same grid.
+
+17.6 Spare cells
+----------------
+
+The grade carries groups of spare cells for later metal-only ECOs on a
+regular grid over the standard-cell area, placed and fixed before global
+placement (``flow/2_spares.tcl``, settings in
+``flow/settings/1g/spares.tcl``). Their kinds follow what ECO 1 needed
+(section 16.3). Each group holds the 20 cells listed below, all LVT, in
+one row or stacked over two or three rows where only a channel is near
+its point. ECO 1 put 16 AND2 gates on one counter, so a group holds
+four, and four groups carry a change of its size. Its hold cells were
+HB2 delay cells, which the platform's dont-use list bars from the
+repairs but not from a metal-only ECO, so each group holds one.
+
+================ ====== ==========================================
+cell             count  use in an ECO
+================ ====== ==========================================
+SDFHx1           1      a register, the design's scan flop
+AND2x2           4      gating and next-state terms
+AND3x1, AND4x1   1 each decodes
+OR2x2            1      merges of enables
+AO21x1, AO31x2   1 each hold muxes and loads
+AO32x1, AO33x2   1 each wider hold muxes
+OA21x2           1      enables with a clear
+NAND2x1, NOR2x1  1 each inverted terms
+INVx1            2      polarity of a flop's QN
+BUFx4f           1      a new net of high fanout
+HB2xp67          1      hold delay on a new path
+TIELOx1          1      ties every input of the group
+================ ====== ==========================================
+
+The grid has a pitch of 19.98 um in x and y (370 sites, 74 rows), with
+its first point 2.862 um and 4.185 um from the core's lower left corner,
+so that 12 by 10 points stand centred on the core, each on the site grid
+and in the middle of a row. A row site then lies at most half a pitch
+from the nearest point in x and in y, 20 um in all. A point on a macro,
+its halo or a blockage moves its group to the nearest free row place
+within one pitch, and is dropped where the moved group would stand closer
+than half a pitch to another group or no free place is near. On the
+grade's floorplan 70 groups stand on their points, 12 moved (11 by at
+most 5.1 um, the group west of u_halo2 by 19.9 um), 5 are stacked and 38
+points are dropped, so 82 groups of 1,640 cells and 178.1 um2 stand in
+the layout. Beside the macros the grid thins: the last sites of the rows
+west of u_clover0 lie 22.6 um (x plus y) from the nearest group's centre,
+the farthest of any row site, and about 19 um from the nearest spare
+cell. The floorplan check prints this reach on every run (finding R22).
+
+Every input is tied to the group's own tie-low net, the flop's clock
+among them, so the tree builder never sees a spare flop as a sink. Every
+output is left without a net. The cells and the tie nets are FIRM and
+dont_touch, which keeps them from placement, the repairs and the clock
+tree, and the scan stitch leaves the spare flops out of every chain.
+The spares count in the cells and the cell area, but not among the hold
+cells. The floorplan check's target ``spare_cells`` holds the count, the
+grid, the kinds, the ties, the open outputs, the chains and the status on
+the placed and the final layout, and its self-test breaks a tie and
+drives an output. The sign-off needs no entry for the spares. The
+requirements ask that every cell serve the function; the spares serve
+the metal-only ECOs that release 1.3 asks them for (finding R25).
+
+17.7 Build and checks
+---------------------
+
+``make grade-NAME`` runs any flow or check target on the grade's folder
+(``build/orsay_hxe_1g``), whose sources are the ECO's patched copy with
+``grade/bench.patch`` applied after the ECO's bench patch. ``make signoff`` builds and signs off release
+1.1, ECO 1 and the grade, and runs every own check on each. The grade's
+pins are made as listed in ``flow/settings/1g/pin_placement.tcl``, which
+``flow/pins_from_def.py`` writes from release 1.2's final DEF
+(``make grade-pins``). ``make grade-check-pins`` compares it with that
+DEF, the sign-off's ``[frozen]`` table compares the grade's ports, pins,
+pin order and outline with release 1.2's final layout, and the views
+check compares the grade's LEF outline and pins with release 1.2's LEF.
+
+17.8 Result
+-----------
+
+Run 31 is the grade as released: synthesis at 1.000 ns, release 1.2's
+pins, the spare groups of section 17.6, the halo plan of section 17.3,
+and release 1.1's flow with the grade's settings (*Run 31: the 1 GHz
+grade*). The table below gives its targets beside release 1.2's, from
+the sign-off and the project's own reports.
+
+=================================== ======================== ============================
+target                              release 1.2 (run 25)     release 1.3 (run 31)
+=================================== ======================== ============================
+core_clk period, setup at SS        1142 ps, +73.3 ps        1000 ps, +30.8 ps
+hold at FF, func and shift          +4.6 ps                  +3.9 ps, +3.7 ps
+insertion at unscheduled flops      290.2 ps mean, 303.5     290.4 ps mean, 305.6 latest
+                                    latest
+skew at unscheduled flops           27.0 ps                  28.9 ps
+offsets (plan)                      clover -79.7 (-80),      clover -72.9 (-80), walker
+                                    walker -69.5 (-60), even -69.6 (-60), even -97.7
+                                    -95.7 (-95), odd -73.7   (-95), odd -66.8 (-75),
+                                    (-75), halo -62.0 (-70)  halo -56.9 (-60)
+hold cells                          2.05% of cell area       2.22% (224.1 um2)
+SLVT cells                          5.6%                     3.7% (2,216 of 59,203)
+die and outline                     44,181.4 um2             the same, pins equal
+static drop, VDD and VSS            2.11%, 2.19%             2.35%, 2.50%
+egress latency, clover cycles       6, 36 x 2 = 72           6, 36 x 2 = 72
+worst port slack                    +151.8 ps (ni input)     +26.4 ps (ni input)
+workload power at TT                76.12 mW                 87.05 mW
+spare cells                         none                     82 groups, 1,640 cells,
+                                                             178.1 um2
+=================================== ======================== ============================
+
+Every target holds. The worst setup path is a network interface input,
+``ni_tx_ready`` into the gather's ``spare1_valid``, with two HB2 cells of
+hold repair on it. Every offset stands within 20 ps of its plan at every
+sink, the furthest the odd group's worst sink at 11.2 ps. The sign-off
+passed every check but its record, which needs a run with ``--record``,
+and every own check passed but the views check, whose SS timing models
+overstate one hold arc by 5.10 ps (section 11.2 of the *Orsay-HXE
+integration notes*; open in ``signoff/pending``).
+
