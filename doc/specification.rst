@@ -2377,8 +2377,9 @@ cells loses a few ps of hold. The hold aim stays at 6 ps beyond the
 uncertainty (section 14.4), and the repairs at each stage pad the misses.
 The offsets shrink at FF in about the ratio of the whole tree, as in
 release 1.1. The halo macros, planned 10 ps later than in release 1.1,
-leave their inputs less hold credit, and in the grade's first layout
-with spares their inputs took 152 hold cells against 32 in release 1.1.
+leave their inputs less hold credit: in the grade's first layout with
+spares their inputs took 152 hold cells, and 102 in run 31 (hold report),
+against 32 in release 1.1.
 The hold cells of the whole grade stay under the aim of 2.5% of the cell
 area.
 

@@ -17,6 +17,24 @@ orsay_hxe,setup_slack_ns,0.073263
 orsay_hxe,synth_cells,51161
 orsay_hxe,timed_endpoints,65643
 orsay_hxe,wire_length_um,523415
+orsay_hxe_1g,bench_clover_lanes,2
+orsay_hxe_1g,bench_clover_site_cycles,36
+orsay_hxe_1g,bench_cycles,3426
+orsay_hxe_1g,bench_egress_latency_cycles,6
+orsay_hxe_1g,cell_area_um2,10083.4
+orsay_hxe_1g,clover_mac_cycles,72
+orsay_hxe_1g,core_area_um2,36085.2
+orsay_hxe_1g,die_area_um2,44181.4
+orsay_hxe_1g,excepted_endpoints,204
+orsay_hxe_1g,exceptions,15
+orsay_hxe_1g,hold_slack_ns,0.003711
+orsay_hxe_1g,max_delays_ns,1
+orsay_hxe_1g,period_ns,1
+orsay_hxe_1g,power_mw,87.0454
+orsay_hxe_1g,setup_slack_ns,0.030765
+orsay_hxe_1g,synth_cells,50970
+orsay_hxe_1g,timed_endpoints,65655
+orsay_hxe_1g,wire_length_um,531649
 orsay_hxe_eco1,bench_clover_lanes,2
 orsay_hxe_eco1,bench_clover_site_cycles,36
 orsay_hxe_eco1,bench_cycles,3386
