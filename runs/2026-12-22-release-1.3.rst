@@ -27,8 +27,8 @@ clean clone of ``131b8ed`` with an empty build folder, in 103 minutes;
 the grade's layout was built while release 1.1 was signed off. The run
 built release 1.1 from the RTL, then ECO 1 on its routed layout, then the
 grade. The final DEF of release 1.1 is the same as run 26's, byte for
-byte (``f6a5922f...``), the ECO's the same as run 26's (``358688db...``),
-and the grade's the same as run 31's (``55795983...``). The results:
+byte (MD5 ``f6a5922f...``), the ECO's the same as run 26's (MD5 ``358688db...``),
+and the grade's the same as run 31's (MD5 ``55795983...``). The results:
 
 - release 1.1: every own check passed, and ``SIGNOFF PASS orsay_hxe: 29
   passed``;
@@ -71,7 +71,31 @@ modes. The model writer's own session times the path at 223.95 ps, and
 the whole gap comes from one endpoint, ``u_merge.port_beat[2]``; the
 models of releases 1.1 and 1.2 are exact there. The model asks more hold
 than the block needs, so it errs on the safe side; the integration notes
-give the block's figure. The item stays open in ``signoff/pending``.
+give the block's figure.
+
+The item was tried again on run 32's build, after the sign-off command's
+notes were corrected to say that a block's timing views are written in a
+session of one corner each (as ``flow/7_views.tcl`` already does):
+
+- a copy of the views script that defines only the func mode's scene at
+  SS and writes only its model gave a model byte for byte the same as
+  the flow's, 229.05 ps on the arc; so the gap comes neither from the
+  shift mode's scenes nor from another corner;
+- the block's own session at SS, from the final database with the
+  model's constraints, times the arc as the check does: the capture
+  clock at 302.92 ps plus the flop's hold of 7.62 ps less 86.59 ps from
+  the port to ``u_merge.port_beat[2]/D`` gives 223.95 ps. The falling
+  slew at that D pin is 10.95 ps on the fast path and 16.77 ps on the
+  slow one. That the writer reads the slower slew is a guess, not shown,
+  since its tables cannot be traced, and the other endpoints' slews were
+  not read;
+- the open timer's model writer, run on the same final DEF, SPEF and
+  constraints, gives a one-point model whose falling hold at the port is
+  205.29 ps, 18.66 ps below the block: that would hide hold at the level
+  above, so it does not stand in for the step.
+
+The item stays open in ``signoff/pending`` with its reason starting with
+``tool:``.
 
 5 Figures
 =========
