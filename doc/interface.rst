@@ -416,10 +416,10 @@ ignored.
 offset name           type reset value  content
 ====== ============== ==== ============ =======================================
 0x00   ID             RO   0x48584531   identifier ("HXE1" in ASCII)
-0x04   CAPABILITY     RO   0x0140A00n   [3:0] ``CLOVER_LANES``, [15:8] 160 halo
+0x04   CAPABILITY     RO   0x0240A00n   [3:0] ``CLOVER_LANES``, [15:8] 160 halo
                                         slots, [23:16] 64 sites per parity,
                                         [31:24] revision (section 6.5).
-                                        0x0140A002 at two lanes.
+                                        0x0240A002 at two lanes.
 0x08   BOUNDARY_SIGN  RW   0x00000000   [7:0] bit f negates the remote term of
                                         face f (specification, section 4.3)
 0x0C   COMMAND        WO   0x00000000   [0] write 1 to clear the four error
@@ -444,10 +444,9 @@ bit name                           meaning
 0   core in reset                  the core domain is in reset, seen through a
                                    synchroniser on hclk
 1   configuration transfer pending a write to ``BOUNDARY_SIGN``, a write to
-                                   ``COMMAND`` with bit 0 or 1 set, or an AHB
-                                   reset, has not yet been acknowledged by the
-                                   core. A core reset alone does not set it
-                                   (section 9.1)
+                                   ``COMMAND`` with bit 0 or 1 set, an AHB
+                                   reset or a core reset has not yet been
+                                   acknowledged by the core (section 9.1)
 2   send busy                      from the acceptance of a send request until its
                                    last flit is transferred
 3   expected exchange parity       the parity that the receiver expects on ingress
@@ -475,9 +474,9 @@ in the next one. The two clear bits of ``COMMAND`` travel in the snapshot
 in the same way. The
 core domain sends the status bits 2 to 4 and the five counters back to hclk
 as snapshots as well. A read of ``BOUNDARY_SIGN`` returns the master copy,
-which is not proof that the core has it. ``STATUS[1]`` reading 0 is, except
-across a core reset, after which the core takes a fresh snapshot before
-its ports open (section 9.1).
+which is not proof that the core has it. ``STATUS[1]`` reading 0 is. After
+a core reset it reads 1 until the core has acknowledged the fresh snapshot
+that it takes before its ports open (section 9.1).
 
 6.4 Crossing time
 -----------------
@@ -502,10 +501,22 @@ that carries it.
 ------------
 
 ``CAPABILITY[31:24]`` counts the changes to the register map and its
-behaviour since the first release. It reads 0 in releases 1.0 and 1.1, and
-1 from release 1.2, which adds the ``EXCHANGES`` clear by ``COMMAND[1]``.
+behaviour since the first release, as listed below.
+
+======== ================ ==================================================
+revision releases         change
+======== ================ ==================================================
+0        1.0, 1.1         first register map
+1        1.2, 1.3         ``COMMAND[1]`` clears ``EXCHANGES``
+2        1.4              ``STATUS[1]`` reads 1 from a core reset until the
+                          core has acknowledged its fresh snapshot
+======== ================ ==================================================
+
 Software that clears ``EXCHANGES`` reads the revision first, because a
-write of ``COMMAND[1]`` has no effect at revision 0.
+write of ``COMMAND[1]`` has no effect at revision 0. Software that waits
+for the core after a core reset polls ``STATUS[1]`` only at revision 2 or
+later, and at earlier revisions waits for ``STATUS[0]`` to fall and then
+for the crossing time.
 
 7 Scan mode
 ===========
@@ -745,12 +756,11 @@ counters             the four error counters and ``EXCHANGES`` are 0, seen
 configuration        the core takes a fresh snapshot of the AHB registers,
                      with all values written before or during the reset
 AHB slave            works throughout with zero wait states and keeps its
-                     registers. ``STATUS[0]`` reads 1 within the crossing time.
-                     ``STATUS[1]`` does not show the fresh snapshot and keeps
-                     its value, since the core ports stay closed until the
-                     snapshot has arrived. The other status bits and the
-                     counters keep their last values until the first status
-                     transfer after the reset.
+                     registers. ``STATUS[0]`` reads 1 within the crossing time,
+                     and ``STATUS[1]`` reads 1 from the same read on (table
+                     below). The other status bits and the counters keep their
+                     last values until the first status transfer after the
+                     reset.
 ==================== ===========================================================
 
 When ``core_rst_n`` rises, the synchronised reset falls at edge 3 after the
@@ -759,6 +769,41 @@ a fresh configuration snapshot. The core readies stay low until the
 snapshot has arrived, which is within the crossing time after the rise if
 ``ahb_hresetn`` is high, and within the crossing time after ``ahb_hresetn``
 rises otherwise. ``ni_halo_credit`` is not pulsed when the reset ends.
+
+``STATUS[1]`` shows a core reset through the same synchroniser as
+``STATUS[0]``, so it reads 1 in every read in which ``STATUS[0]`` shows the
+reset, and it then stays 1 until the core has acknowledged a configuration
+snapshot that it asked for after the reset. That snapshot holds every value
+written before or during the reset. ``STATUS[1]`` falls within the crossing
+time after the ports open (the core readies rise), and never before them. The outcome for each
+phase of a configuration transfer is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - State when ``core_rst_n`` falls
+     - ``STATUS[1]``
+   * - no write pending
+     - reads 0 until ``STATUS[0]`` shows the reset, then 1 until the fresh
+       snapshot is acknowledged
+   * - a write pending, not yet answered
+     - reads 1 throughout. The written value travels in the fresh snapshot.
+   * - a snapshot answered, its completion not yet seen
+     - reads 1 throughout if it carried a write. If it carried none, it
+       reads 0 until ``STATUS[0]`` shows the reset, then as in the first
+       row. A snapshot cut short by the reset is never taken as
+       acknowledged.
+   * - a write during the reset
+     - reads 1 from the read right behind the write (section 6.1), and
+       stays 1 until the fresh snapshot with that value is acknowledged
+   * - the first hclk cycle after ``core_rst_n`` rises
+     - a read returns ``STATUS[1:0]`` = 3, because the synchroniser still
+       shows the reset
+
+A core reset shorter than about three hclk cycles can end before the
+synchroniser on hclk samples it. It then shows in neither bit, as in every
+release, while the core takes its fresh snapshot within the crossing time.
 
 ``ni_core_reset`` and ``hop_core_reset`` rise at the edge after the ports
 close (edge 3 above) and fall at the edge at which the ports open again, so
@@ -797,9 +842,9 @@ of ``BOUNDARY_SIGN``, or a value written since, to the core. It applies
 from the next application whose first hop-sum beat is accepted after it
 arrives. The status bits 2 to 4 and the counters read 0 until the first
 status transfer after the reset, and then read the core's values again.
-``STATUS[0]`` reads 1 until its synchroniser shows the core running, and
-``STATUS[1]`` reads 1 until the core has acknowledged the fresh snapshot,
-both within the crossing time.
+``STATUS[0]`` keeps showing the core's own state, so it reads 0 while the
+core runs, and ``STATUS[1]`` reads 1 until the core has acknowledged the
+fresh snapshot, within the crossing time.
 
 9.3 Both resets
 ---------------
@@ -874,7 +919,19 @@ listed below.
        is high
      - Served with zero wait states. A write takes effect and a read
        returns the reset value or the value written since.
+   * - core
+     - a read of ``STATUS`` sampled at the first hclk edge after
+       ``core_rst_n`` rises
+     - Reads 1 in bits 0 and 1. Bit 1 stays 1 until the fresh snapshot is
+       acknowledged (section 9.1).
+   * - AHB
+     - a read of ``STATUS`` sampled at the first edge at which
+       ``ahb_hresetn`` is high
+     - Reads 0x2 while the core runs: bit 1 is 1 until the core has
+       acknowledged the fresh snapshot, and bits 0 and 2 to 4 read 0.
    * - both
      - any of the above
      - As for each reset alone. The core ports become ready within the
-       crossing time after the later release.
+       crossing time after the later release. A read of ``STATUS``
+       sampled at the first edge after the later release reads 1 in bit 1,
+       and 1 in bit 0 while the synchroniser still shows the core reset.
