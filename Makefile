@@ -56,6 +56,13 @@ endef
 $(STAMP_DIR):
 	@mkdir -p $@
 
+# The same, with the stamp's folder given
+define content_stamp_in
+$(1)/$(2).sum: FORCE $(4) | $(1)
+	@sha256sum $(3) $(4) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
 FLOW_SETTINGS     = tools/tools.mk flow/load.tcl flow/check_stage.tcl \
                     flow/settings/platform.tcl flow/settings/floorplan.tcl $(GRADE_SETTINGS_FILES)
 FLOORPLAN_SCRIPTS = flow/2_floorplan.tcl flow/2_macros.tcl flow/2_tapcell.tcl flow/2_pins.tcl \
@@ -247,8 +254,9 @@ hold-report: $(BUILD_DIR)/6_final.def
 # final layout (floorplan, SLVT share, feed points, clock report, hold
 # account, scan shift through the final netlist), the sign-off command,
 # then the hand-off views with their check and the as-built figures for
-# integration, which read the sign-off's workload activity. Every step
-# runs, and the target fails at the end if any of them failed.
+# integration, which read the sign-off's workload activity; then the same
+# for ECO 1, the grade and ECO 2. Every step runs, and the target fails
+# at the end if any of them failed.
 signoff: $(BUILD_DIR)/6_final.gds
 	@failed=""; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
@@ -265,6 +273,7 @@ signoff: $(BUILD_DIR)/6_final.gds
 	$(MAKE) integration-report || failed="$$failed integration-report"; \
 	$(MAKE) eco-signoff || failed="$$failed eco-signoff"; \
 	$(MAKE) grade-signoff || failed="$$failed grade-signoff"; \
+	$(MAKE) eco2-signoff || failed="$$failed eco2-signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
@@ -423,7 +432,7 @@ GRADE_DIR      = build/$(GRADE_NAME)
 
 # The sub-makes that check the ECO's layout or build the grade take their
 # own folder as their build folder, and get none of the rules below.
-ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR)),)
+ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR) $(ECO2_DIR)),)
 
 $(ECO_STAMP_DIR):
 	@mkdir -p $@
@@ -586,7 +595,7 @@ GRADE_MAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) DESIGN_JSON=$(GRADE_DIR)/design.json
                VIEWS_REFERENCE_LEF=$(ECO_DIR)/views/$(DESIGN).lef LIMITS_FILE=signoff/$(GRADE_NAME).limits.toml \
                ROUTED_PICTURE=runs/layout_1g.png
 
-ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR)),)
+ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR) $(ECO2_DIR)),)
 
 $(GRADE_STAMP_DIR):
 	@mkdir -p $@
@@ -665,6 +674,203 @@ grade-signoff: $(GRADE_DIR)/design.json
 endif
 
 # ======================================================================
+# Release 1.4: ECO 2 on the grade, metal only
+# ======================================================================
+
+# STATUS[1] follows a core reset and CAPABILITY reads revision 2. The
+# RTL and bench changes stand in eco/ as patches, applied to a copy of
+# the grade's sources (ECO 1's patches and the grade's bench patch
+# already in). The layout change is a script on the grade's routed
+# database that uses its spare cells and changes only the planned metal
+# and via layers (specification, section 18).
+ECO2_NAME      = $(GRADE_NAME)_eco2
+ECO2_DIR       = build/$(ECO2_NAME)
+ECO2_SOURCE    = $(ECO2_DIR)/src
+ECO2_STAMP_DIR = $(ECO2_DIR)/stamps
+ECO2_PATCHES   = $(wildcard eco/eco2_rtl.patch eco/eco2_bench.patch)
+ECO2_RUNS      = eco/eco2_bench_runs.txt
+ECO2_CONFIG    = signoff/$(ECO2_NAME).toml
+ECO2_RTL_FILES = $(addprefix $(ECO2_SOURCE)/,$(RTL_FILES))
+
+ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR) $(ECO2_DIR)),)
+
+$(ECO2_STAMP_DIR):
+	@mkdir -p $@
+
+ECO2_SOURCE_INPUTS = $(ECO2_PATCHES) $(ECO2_RUNS) eco/design_copy.py $(GRADE_SOURCE_INPUTS)
+
+$(ECO2_STAMP_DIR)/sources.sum: FORCE $(GRADE_DIR)/design.json | $(ECO2_STAMP_DIR)
+	@sha256sum $(ECO2_SOURCE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: eco2-sources eco2-bench eco2-synth
+
+eco2-sources: $(ECO2_DIR)/design.json
+
+$(ECO2_DIR)/design.json: $(ECO2_STAMP_DIR)/sources.sum
+	@rm -rf $(ECO2_SOURCE)
+	@mkdir -p $(ECO2_SOURCE)
+	@cp -r $(GRADE_SOURCE)/rtl $(GRADE_SOURCE)/tb $(ECO2_SOURCE)/
+	@for patch in $(ECO2_PATCHES); do \
+	  patch -s -p1 -d $(ECO2_SOURCE) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 eco/design_copy.py --design $(GRADE_DIR)/design.json --release-source $(GRADE_SOURCE) \
+	  --source $(ECO2_SOURCE) --runs $(ECO2_RUNS) --output $@
+
+eco2-bench: $(ECO2_DIR)/design.json
+	$(SIGNOFF) run $(ECO2_CONFIG) --only bench
+
+# The equivalence reference: the patched RTL synthesized as the grade
+# was, by the same script and constraints
+$(ECO2_STAMP_DIR)/synth.sum: FORCE $(ECO2_DIR)/design.json | $(ECO2_STAMP_DIR)
+	@sha256sum tools/synth.tcl tools/tools.mk flow/settings/platform.tcl $(GRADE_SDC) $(ECO2_RTL_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+eco2-synth: $(ECO2_DIR)/1_synth.v
+$(ECO2_DIR)/1_synth.v: $(ECO2_STAMP_DIR)/synth.sum
+	RESULTS_DIR=$(ECO2_DIR) RTL_FILES="$(ECO2_RTL_FILES)" SDC_FILE=$(GRADE_SDC) GRADE_SETTINGS=$(GRADE_SETTINGS_DIR) \
+	  $(SYNTH_RUN) > $(ECO2_DIR)/1_synth.log 2>&1 || (tail -20 $(ECO2_DIR)/1_synth.log; exit 1)
+
+# The registers whose next state the patch alters, found by comparing
+# that synthesis with the grade's netlist in random patterns: all ports
+# free, a read of each register and a write
+ECO2_AHB_TRANSFER = ahb_hresetn=1,ahb_hsel=1,ahb_hready=1,ahb_htrans=2,ahb_hsize=2
+ECO2_COMPARE_SCENARIOS = $(foreach offset,0x00 0x04 0x08 0x0C 0x10 0x14 0x18 0x1C 0x20 0x24, \
+                           --scenario $(ECO2_AHB_TRANSFER),ahb_hwrite=0,ahb_haddr=$(offset)) \
+                         --scenario $(ECO2_AHB_TRANSFER),ahb_hwrite=1,ahb_haddr[0]=0,ahb_haddr[1]=0
+
+$(ECO2_STAMP_DIR)/compare.sum: FORCE $(GRADE_DIR)/6_final.v $(ECO2_DIR)/1_synth.v | $(ECO2_STAMP_DIR)
+	@sha256sum flow/eco2_compare.py flow/settings/platform.tcl $(GRADE_DIR)/6_final.v $(ECO2_DIR)/1_synth.v > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: eco2-compare eco2 eco2-route eco2-final eco2-gds
+eco2-compare: $(ECO2_DIR)/1_compare.txt
+$(ECO2_DIR)/1_compare.txt: $(ECO2_STAMP_DIR)/compare.sum
+	python3 flow/eco2_compare.py --old $(GRADE_DIR)/6_final.v --new $(ECO2_DIR)/1_synth.v \
+	  --words 4 $(ECO2_COMPARE_SCENARIOS) --output $@
+
+# The layout change on the grade's routed database: the connections
+# through the spares, their wiring in a session that holds every other
+# wire, the splice into the edited layout, and its checks and views
+ECO2_ENV = BASE_RESULTS_DIR=$(GRADE_DIR) ECO_DIR=$(ECO2_DIR) RESULTS_DIR=$(ECO2_DIR) GRADE_SETTINGS=$(GRADE_SETTINGS_DIR) \
+           SDC_FILE=$(GRADE_SDC) SHIFT_SDC_FILE=$(GRADE_SHIFT_SDC)
+define eco2_stage
+	$(ECO2_ENV) $(PNR_RUN) flow/$(1).tcl > $(ECO2_DIR)/$(1).log 2>&1 || (tail -20 $(ECO2_DIR)/$(1).log; exit 1)
+	@if grep -E "$(PNR_UNMATCHED)" $(ECO2_DIR)/$(1).log; then rm -f $@; exit 1; fi
+	@grep -h "^ECO" $(ECO2_DIR)/$(1).log || true
+endef
+
+$(eval $(call content_stamp_in,$(ECO2_STAMP_DIR),edit,flow/eco2_1_edit.tcl flow/settings/eco2.tcl,$(GRADE_DIR)/6_final.odb $(ECO2_DIR)/1_compare.txt))
+$(eval $(call content_stamp_in,$(ECO2_STAMP_DIR),route,flow/eco2_2_route.tcl flow/settings/eco2.tcl flow/settings/route.tcl flow/settings/platform.tcl,$(ECO2_DIR)/1_edit.def))
+$(eval $(call content_stamp_in,$(ECO2_STAMP_DIR),splice,flow/eco2_splice.py,$(ECO2_DIR)/2_route_scratch.def))
+$(eval $(call content_stamp_in,$(ECO2_STAMP_DIR),final,flow/eco2_3_load.tcl flow/eco2_4_final.tcl flow/eco1_procs.tcl flow/settings/scan.tcl $(CORNER_SETTINGS) $(GRADE_SDC) $(GRADE_SHIFT_SDC),$(ECO2_DIR)/2_route.def))
+$(eval $(call content_stamp_in,$(ECO2_STAMP_DIR),gds,flow/merge_gds.py,$(ECO2_DIR)/6_final.def))
+
+$(ECO2_DIR)/1_edit.def: $(ECO2_STAMP_DIR)/edit.sum
+	$(call eco2_stage,eco2_1_edit)
+
+$(ECO2_DIR)/2_route_scratch.def: $(ECO2_STAMP_DIR)/route.sum
+	$(call eco2_stage,eco2_2_route)
+
+$(ECO2_DIR)/2_route.def: $(ECO2_STAMP_DIR)/splice.sum
+	python3 flow/eco2_splice.py --edited $(ECO2_DIR)/1_edit.def --routed $(ECO2_DIR)/2_route_scratch.def \
+	  --cuts $(ECO2_DIR)/2_cuts_removed.txt --taps $(ECO2_DIR)/2_taps.txt --changes $(ECO2_DIR)/1_pin_changes.txt \
+	  --output $@
+
+eco2-route: $(ECO2_DIR)/2_route.def
+eco2-final: $(ECO2_DIR)/6_final.def
+eco2-gds: $(ECO2_DIR)/6_final.gds
+eco2: $(ECO2_DIR)/6_final.gds $(ECO2_DIR)/1_synth.v
+
+$(ECO2_DIR)/6_final.def: $(ECO2_STAMP_DIR)/final.sum
+	$(call eco2_stage,eco2_3_load)
+	$(call eco2_stage,eco2_4_final)
+	cp $(GRADE_DIR)/2_spares.txt $(ECO2_DIR)/2_spares.txt
+
+$(ECO2_DIR)/6_final.odb $(ECO2_DIR)/6_final.v $(ECO2_DIR)/scan_chains.txt: $(ECO2_DIR)/6_final.def
+
+$(ECO2_DIR)/6_final.gds: $(ECO2_STAMP_DIR)/gds.sum
+	$(GDS_MERGE) --def $(ECO2_DIR)/6_final.def --out $@
+
+endif
+
+# The own checks of ECO 2's layout, run as the grade's with ECO 2's
+# folder, sources and sign-off configuration; none of them rebuilds its
+# layout
+ECO2_MAKE = $(GRADE_MAKE) BUILD_DIR=$(ECO2_DIR) DESIGN_JSON=$(ECO2_DIR)/design.json RTL_FILES="$(ECO2_RTL_FILES)" \
+              SIGNOFF_CONFIG=$(ECO2_CONFIG) SOURCES_FILE=signoff/$(GRADE_NAME).sources.toml \
+              -o $(ECO2_DIR)/6_final.def -o $(ECO2_DIR)/6_final.odb -o $(ECO2_DIR)/6_final.v -o $(ECO2_DIR)/6_final.gds
+
+ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR) $(ECO2_DIR)),)
+
+.PHONY: eco2-check-compare eco2-check-final eco2-check-m1 eco2-fourstate eco2-scan-shift eco2-clock-report eco2-fault-clocks \
+        eco2-checks eco2-signoff eco2-picture
+
+# The edit's check that the comparison names the registers of its table
+eco2-check-compare:
+	@printf 'source flow/settings/eco2.tcl\nset found {}\nset file [open %s]\nforeach line [split [read $$file] "\\n"] { if {[lindex $$line 0] eq "differs"} { lappend found [lindex $$line 1] } }\nif {[lsort $$found] ne [lsort $$ECO2_REGISTERS]} { puts "ECO: the comparison finds [lsort $$found], the edits are written for [lsort $$ECO2_REGISTERS]"; exit 1 }\nputs "ECO: the comparison finds the [llength $$found] registers of the edits"\n' \
+	  $(ECO2_DIR)/1_compare.txt | tclsh
+
+eco2-check-final:
+	$(ECO2_MAKE) check-final
+
+# The M1 that the change leaves, merged with the cells' own, against the
+# grade's: no M1 wire differs, and every V1 via added or removed has its
+# M1 enclosure inside the pin that it lands on
+ECO2_M1_DEF ?= $(ECO2_DIR)/6_final.def
+eco2-check-m1:
+	python3 flow/eco2_check_m1.py --start $(GRADE_DIR)/6_final.def --final $(ECO2_M1_DEF) \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+eco2-fourstate: $(ECO2_DIR)/design.json
+	$(ECO2_MAKE) fourstate
+
+eco2-scan-shift:
+	$(ECO2_MAKE) scan-shift SCAN_NETLIST=$(ECO2_DIR)/6_final.v SCAN_CHAIN_LIST=$(ECO2_DIR)/scan_chains.txt \
+	  SCAN_SHIFT_DIR=$(ECO2_DIR)/scan_shift_final
+
+eco2-clock-report:
+	$(ECO2_MAKE) clock-report
+
+eco2-fault-clocks:
+	$(ECO2_MAKE) fault-clocks
+
+eco2-picture:
+	$(ECO2_MAKE) picture-routed ROUTED_PICTURE=runs/layout_1g_eco2.png
+
+# The comparison against the edit's table, floorplan targets and spares
+# on the final layout, the M1 check, feed points, clock report, hold
+# account, scan shift through every chain and each bench
+# run of the patched bench in the four-state simulator
+eco2-checks: $(ECO2_DIR)/6_final.gds
+	@failed=""; \
+	$(MAKE) eco2-check-compare || failed="$$failed check-compare"; \
+	$(ECO2_MAKE) check-final || failed="$$failed check-final"; \
+	$(MAKE) eco2-check-m1 || failed="$$failed check-m1"; \
+	$(ECO2_MAKE) check-sources || failed="$$failed check-sources"; \
+	$(MAKE) eco2-clock-report || failed="$$failed clock-report"; \
+	$(ECO2_MAKE) hold-report || failed="$$failed hold-report"; \
+	$(MAKE) eco2-scan-shift || failed="$$failed scan-shift"; \
+	$(ECO2_MAKE) fourstate || failed="$$failed fourstate"; \
+	if [ -n "$$failed" ]; then echo "make eco2-checks: failed:$$failed"; exit 1; fi
+
+# ECO 2's sign-off, then its hand-off views with their check (outline
+# and pins against release 1.2's LEF) and the as-built figures
+eco2-signoff: $(ECO2_DIR)/6_final.gds $(ECO2_DIR)/1_synth.v
+	@failed=""; \
+	$(MAKE) eco2-checks || failed="$$failed eco2-checks"; \
+	$(SIGNOFF) run $(ECO2_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed eco2-signoff"; \
+	$(ECO2_MAKE) views || failed="$$failed eco2-views"; \
+	$(ECO2_MAKE) check-views || failed="$$failed eco2-check-views"; \
+	$(ECO2_MAKE) check-views-selftest || failed="$$failed eco2-check-views-selftest"; \
+	$(ECO2_MAKE) integration-report SCAN_CHAIN_LIST=$(ECO2_DIR)/scan_chains.txt \
+	  POWER_ACTIVITY=build/signoff/$(ECO2_NAME)/activity/activity.tcl || failed="$$failed eco2-integration-report"; \
+	if [ -n "$$failed" ]; then echo "make eco2-signoff: failed:$$failed"; exit 1; fi
+
+endif
+
+# ======================================================================
 # Continuous integration
 # ======================================================================
 
@@ -686,6 +892,8 @@ ci:
 	$(MAKE) grade-check-floorplan-selftest
 	$(MAKE) grade-early
 	$(MAKE) grade-equivalence
+	$(MAKE) eco2-sources
+	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench
 
 clean:
 	rm -rf $(BUILD_DIR)

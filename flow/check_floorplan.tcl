@@ -492,13 +492,50 @@ if {![llength $SPARE_GROUP_CELLS]} {
     }
   }
 
-  # Ties, outputs, chains and status
+  # Spares that an ECO has joined to the logic, by its list
+  set used_spares {}
+  set used_file $::env(RESULTS_DIR)/1_spares_used.txt
+  if {[file exists $used_file]} {
+    set file [open $used_file]
+    foreach text [split [read $file] \n] {
+      if {[llength $text] >= 3 && [string index $text 0] ne "#"} {
+        dict set used_spares [lindex $text 2] 0
+      }
+    }
+    close $file
+  }
+
+  # Ties, outputs, chains and status. A listed spare must have every
+  # input off its tie and driven by logic, and its output joined.
   set untied 0
   set driven 0
   set chained_spares 0
   set loose 0
+  set used_faults 0
   foreach inst $spare_insts {
     set name [$inst getName]
+    if {[dict exists $used_spares $name]} {
+      dict set used_spares $name 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin "$name/[[$iterm getMTerm] getName]"
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [string match spare_*_low [$net getName]]} {
+          incr used_faults
+          lappend spare_faults "used $pin not joined"
+          continue
+        }
+        if {[$iterm getIoType] eq "INPUT"} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $SPARE_TIE_CELL} {
+              incr used_faults
+              lappend spare_faults "used $pin still tied"
+            }
+          }
+        }
+      }
+      continue
+    }
     if {[$inst getPlacementStatus] ne "FIRM" || ![$inst isDoNotTouch]} {
       incr loose
       lappend spare_faults "$name [$inst getPlacementStatus][expr {[$inst isDoNotTouch] ? {} : {, not dont_touch}}]"
@@ -578,16 +615,27 @@ if {![llength $SPARE_GROUP_CELLS]} {
     }
   }
 
+  dict for {name found} $used_spares {
+    if {!$found} {
+      lappend spare_faults "used $name not a spare"
+    }
+  }
+
   set spare_area 0.0
+  set left {}
   foreach inst $spare_insts {
     set master [$inst getMaster]
     set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {![dict exists $used_spares [$inst getName]] && ![string match *_tie [$inst getName]]} {
+      dict incr left [regsub {_ASAP7_75t_.*} [$master getName] {}]
+    }
   }
   verdict spare_cells [expr {![llength $spare_faults]}] \
-    [format "%d groups of %d (%d planned), %d cells, %.1f um2, within %.1f um of their points, %d untied inputs, %d driven outputs, %d on chains, %d not FIRM and dont_touch, %d off sites %s" \
+    [format "%d groups of %d (%d planned), %d cells, %.1f um2, within %.1f um of their points, %d untied inputs, %d driven outputs, %d on chains, %d not FIRM and dont_touch, %d off sites, %d used (%d faults) %s" \
       [dict size $groups] $group_size [dict size $planned] [llength $spare_insts] $spare_area \
       [expr {$worst_distance / double($dbu)}] $untied $driven $chained_spares $loose $illegal \
-      [join [lrange $spare_faults 0 4] {, }]]
+      [dict size $used_spares] $used_faults [join [lrange $spare_faults 0 4] {, }]]
+  puts [format "  info  %-22s %s" spares_left [join [lmap {kind count} $left { format "%s %d" $kind $count }] {, }]]
 
   # Reach: the farthest row site from a group's centre, sampled every
   # 2 um and at each row's last site
