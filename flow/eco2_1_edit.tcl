@@ -248,6 +248,30 @@ puts $file [format "# %-12s %-22s %-14s %-6s %8s %8s %8s %8s" gate cell spare gr
 puts $file [join $spare_rows "\n"]
 close $file
 
+# DEF carries neither dont_touch nor the FIRM and LOCKED placement
+# status, so the final step sets them again from this list
+set file [open $eco_dir/1_attributes.txt w]
+puts $file "# dont_touch and placement status that DEF does not carry, written by flow/eco2_1_edit.tcl"
+foreach inst [$block getInsts] {
+  set status [$inst getPlacementStatus]
+  if {[$inst isDoNotTouch] || $status in {FIRM LOCKED}} {
+    puts $file [list inst [$inst getName] $status [$inst isDoNotTouch]]
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    puts $file [list net [$net getName]]
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    if {[$pin getPlacementStatus] in {FIRM LOCKED}} {
+      puts $file [list pin [$bterm getName] [$pin getPlacementStatus]]
+    }
+  }
+}
+close $file
+
 set file [open $eco_dir/1_pin_changes.txt w]
 puts $file "# Pins that ECO 2 moves, by net, written by flow/eco2_1_edit.tcl"
 puts $file [join $pin_changes "\n"]

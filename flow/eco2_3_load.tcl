@@ -21,17 +21,30 @@ $core init [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] \
   [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]
 $block setCoreArea $core
 
-# DEF keeps neither dont_touch nor the FIRM status that the floorplan
-# gave the spares and their ties, so they are set again
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    $inst setPlacementStatus FIRM
-    $inst setDoNotTouch 1
+# DEF keeps neither dont_touch nor the FIRM and LOCKED status, which
+# the edit listed from the grade's database
+set restored 0
+set file [open $::env(ECO_DIR)/1_attributes.txt]
+foreach line [split [read $file] "\n"] {
+  switch [lindex $line 0] {
+    inst {
+      set inst [$block findInst [lindex $line 1]]
+      $inst setPlacementStatus [lindex $line 2]
+      $inst setDoNotTouch [lindex $line 3]
+      incr restored
+    }
+    net {
+      [$block findNet [lindex $line 1]] setDoNotTouch 1
+      incr restored
+    }
+    pin {
+      foreach pin [[$block findBTerm [lindex $line 1]] getBPins] {
+        $pin setPlacementStatus [lindex $line 2]
+      }
+      incr restored
+    }
   }
 }
-foreach net [$block getNets] {
-  if {[string match spare_*_low [$net getName]]} {
-    $net setDoNotTouch 1
-  }
-}
+close $file
+puts "ECO: dont_touch and placement status set again on $restored objects"
 write_db $::env(ECO_DIR)/3_route.odb

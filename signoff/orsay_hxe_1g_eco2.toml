@@ -20,12 +20,18 @@ gds   = "build/orsay_hxe_1g_eco2/6_final.gds"
 
 # A metal-only change: every cell, fill cell and place of the grade's
 # final layout stays, and only V1, M2, V2 and M3 may change
-# (specification, section 18.4).
+# (specification, section 18.4). The check counts a V1 via on M1 too,
+# by its M1 enclosure, so the 15 nets of the change are excepted there:
+# each of their added or removed vias lands inside the M1 shape of a
+# cell pin, and no M1 wire changes (make eco2-check-m1, on every build).
 [frozen]
 start  = "build/orsay_hxe_1g/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["M1", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "ECO 2 joins spare cells of the grade in metal, on V1 to M3 alone"
+layers = ["M1", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+except = ["_000025_", "_000026_", "_014877_", "_014878_", "_019223_", "_019232_", "_019334_",
+          "_019335_", "_052480_", "eco2_dirty_hold", "eco2_status_ready", "net3649", "net3650",
+          "spare_8_6_low", "spare_8_7_low"]
+reason = "ECO 2 joins spare cells of the grade in metal; on M1 its nets change only by V1 vias whose M1 enclosure lies inside the pin under them"
 
 # The ECO's own targets: no cell added, removed, moved or resized, and
 # at most twice the nets rerouted that the plan estimates
@@ -122,7 +128,7 @@ reason = "the core reset is asynchronous and enters only the core reset synchron
 scheme = "synchroniser"
 from   = ["u_cdc.config_request", "u_cdc.config_ack", "u_cdc.config_armed",
           "u_cdc.status_request", "u_cdc.status_ack", "u_cdc.status_armed"]
-reason = "request, acknowledge and armed levels of the two snapshot transfers, each through a 2-stage hxe_sync"
+reason = "request, acknowledge and armed levels of the two snapshot transfers, each through a 2-stage hxe_sync; the configuration request and the status armed level fall at one core edge of a core reset and reconverge in config_dirty, config_sent_dirty and STATUS[1], which holds for a skew of one hclk cycle between them (specification, section 18.1)"
 
 [[crossing]]
 scheme = "qualified"
