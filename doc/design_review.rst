@@ -309,15 +309,23 @@ found.
        throughout, on the RTL and on the ECO netlist, while the core's
        copy of ``BOUNDARY_SIGN`` is 0. The core ports stay closed until
        the fresh snapshot has arrived, so no data is wrong. Releases 1.0
-       and 1.1 behave the same.
+       to 1.3 behave the same.
      - major
-     - The interface states the built behaviour (sections 6.2, 6.3 and
-       9.1): a core reset shows in ``STATUS[0]`` only, and the core takes
-       the fresh snapshot before its ports open. The hardware is kept,
-       since release 1.2 changes only ``COMMAND[1]`` and the revision.
-     - The core_reset run of the patched bench reads ``STATUS`` through a
-       core reset with no write pending (bit 1 stays 0, bit 0 rises). It
-       fails on RTL whose ``STATUS[1]`` follows the core reset.
+     - Releases 1.2 and 1.3 state the built behaviour. Release 1.4 (ECO
+       2, specification section 18) fixes it in hardware: ``STATUS[1]``
+       reads 1 in every read in which ``STATUS[0]`` shows the core reset
+       and until the core has acknowledged the fresh snapshot, and
+       ``CAPABILITY[31:24]`` reads 2, so software can tell the releases
+       apart (interface sections 6.2, 6.3, 6.5, 9.1 and 9.5). Short
+       resets and the cases of R27 and R28 stand as stated there.
+     - Release 1.4: bench run ``test=core_reset`` of ECO 2's patched
+       bench, which reads ``STATUS`` in every hclk cycle through each core
+       reset (bit 1 equals bit 0 with no write, bit 1 stays 1 until the
+       ports open, 3 at the first hclk edge after the release), bench run
+       ``test=ahb_reset`` for both resets, the sign-off fault
+       ``status_ignores_core_reset`` and ECO 2's equivalence check.
+       Releases 1.2 and 1.3: the core_reset run of their patched bench,
+       which fails on RTL whose ``STATUS[1]`` follows the core reset.
    * - R18
      - The integration notes gave release 1.1's chain lengths (chain 13
        of 843 flops, chain 18 of 153). On the ECO layout they hold 844
@@ -431,3 +439,137 @@ listed here with the rest.
      - Release 1.3's request asks for spare cells for later metal-only
        ECOs; section 17.6 gives their purpose, count and place.
      - The floorplan check's ``spare_cells`` target.
+
+7 Review of ECO 2
+=================
+
+The plan of release 1.4 (specification section 18, with the interface's
+sections 6.2 to 6.5, 9.1, 9.2 and 9.5) was reviewed against the
+requirements. The cases worked through were every row of the interface's
+section 9.1 table and section 9.5 on the patched RTL, cycle by cycle and
+in a scratch simulation of the configuration transfer beside release 1.3
+(three core clock phases, write-to-reset offsets every 0.25 ns over
+70 ns, each hclk synchroniser made one cycle late in turn, both resets in
+either order of release, core resets of 0.1 to 15 ns), the next state of
+the four changed registers derived from the cells of ECO 2's netlist, the
+spares, tie nets and wiring of the final layout, the scan chains, and the
+sign-off of ECO 2's configuration. No port but ``ahb_hrdata[1]``,
+``ahb_hrdata[24]`` and ``ahb_hrdata[25]`` changes, the core side is
+unchanged, and the chains keep their flops and lengths. R17 gets its new
+state in section 5, and the faults below were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R26
+     - The ``[frozen]`` table holds M1, and the check counts a via on
+       every layer that it spans, so each V1 via of the change counts as
+       an M1 change through its M1 enclosure: ``layer/M1: 15 changes``
+       (run 34), for example ``_014877_ (VIA12 new at 167.481 126.243)``.
+       A spare's output has no via, so no change through a spare can pass
+       the item as it counts. The M1 enclosure of each of the 27 vias
+       lies inside the M1 shape of the pin under it, so the drawn M1 is
+       release 1.3's.
+     - major
+     - M1 stays in ``layers``, and ``except`` names the 15 nets of the
+       change with that reason, so every other net stays held on M1.
+       The item is no longer pending. ``layers`` also names V9.
+     - The sign-off's frozen check (``layer/M1: frozen.except allows 15
+       changes``) and ``make eco2-check-m1`` on every build, which fails
+       when a via reaches beyond its pin (fault ``via_off_pin``).
+   * - R27
+     - Interface section 9.1 said that ``STATUS[1]`` reads 1 throughout
+       when the reset falls between a snapshot's answer and its
+       completion and the snapshot carried a write. If the core took the
+       snapshot in before the reset acted, the completion is real: after
+       a ``BOUNDARY_SIGN`` write taken in at a core edge and
+       ``core_rst_n`` falling 6 ns later, one read returns ``STATUS`` =
+       0x0 and the next 0x3 (92 of 156 scratch trials of that kind). The
+       core ports are closed, so no data is wrong.
+     - minor
+     - The row separates the two cases: a snapshot taken in before edge 4
+       of the reset reads as with no write pending, and one cut short
+       reads 1 throughout.
+     - Bench run ``test=core_reset`` (sign and clear trials), whose check
+       allows one fall of bit 1 before bit 0 rises only after a write
+       that may have been taken in.
+   * - R28
+     - Interface section 9.1 gave about three hclk cycles as the shortest
+       core reset that ``STATUS[0]`` shows. The armed level is low for
+       the synchronised reset and one more core edge while no status
+       request waits, so the limit is about one hclk cycle: resets of
+       4.9 ns and more always showed, and up to 4.8 ns could be missed.
+       A missed reset also cuts short a snapshot that was answered and
+       not yet taken in, which then counts as acknowledged, so
+       ``STATUS[1]`` read 0 in up to three reads while the core held the
+       reset value of ``BOUNDARY_SIGN``. The ports stay closed until the
+       fresh snapshot with the written value arrives.
+     - minor
+     - Sections 6.3 and 9.1 give one hclk cycle (5 ns) and name the
+       exception.
+     - Nothing: no bench run holds ``core_rst_n`` low for less than an
+       hclk cycle. Listed as a weakness of release 1.4.
+   * - R29
+     - After an AHB reset alone, ``status_configured`` is 0 until the
+       first status transfer, asked for 16 hclk edges after the release,
+       so ``STATUS[1]`` first reads 0 in the read sampled at the 20th
+       edge, though the snapshot is acknowledged at the 13th. Section 9.2
+       gave the crossing time, 16 cycles. Release 1.3 behaves the same.
+     - minor
+     - Sections 9.2 and 9.5 say that ``STATUS[1]`` also waits for the
+       first status transfer, within 20 hclk cycles of the release.
+     - Bench run ``test=ahb_reset``, whose deadline is 20 cycles (the
+       crossing time and a read slack of 4), passed with no cycle to
+       spare.
+   * - R30
+     - The configuration request and the status armed level fall at one
+       core edge of a core reset, come through two synchronisers and
+       reconverge in ``config_dirty``, ``config_sent_dirty`` and
+       ``STATUS[1]``. Section 18.1 relies on their arriving within one
+       hclk cycle of each other. The crossings check does not judge
+       reconvergence, and in the bench's runs both first stages see the
+       two levels fall before the same hclk edge, so the skew of one
+       cycle is never run. In the scratch sweep every row holds with
+       either synchroniser one cycle late; with the armed level two
+       cycles late ``STATUS[1]`` read 0 while the written value was not
+       in the core (52 trials), which two-stage synchronisers on one
+       clock do not allow.
+     - minor
+     - The synchroniser entry of ECO 2's sign-off configuration names the
+       reconvergence in its reason and points to section 18.1.
+     - The argument of section 18.1 and the scratch sweep of this
+       review. No bench run holds a synchroniser's first stage for one
+       edge: listed as a weakness of release 1.4.
+   * - R31
+     - ``flow/eco2_3_load.tcl`` builds ECO 2's database from DEF, which
+       holds no dont_touch and no FIRM status, and set them again on the
+       spares alone. The port buffers of ``scan_en`` and ``scan_mode``,
+       the clock muxes, the tree's join and trim cells and ``hclk_trim``
+       lost dont_touch, and the clock muxes, macros and pins lost FIRM. A
+       later ECO whose repairs run could resize a trim cell and move the
+       skew schedule.
+     - minor
+     - The edit lists every dont_touch instance and net and every FIRM or
+       LOCKED status of the grade's database (``1_attributes.txt``), and
+       the load sets them again (7,338 objects). The final DEF is the
+       same.
+     - The load's count in its log. No check compares the statuses with
+       the grade's database.
+   * - R32
+     - Section 18 said that ``status_ready``'s farthest cell is the armed
+       synchroniser (it is the AND3 of the read term, 26.2 um away; the
+       synchroniser lies about 8.6 um away), counted four nets that lose
+       a pin and two that both lose and gain one (three and three), called
+       the OA211 ``config_dirty``'s hold term (it gives the complement of
+       the whole next state), and gave two hold slacks as "above 22 ps"
+       (+76.5 ps and +62.7 ps).
+     - note
+     - The section gives these figures.
+     - ``1_spares_used.txt``, ``1_pin_changes.txt`` and
+       ``6_final_new_paths.rpt`` of the ECO 2 build.

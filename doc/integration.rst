@@ -883,3 +883,62 @@ row  y (um)       x of the group centres (um)
 A centre in parentheses gives its own y. Rows 0 to 4 have no group
 between x = 150 and 200 um, where the clover macros stand, and rows 5 to
 9 none east of 190 um, where the even macros stand.
+
+12 Release 1.4: ECO 2 on the grade
+==================================
+
+Release 1.4 is release 1.3 with two register changes made in metal on
+its routed layout (*Orsay-HXE port and register interface*, sections
+6.2, 6.5 and 9.1). Every cell, place, pin and port of release 1.3
+stays, so its LEF, pin shapes, scan chains and clock tree are release
+1.3's, and sections 2 to 11 hold for it. Its hand-off views are made and
+checked as in section 10 by ``make eco2-signoff``.
+
+12.1 Registers
+--------------
+
+The two registers that change are compared below at two lanes.
+
+============== ====== ================================ ==================================
+register       offset release 1.3                      release 1.4
+============== ====== ================================ ==================================
+``CAPABILITY`` 0x04   0x0140A002, revision 1           0x0240A002, revision 2
+``STATUS``     0x10   [1] shows a write or an AHB      [1] also reads 1 from the read in
+                      reset not yet acknowledged; a    which [0] shows a core reset until
+                      core reset alone keeps its value the core has acknowledged its fresh
+                                                       snapshot
+============== ====== ================================ ==================================
+
+After a core reset, software at revision 2 or later waits for
+``STATUS[1]`` = 0, which comes within the crossing time after the core
+ports open. At revision 0 or 1, ``STATUS[1]`` does not show the reset,
+and software waits for ``STATUS[0]`` = 0 and then for the crossing time
+(16 hclk cycles). A core reset shorter than about three hclk cycles can
+end before hclk samples it, and then shows in neither bit in any
+release.
+
+12.2 Spare cells left
+---------------------
+
+The change uses two spare cells, a NOR2x1 in group 8,6 and an AND2x2 in
+group 8,7 (centres at x = 164.8 um, y = 126.2 and 146.2 um), and no spare
+flop, so the scan chains and their lengths are release 1.3's (section
+4). Both cells now carry logic and are no longer spares. Their groups'
+tie cells still tie the groups' other 18 cells. The spares left are
+listed below by kind.
+
+============== ====== ============== ======
+kind           left   kind           left
+============== ====== ============== ======
+SDFHx1         82     AO32x1         82
+AND2x2         327    AO33x2         82
+AND3x1         82     OA21x2         82
+AND4x1         82     NAND2x1        82
+OR2x2          82     NOR2x1         81
+AO21x1         82     INVx1          164
+AO31x2         82     BUFx4f         82
+HB2xp67        82
+============== ====== ============== ======
+
+The change drew on V1, M2, V2 and M3 only, and its V1 vias reach M1 only
+inside the pins that they land on. M4 to M9 stand as in release 1.3.

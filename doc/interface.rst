@@ -474,9 +474,10 @@ in the next one. The two clear bits of ``COMMAND`` travel in the snapshot
 in the same way. The
 core domain sends the status bits 2 to 4 and the five counters back to hclk
 as snapshots as well. A read of ``BOUNDARY_SIGN`` returns the master copy,
-which is not proof that the core has it. ``STATUS[1]`` reading 0 is. After
-a core reset it reads 1 until the core has acknowledged the fresh snapshot
-that it takes before its ports open (section 9.1).
+which is not proof that the core has it. ``STATUS[1]`` reading 0 is, but
+for a core reset too short for hclk to see (section 9.1). After a core
+reset it reads 1 until the core has acknowledged the fresh snapshot that
+it takes before its ports open (section 9.1).
 
 6.4 Crossing time
 -----------------
@@ -790,10 +791,12 @@ phase of a configuration transfer is listed below.
    * - a write pending, not yet answered
      - reads 1 throughout. The written value travels in the fresh snapshot.
    * - a snapshot answered, its completion not yet seen
-     - reads 1 throughout if it carried a write. If it carried none, it
-       reads 0 until ``STATUS[0]`` shows the reset, then as in the first
-       row. A snapshot cut short by the reset is never taken as
-       acknowledged.
+     - If the reset cuts the snapshot short, reads 1 throughout when it
+       carried a write, and as in the first row when it carried none. If
+       the core takes the snapshot in before the reset acts (before edge
+       4 of the reset), the write is acknowledged, and it reads as in
+       the first row, so it can read 0 for a few reads before
+       ``STATUS[0]`` shows the reset.
    * - a write during the reset
      - reads 1 from the read right behind the write (section 6.1), and
        stays 1 until the fresh snapshot with that value is acknowledged
@@ -801,9 +804,12 @@ phase of a configuration transfer is listed below.
      - a read returns ``STATUS[1:0]`` = 3, because the synchroniser still
        shows the reset
 
-A core reset shorter than about three hclk cycles can end before the
+A core reset shorter than about one hclk cycle (5 ns) can end before the
 synchroniser on hclk samples it. It then shows in neither bit, as in every
-release, while the core takes its fresh snapshot within the crossing time.
+release, while the core takes its fresh snapshot within the crossing time
+and keeps its ports closed until then. A snapshot that such a reset cuts
+short is taken as acknowledged, so ``STATUS[1]`` can read 0 for up to
+three reads before the core holds a value written just before the reset.
 
 ``ni_core_reset`` and ``hop_core_reset`` rise at the edge after the ports
 close (edge 3 above) and fall at the edge at which the ports open again, so
@@ -844,7 +850,8 @@ arrives. The status bits 2 to 4 and the counters read 0 until the first
 status transfer after the reset, and then read the core's values again.
 ``STATUS[0]`` keeps showing the core's own state, so it reads 0 while the
 core runs, and ``STATUS[1]`` reads 1 until the core has acknowledged the
-fresh snapshot, within the crossing time.
+fresh snapshot and the first status transfer after the reset has
+arrived, within 20 hclk cycles of the release.
 
 9.3 Both resets
 ---------------
@@ -928,7 +935,8 @@ listed below.
      - a read of ``STATUS`` sampled at the first edge at which
        ``ahb_hresetn`` is high
      - Reads 0x2 while the core runs: bit 1 is 1 until the core has
-       acknowledged the fresh snapshot, and bits 0 and 2 to 4 read 0.
+       acknowledged the fresh snapshot and the first status transfer has
+       arrived (section 9.2), and bits 0 and 2 to 4 read 0.
    * - both
      - any of the above
      - As for each reset alone. The core ports become ready within the

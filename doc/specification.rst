@@ -2508,3 +2508,203 @@ and every own check passed but the views check, whose SS timing models
 overstate one hold arc by 5.10 ps (section 11.2 of the *Orsay-HXE
 integration notes*; open in ``signoff/pending``).
 
+
+18 ECO 2: STATUS[1] after a core reset
+======================================
+
+Release 1.4 changes two register functions of the grade as a metal-only
+ECO on release 1.3's routed layout. ``STATUS[1]`` reads 1 from the read
+in which ``STATUS[0]`` first shows a core reset until the core has
+acknowledged the fresh configuration snapshot that it takes after the
+reset, and ``CAPABILITY[31:24]`` reads 2 (*Orsay-HXE port and register
+interface*, sections 6.2, 6.5 and 9.1). Every cell, place and fill cell
+of release 1.3 stays, and only metal and via layers change. The RTL and
+bench changes are patches (``eco/eco2_rtl.patch``,
+``eco/eco2_bench.patch``) that the build applies to a copy of the grade's
+sources, and the layout change is a script on the grade's routed
+database, built in ``build/orsay_hxe_1g_eco2``.
+
+18.1 Logic
+----------
+
+Two hclk terms change and two read-data registers trade their next-state
+terms. The synchronised armed level of the status transfer,
+``status_armed_seen``, falls when the core domain is reset, and
+``STATUS[0]`` is its complement.
+
+============================ =========================================================
+register                     next state in release 1.4
+============================ =========================================================
+``u_cdc.config_dirty``       also set while ``status_armed_seen`` is low, so that the
+                             snapshot after a core reset counts as unsent
+``u_ahb.hrdata_q[1]``        ``STATUS[1]`` also reads 1 while ``status_armed_seen``
+                             is low, at the same reads as ``STATUS[0]``
+``u_ahb.hrdata_q[24]``       0 on every read, held otherwise (bit 25's old term)
+``u_ahb.hrdata_q[25]``       1 on a read of ``CAPABILITY``, held otherwise (bit 24's
+                             old term)
+============================ =========================================================
+
+``config_dirty`` stays set until a snapshot is answered after the core
+has left reset, and ``config_sent_dirty`` then holds ``STATUS[1]`` until
+that snapshot's completion, as for a write. Both request and armed
+levels fall at the same core edge of a reset and reach hclk through
+two-stage synchronisers, so they arrive within one hclk cycle of each
+other. A completion caused by the reset's fall of the request is seen at
+most one cycle before the armed level falls, and ``config_sent_dirty``
+clears one edge after the completion is seen, so ``STATUS[1]`` does not
+fall between the two. The outcome in each phase of a transfer is
+tabled in interface section 9.1.
+
+18.2 Comparison
+---------------
+
+``flow/eco2_compare.py`` finds the registers whose next state the patch
+alters, by comparing the patched RTL's synthesis (``make eco2-synth``,
+release 1.3's synthesis script and constraints) with the grade's final
+netlist. Registers are matched by instance name, and their outputs, the
+input ports and the SRAM outputs get the same random words in both
+netlists. The next state of every register, every output port and every
+SRAM input is compared over 256 patterns with every port free, with an
+AHB read of each of the ten registers, and with an AHB write, because
+free ports seldom make a bus transfer. The comparison of run 34 finds the
+four registers of section 18.1 and no port, and the edit stops unless its
+table is written for exactly the registers found. Random patterns can
+miss a difference; the sign-off's equivalence check of the final netlist
+against the patched RTL is the proof.
+
+18.3 Gates and spares
+---------------------
+
+The change needs two gates, and each is taken from the nearest unused
+spare of its kind by a query of the database: a spare is unused while
+every input sits on its group's tie and its output is open, and the
+distance is taken from the centre of the cells whose pins it joins. The
+revision needs no gate: the two read-data bits keep their flops and
+cells, and trade the cells' outputs and their feedback inputs.
+
+============== ======= ============== ======= ========= ==========================================
+gate           kind    spare          group   distance  function
+============== ======= ============== ======= ========= ==========================================
+status_ready   NOR2x1  spare_8_6_14   8,6     18.7 um   ``status_configured & status_armed_seen``
+                                                        from the two flops' QN, into the AND3 of
+                                                        ``STATUS[1]``'s read term in place of
+                                                        ``status_configured``
+dirty_hold     AND2x2  spare_8_7_1    8,7     13.6 um   the complement of ``config_dirty``'s
+                                                        next state (the OA211) and
+                                                        ``status_armed_seen``, into the inverter
+                                                        that drives its D pin
+============== ======= ============== ======= ========= ==========================================
+
+The distances are Manhattan, from the spare's centre to the centre of
+the logic that it joins. The farthest cell that a spare joins lies
+26.2 um away (``status_ready`` to the AND3 of the read term). Both spares
+are LVT and drive hclk paths of 5 ns, so neither needs a larger drive.
+Seven cells of the grade are reused by name, and the edit checks each
+one's kind and the pins that it joins before it moves a pin
+(``flow/settings/eco2.tcl``). No spare flop is used, so no chain changes
+and no register has a new name.
+
+18.4 Nets and layers
+--------------------
+
+The change moves 12 pins: four spare inputs off their ties, two spare
+outputs onto new nets, and six pins of the grade's cells. A pin that
+leaves a net drops only the cut onto it (V1 onto an M1 pin, V2 onto a
+flop's M2 D pin), with the wiring that then leads nowhere. A pin that
+joins a net is routed to the nearest pin that stays on that net, through
+a tap net of its own. The routing runs in a scratch session read from
+the edited DEF, in which every other net keeps its wiring as special
+wires that the router may not move (``flow/eco2_2_route.tcl``), and
+``flow/eco2_splice.py`` writes the new wiring into the edited layout.
+
+Every wire that a leaving pin leaves behind lies on M2 and M3, and the
+new wires are held to M2 and M3, so the change draws on four masks: V1,
+M2, V2 and M3. A V1 via carries an M1 enclosure of 18 by 22 nm, which
+lies inside the M1 shape of the pin that the via lands on, so the M1
+drawn with the cells, and the mask made from it, stays release 1.3's.
+``make eco2-check-m1`` shows this on every build. The ``[frozen]`` table
+holds M1, V3 to V9 and M4 to M9 unchanged, and keeps the ports, pins, pin
+order, outline, placement and base layers. Its M1 item counts each via
+that lands on a pin as an M1 change, and a spare's output has no via in
+release 1.3, so no change through the spares can pass it; the item is
+excepted for the 15 nets of the change, with that reason, and held for
+every other net. Wiring of more than three layers was avoided
+by the choice of logic: each pin move lands on a net whose old wiring
+near it is on M2 and M3, and no pin joins or leaves one of the AHB decode
+nets, which run up to M7. A first choice set ``config_dirty`` by an OR2
+behind the inverter that feeds its D pin, which left a dead M4 jog on
+the inverter's net and a wire under the M3 minimum area; the AND2 ahead
+of the inverter leaves that net alone.
+
+The estimate counts the nets whose pins change, before routing: the two
+new nets, the two tie nets, and 11 nets of the grade (five that gain a
+pin, three that lose one, three that do both), 15 in all. The ECO's goals are
+at most twice that, and no cell added, removed, moved or resized.
+
+========================== ========== ======================
+figure                     estimate   goal (sign-off)
+========================== ========== ======================
+nets rerouted              15         at most 30
+cells added                0          0
+cells removed              0          0
+cells moved                0          0
+cells resized              0          0
+========================== ========== ======================
+
+18.5 New paths
+--------------
+
+Every new path is an hclk path, with the 5 ns period, and the slack
+below comes from the ECO's final step at SS (setup) and FF (hold), on
+extracted wires (run 34). Shift mode gives the same hold figures, and
++7,377 ps of setup at the 10 ns scan clock.
+
+=============================================== ============ ==========
+endpoint                                        setup at SS  hold at FF
+=============================================== ============ ==========
+``u_ahb.hrdata_q[24]`` D                        +1787.4 ps   +76.5 ps
+``u_ahb.hrdata_q[25]`` D                        +1806.4 ps   +43.8 ps
+``u_cdc.config_dirty`` D                        +2033.9 ps   +62.7 ps
+``u_ahb.hrdata_q[1]`` D                         > +4361 ps   +102.3 ps
+``u_cdc.u_status_ack_sync.stage2_q`` SI (scan)  --           +22.1 ps
+=============================================== ============ ==========
+
+The setup slack of ``hrdata_q[1]`` is not among the 40 worst of the
+report, whose last is +4361.1 ps. The worst hold slack of any path
+through a touched net is +22.1 ps, on the scan link from the armed
+synchroniser, whose wire the tap to ``status_ready`` lengthens. No hold or slew repair was needed, so no
+spare HB2 or buffer is used.
+
+18.6 Spares left
+----------------
+
+After ECO 2 the layout holds 80 groups with every spare unused and two
+groups with one spare used each. The table gives the spares left by
+kind against ECO 1's size, the largest change made so far. Each kind
+holds more than ECO 1 needed, and ECO 1's 16 AND2 gates on one counter
+would take the four AND2 cells of four groups near it.
+
+============== ====== ===================
+kind           left   ECO 1 used
+============== ====== ===================
+SDFHx1         82     3
+AND2x2         327    16
+AND3x1         82     1
+AND4x1         82     1
+OR2x2          82     1
+AO21x1         82     0
+AO31x2         82     1
+AO32x1         82     1
+AO33x2         82     1
+OA21x2         82     0
+NAND2x1        82     0
+NOR2x1         81     0
+INVx1          164    2
+BUFx4f         82     1
+HB2xp67        82     1
+============== ====== ===================
+
+The floorplan check tells the used spares, listed by the edit in
+``1_spares_used.txt``, from the untouched ones: a used spare must have
+every input off its tie and its output joined, an unlisted one must be
+untouched, and the check prints the spares left by kind.
