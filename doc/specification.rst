@@ -2654,9 +2654,11 @@ cells resized              0          0
 18.5 New paths
 --------------
 
-Every new path is an hclk path, with the 5 ns period, and the slack
-below comes from the ECO's final step at SS (setup) and FF (hold), on
-extracted wires (run 34). Shift mode gives the same hold figures, and
+Every new path is an hclk path, with the 5 ns period. The slack below is
+that of the worst path through a touched net into each endpoint, from
+the ECO's final step at SS (setup) and FF (hold), on extracted wires
+(run 34); the run's record compares each endpoint's worst path before
+and after. Shift mode gives the same hold figures, and
 +7,377 ps of setup at the 10 ns scan clock.
 
 =============================================== ============ ==========

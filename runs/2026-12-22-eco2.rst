@@ -84,7 +84,25 @@ unchanged, and V3 to V9 and M4 to M9 as in release 1.3.
 
 The new paths are hclk paths with at least +1787.4 ps of setup at SS and
 +22.1 ps of hold at FF, the scan link from the armed synchroniser, which
-the tap to the NOR2 lengthens. Some lines of the reports:
+the tap to the NOR2 lengthens. The endpoints of the change are compared
+below, each with its worst path at SS (setup) and FF (hold) on the
+grade's final layout and on ECO 2's, timed by the flow on extracted wires
+in one session each.
+
+================================================ ==================== ====================
+endpoint                                         run 31, setup, hold  run 34, setup, hold
+================================================ ==================== ====================
+``u_ahb.hrdata_q[24]`` D                         +1841.8, +31.0 ps    +1787.4, +76.5 ps
+``u_ahb.hrdata_q[25]`` D                         +1802.0, +55.3 ps    +1806.4, +43.8 ps
+``u_ahb.hrdata_q[1]`` D                          +1838.2, +27.5 ps    +1838.2, +27.5 ps
+``u_cdc.config_dirty`` D                         +2084.9, +43.0 ps    +2033.9, +62.7 ps
+``u_cdc.u_status_ack_sync.stage2_q`` SI          +4753.5, +17.9 ps    +4739.0, +22.1 ps
+``u_cdc.status_err_duplicate[15]`` SI            +4761.6, +15.3 ps    +4719.7, +29.1 ps
+================================================ ==================== ====================
+
+The worst path into ``hrdata_q[1]`` does not pass the change. The two
+scan links are those of the two flops whose QN now also feeds the NOR2.
+Some lines of the reports:
 
 .. code-block:: text
 
