@@ -145,3 +145,7 @@ share).
   grade's list (R31).
 - The comparison of section 18.2 rests on random patterns; the proof is
   the sign-off's equivalence check.
+- DRC ran on the command's sampled windows (92 of 460); which windows
+  were drawn was not read, so whether the change's area was among them
+  is not known. The router's own rule check of the whole final layout
+  (``detailed_route -check_only``) found no violation.
