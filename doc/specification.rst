@@ -2710,3 +2710,22 @@ The floorplan check tells the used spares, listed by the edit in
 ``1_spares_used.txt``, from the untouched ones: a used spare must have
 every input off its tie and its output joined, an unlisted one must be
 untouched, and the check prints the spares left by kind.
+
+18.7 Build and checks
+---------------------
+
+``make eco2`` builds ECO 2 in ``build/orsay_hxe_1g_eco2`` from the grade's
+final layout: the patched RTL's synthesis (``make eco2-synth``), the
+comparison (``make eco2-compare``), the edit (``flow/eco2_1_edit.tcl``),
+the routing with every other wire held (``flow/eco2_2_route.tcl``), the
+splice (``flow/eco2_splice.py``), the database read back from the spliced
+DEF with the grade's dont_touch flags and FIRM or LOCKED status set again
+(``flow/eco2_3_load.tcl``), and the router's rule check, the timing of the
+new paths and the final views (``flow/eco2_4_final.tcl``). Each step saves
+its output, and a step is redone when its inputs' content changes. ``make
+eco2-checks`` runs the own checks on ECO 2's database and sources, and
+``make signoff`` builds and signs off release 1.1, ECO 1, the grade and
+ECO 2 in turn. The sign-off configuration's faults plant a used spare
+missing from the edit's list, a register missing from the comparison, a
+V1 via moved off its pin, ``STATUS[1]`` that ignores the core reset again
+(at a release) and a misjoined clover SRAM clock (at a release).
