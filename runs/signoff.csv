@@ -35,6 +35,24 @@ orsay_hxe_1g,setup_slack_ns,0.030765
 orsay_hxe_1g,synth_cells,50970
 orsay_hxe_1g,timed_endpoints,65655
 orsay_hxe_1g,wire_length_um,531649
+orsay_hxe_1g_eco2,bench_clover_lanes,2
+orsay_hxe_1g_eco2,bench_clover_site_cycles,36
+orsay_hxe_1g_eco2,bench_cycles,3426
+orsay_hxe_1g_eco2,bench_egress_latency_cycles,6
+orsay_hxe_1g_eco2,cell_area_um2,10083.4
+orsay_hxe_1g_eco2,clover_mac_cycles,72
+orsay_hxe_1g_eco2,core_area_um2,36085.2
+orsay_hxe_1g_eco2,die_area_um2,44181.4
+orsay_hxe_1g_eco2,excepted_endpoints,204
+orsay_hxe_1g_eco2,exceptions,15
+orsay_hxe_1g_eco2,hold_slack_ns,0.003589
+orsay_hxe_1g_eco2,max_delays_ns,1
+orsay_hxe_1g_eco2,period_ns,1
+orsay_hxe_1g_eco2,power_mw,87.0455
+orsay_hxe_1g_eco2,setup_slack_ns,0.030765
+orsay_hxe_1g_eco2,synth_cells,51147
+orsay_hxe_1g_eco2,timed_endpoints,65655
+orsay_hxe_1g_eco2,wire_length_um,531825
 orsay_hxe_eco1,bench_clover_lanes,2
 orsay_hxe_eco1,bench_clover_site_cycles,36
 orsay_hxe_eco1,bench_cycles,3386
