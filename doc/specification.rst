@@ -2729,3 +2729,19 @@ ECO 2 in turn. The sign-off configuration's faults plant a used spare
 missing from the edit's list, a register missing from the comparison, a
 V1 via moved off its pin, ``STATUS[1]`` that ignores the core reset again
 (at a release) and a misjoined clover SRAM clock (at a release).
+
+18.8 Result
+-----------
+
+Run 34 built ECO 2 as released, and runs 35 and 36 rebuilt it from a
+clean checkout with the same final DEF (*Run 34: ECO 2 on the grade's
+routed layout*; *Release 1.4: runs 35 and 36*). It added, removed, moved
+and resized no cell, rerouted 15 nets against the estimate of 15, and
+drew on V1, M2, V2 and M3, with every other layer as in release 1.3 but
+the M1 enclosures of the new vias, each inside its pin. Every figure of
+release 1.3 holds on its database: setup +30.8 ps at SS, hold +3.9 ps in
+func and +3.6 ps in shift at FF (+3.7 ps in release 1.3, at an input far
+from the change), the same insertion, skew, offsets, hold cells, SLVT
+share, die, drop, power, latency and throughput. The sign-off's release
+run passed with 31 checks, and every own check passed but the views
+check, which keeps the grade's one item (``signoff/pending``).
