@@ -892,7 +892,9 @@ its routed layout (*Orsay-HXE port and register interface*, sections
 6.2, 6.5 and 9.1). Every cell, place, pin and port of release 1.3
 stays, so its LEF, pin shapes, scan chains and clock tree are release
 1.3's, and sections 2 to 11 hold for it. Its hand-off views are made and
-checked as in section 10 by ``make eco2-signoff``.
+checked as in section 10 by ``make eco2-signoff``; their SS timing models
+keep the grade's overstated hold arc at ``hop_sum_valid`` (section 11.2),
+since no path into that port changes.
 
 12.1 Registers
 --------------

@@ -776,8 +776,8 @@ rises otherwise. ``ni_halo_credit`` is not pulsed when the reset ends.
 reset, and it then stays 1 until the core has acknowledged a configuration
 snapshot that it asked for after the reset. That snapshot holds every value
 written before or during the reset. ``STATUS[1]`` falls within the crossing
-time after the ports open (the core readies rise), and never before them. The outcome for each
-phase of a configuration transfer is listed below.
+time after the ports open (the core readies rise), and never before them.
+The outcome for each phase of a configuration transfer is listed below.
 
 .. list-table::
    :header-rows: 1
