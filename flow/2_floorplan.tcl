@@ -42,6 +42,12 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 puts [format "Floorplan: cells %.1f um2 in this netlist, %.1f um2 frozen (%+.1f%%)" \
   $cell_area $CORE_FROZEN_CELL_AREA [expr {100.0 * ($cell_area - $CORE_FROZEN_CELL_AREA) / $CORE_FROZEN_CELL_AREA}]]
 set cell_area $CORE_FROZEN_CELL_AREA
+
+# A derivative that takes another level's place keeps its outline, so it
+# is sized with that level's macro area
+if {[info exists CORE_FROZEN_MACRO_AREA]} {
+  set macro_area $CORE_FROZEN_MACRO_AREA
+}
 set core_area   [expr {($cell_area + $macro_area) * 100.0 / $CORE_UTILIZATION}]
 set core_height [expr {sqrt($core_area * $CORE_ASPECT_RATIO)}]
 set core_width  [expr {$core_height / $CORE_ASPECT_RATIO}]

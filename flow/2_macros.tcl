@@ -48,10 +48,6 @@ proc channel_width {pins} {
   expr {ceil($width / $::site_width) * $::site_width}
 }
 
-set halo_channel   [channel_width [expr {[macro_pins u_halo0] + [macro_pins u_halo1]}]]
-set clover_channel [channel_width [expr {[macro_pins u_clover1] + [macro_pins u_clover2]}]]
-
-puts [format "Floorplan: halo channel %.3f um, clover channel %.3f um" $halo_channel $clover_channel]
 
 # ======================================================================
 # Placement
@@ -82,46 +78,92 @@ proc place_at {name x y orientation} {
     -location [list $x $y] -orientation $orientation -exact
 }
 
-lassign [macro_size u_odd0]    spinor_width spinor_height
-lassign [macro_size u_halo0]   halo_width   halo_height
-lassign [macro_size u_clover0] clover_width clover_height
+# A design whose settings give a table of macro places (MACRO_PLACES:
+# wrapper instance, x and y of the lower left corner from the core's
+# origin in um, orientation) is placed from it; otherwise the release's
+# arrangement below is built from the macros' sizes.
+if {[info exists MACRO_PLACES]} {
+  foreach {name x y orientation} $MACRO_PLACES {
+    if {![dict exists $macro_insts $name]} {
+      error "Floorplan: no macro wrapper $name"
+    }
+    place_at $name $x $y $orientation
+  }
+  if {[llength $MACRO_PLACES] / 4 != [dict size $macro_insts]} {
+    error "Floorplan: [expr {[llength $MACRO_PLACES] / 4}] macro places for [dict size $macro_insts] macros"
+  }
+} else {
+  set halo_channel   [channel_width [expr {[macro_pins u_halo0] + [macro_pins u_halo1]}]]
+  set clover_channel [channel_width [expr {[macro_pins u_clover1] + [macro_pins u_clover2]}]]
 
-set stack_gap $MACRO_STACK_GAP
-set west_height [expr {2 * $spinor_height + 2 * $halo_height + 2 * $stack_gap}]
-set east_height [expr {2 * $spinor_height + $clover_height + $stack_gap}]
-if {$west_height > $core_height || $east_height > $core_height} {
-  error "Floorplan: macro columns of [format %.1f $west_height] and [format %.1f $east_height] um exceed the core height"
+  puts [format "Floorplan: halo channel %.3f um, clover channel %.3f um" $halo_channel $clover_channel]
+
+  lassign [macro_size u_odd0]    spinor_width spinor_height
+  lassign [macro_size u_halo0]   halo_width   halo_height
+  lassign [macro_size u_clover0] clover_width clover_height
+
+  set stack_gap $MACRO_STACK_GAP
+  set west_height [expr {2 * $spinor_height + 2 * $halo_height + 2 * $stack_gap}]
+  set east_height [expr {2 * $spinor_height + $clover_height + $stack_gap}]
+  if {$west_height > $core_height || $east_height > $core_height} {
+    error "Floorplan: macro columns of [format %.1f $west_height] and [format %.1f $east_height] um exceed the core height"
+  }
+
+  # Odd spinor bank, west edge, pins east to the merge and the lanes
+  place_at u_odd1 0 0                 MY
+  place_at u_odd0 0 [expr {$spinor_height + $stack_gap}] MY
+
+  # Halo bank by the ingress, two mirrored pairs around their channels
+  set halo_top [expr {$core_height - $halo_height}]
+  set halo_right [expr {$halo_width + $halo_channel}]
+  place_at u_halo0 0           $halo_top                           MY
+  place_at u_halo1 $halo_right $halo_top                           R0
+  set halo_low [expr {$halo_top - $halo_height - $stack_gap}]
+  place_at u_halo2 0           $halo_low                           MY
+  place_at u_halo3 $halo_right $halo_low                           R0
+
+  # Even spinor bank, east edge, pins west to the gather
+  set even_left [site_floor [expr {$core_width - $spinor_width}]]
+  place_at u_even0 $even_left [expr {$core_height - $spinor_height}]     R0
+  place_at u_even1 $even_left [expr {$core_height - 2 * $spinor_height - $stack_gap}] R0
+
+  # Clover bank on the south edge, u_clover0 facing the lanes, u_clover1 and
+  # u_clover2 facing each other across their channel
+  set clover2_left [site_floor [expr {$core_width - $clover_width}]]
+  set clover1_left [site_floor [expr {$clover2_left - $clover_channel - $clover_width}]]
+  set clover0_left [site_floor [expr {$clover1_left - $stack_gap - $clover_width}]]
+  place_at u_clover2 $clover2_left 0 R0
+  place_at u_clover1 $clover1_left 0 MY
+  place_at u_clover0 $clover0_left 0 R0
+
 }
-
-# Odd spinor bank, west edge, pins east to the merge and the lanes
-place_at u_odd1 0 0                 MY
-place_at u_odd0 0 [expr {$spinor_height + $stack_gap}] MY
-
-# Halo bank by the ingress, two mirrored pairs around their channels
-set halo_top [expr {$core_height - $halo_height}]
-set halo_right [expr {$halo_width + $halo_channel}]
-place_at u_halo0 0           $halo_top                           MY
-place_at u_halo1 $halo_right $halo_top                           R0
-set halo_low [expr {$halo_top - $halo_height - $stack_gap}]
-place_at u_halo2 0           $halo_low                           MY
-place_at u_halo3 $halo_right $halo_low                           R0
-
-# Even spinor bank, east edge, pins west to the gather
-set even_left [site_floor [expr {$core_width - $spinor_width}]]
-place_at u_even0 $even_left [expr {$core_height - $spinor_height}]     R0
-place_at u_even1 $even_left [expr {$core_height - 2 * $spinor_height - $stack_gap}] R0
-
-# Clover bank on the south edge, u_clover0 facing the lanes, u_clover1 and
-# u_clover2 facing each other across their channel
-set clover2_left [site_floor [expr {$core_width - $clover_width}]]
-set clover1_left [site_floor [expr {$clover2_left - $clover_channel - $clover_width}]]
-set clover0_left [site_floor [expr {$clover1_left - $stack_gap - $clover_width}]]
-place_at u_clover2 $clover2_left 0 R0
-place_at u_clover1 $clover1_left 0 MY
-place_at u_clover0 $clover0_left 0 R0
 
 foreach inst [dict values $macro_insts] {
   $inst setPlacementStatus FIRM
+}
+
+# ======================================================================
+# Pin channels
+# ======================================================================
+
+# A macro whose pins face open logic, not another macro, keeps a channel
+# free of cells along its pin edge, as wide as channel_width gives for its
+# pins, so that its pin nets fan out to the logic (MACRO_PIN_CHANNELS:
+# wrapper instances). The rows under it are cut with the taps.
+if {[info exists MACRO_PIN_CHANNELS]} {
+  foreach name $MACRO_PIN_CHANNELS {
+    set inst  [dict get $macro_insts $name]
+    set box   [$inst getBBox]
+    set depth [expr {round([channel_width [macro_pins $name]] * $dbu)}]
+    if {[$inst getOrient] eq "MY"} {
+      set strip [list [$box xMax] [$box yMin] [expr {[$box xMax] + $depth}] [$box yMax]]
+    } else {
+      set strip [list [expr {[$box xMin] - $depth}] [$box yMin] [$box xMin] [$box yMax]]
+    }
+    odb::dbBlockage_create $block {*}$strip
+    puts [format "Floorplan: %s pin channel %.3f um wide for %d pins" \
+      $name [expr {$depth / double($dbu)}] [macro_pins $name]]
+  }
 }
 
 # ======================================================================

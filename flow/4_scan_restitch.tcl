@@ -37,7 +37,7 @@ proc restitch_stops {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend stops [list flop $inst]
-      } elseif {[regexp {^(BUF|INV)} $master]} {
+      } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
         dict set ::restitch_buffers [$inst getName] 1
         set output [$inst findITerm Y]
         if {[$output getNet] ne "NULL"} {

@@ -281,7 +281,7 @@ proc next_stops {net} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDFH* $master] && $pin eq "SI"} {
         lappend stops [list flop $inst]
-      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
         set output [$inst findITerm Y]
         if {[$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
