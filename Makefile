@@ -27,11 +27,13 @@ export RESULTS_DIR = $(BUILD_DIR)
 
 # A speed grade names the folder of its own settings, which the layout
 # scripts read after the release's (flow/settings/*.tcl), and the core
-# clock period of its bench runs. The release leaves the first unset.
+# clock period of its bench runs. The release leaves the first unset. A
+# derivative's folder reads the grade's files itself, which it names in
+# SETTINGS_BASE_FILES so that they count among the stages' inputs.
 BENCH_PERIOD_NS ?= 1.142
 ifdef GRADE_SETTINGS
 export GRADE_SETTINGS
-GRADE_SETTINGS_FILES = $(sort $(wildcard $(GRADE_SETTINGS)/*.tcl))
+GRADE_SETTINGS_FILES = $(sort $(wildcard $(GRADE_SETTINGS)/*.tcl)) $(SETTINGS_BASE_FILES)
 GRADE_PLATFORM       = $(wildcard $(GRADE_SETTINGS)/platform.tcl)
 endif
 
@@ -139,13 +141,14 @@ $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.def
 
 # The kit ships no layout of the fake SRAMs, so they stay empty cells.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_MACRO_LEFS ?= $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 GDS_MERGE = $(GDS_PYTHON) flow/merge_gds.py \
   --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
   --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
         $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
         $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-        $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-        $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+        $(GDS_MACRO_LEFS) \
   --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
   --empty 'fakeram*'
 
@@ -255,8 +258,8 @@ hold-report: $(BUILD_DIR)/6_final.def
 # account, scan shift through the final netlist), the sign-off command,
 # then the hand-off views with their check and the as-built figures for
 # integration, which read the sign-off's workload activity; then the same
-# for ECO 1, the grade and ECO 2. Every step runs, and the target fails
-# at the end if any of them failed.
+# for ECO 1, the grade, ECO 2 and the one-macro halo derivative. Every
+# step runs, and the target fails at the end if any of them failed.
 signoff: $(BUILD_DIR)/6_final.gds
 	@failed=""; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
@@ -274,6 +277,7 @@ signoff: $(BUILD_DIR)/6_final.gds
 	$(MAKE) eco-signoff || failed="$$failed eco-signoff"; \
 	$(MAKE) grade-signoff || failed="$$failed grade-signoff"; \
 	$(MAKE) eco2-signoff || failed="$$failed eco2-signoff"; \
+	$(MAKE) halo256-signoff || failed="$$failed halo256-signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
@@ -429,10 +433,13 @@ ECO_SOURCE_INPUTS = $(ECO_PATCHES) eco/bench_runs.txt eco/design_copy.py design.
 
 GRADE_NAME     = $(DESIGN)_1g
 GRADE_DIR      = build/$(GRADE_NAME)
+HALO_NAME      = $(GRADE_NAME)_halo256
+HALO_DIR       = build/$(HALO_NAME)
 
-# The sub-makes that check the ECO's layout or build the grade take their
-# own folder as their build folder, and get none of the rules below.
-ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR) $(ECO2_DIR)),)
+# The sub-makes that check the ECO's layout or build the grade or the
+# derivative take their own folder as their build folder, and get none of
+# the rules below.
+ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR) $(ECO2_DIR) $(HALO_DIR)),)
 
 $(ECO_STAMP_DIR):
 	@mkdir -p $@
@@ -595,7 +602,7 @@ GRADE_MAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) DESIGN_JSON=$(GRADE_DIR)/design.json
                VIEWS_REFERENCE_LEF=$(ECO_DIR)/views/$(DESIGN).lef LIMITS_FILE=signoff/$(GRADE_NAME).limits.toml \
                ROUTED_PICTURE=runs/layout_1g.png
 
-ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR) $(ECO2_DIR)),)
+ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR) $(ECO2_DIR) $(HALO_DIR)),)
 
 $(GRADE_STAMP_DIR):
 	@mkdir -p $@
@@ -692,7 +699,7 @@ ECO2_RUNS      = eco/eco2_bench_runs.txt
 ECO2_CONFIG    = signoff/$(ECO2_NAME).toml
 ECO2_RTL_FILES = $(addprefix $(ECO2_SOURCE)/,$(RTL_FILES))
 
-ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR) $(ECO2_DIR)),)
+ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR) $(ECO2_DIR) $(HALO_DIR)),)
 
 $(ECO2_STAMP_DIR):
 	@mkdir -p $@
@@ -801,7 +808,7 @@ ECO2_MAKE = $(GRADE_MAKE) BUILD_DIR=$(ECO2_DIR) DESIGN_JSON=$(ECO2_DIR)/design.j
               SIGNOFF_CONFIG=$(ECO2_CONFIG) SOURCES_FILE=signoff/$(GRADE_NAME).sources.toml \
               -o $(ECO2_DIR)/6_final.def -o $(ECO2_DIR)/6_final.odb -o $(ECO2_DIR)/6_final.v -o $(ECO2_DIR)/6_final.gds
 
-ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR) $(ECO2_DIR)),)
+ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR) $(ECO2_DIR) $(HALO_DIR)),)
 
 .PHONY: eco2-check-compare eco2-check-final eco2-check-m1 eco2-fourstate eco2-scan-shift eco2-clock-report eco2-fault-clocks \
         eco2-checks eco2-signoff eco2-picture
@@ -871,6 +878,108 @@ eco2-signoff: $(ECO2_DIR)/6_final.gds $(ECO2_DIR)/1_synth.v
 endif
 
 # ======================================================================
+# Release 1.5: the one-macro halo derivative of the grade
+# ======================================================================
+
+# Release 1.4's function with the halo buffer in one 256x256 macro, in
+# the grade's outline, pins and pin order (specification section 19).
+# Its sources are ECO 2's patched copy with the derivative's patch
+# (halo256/rtl.patch), which puts one wrapper of the 256x256 macro in
+# place of the four 256x64 wrappers. Its constraints are
+# constraints/orsay_hxe_1g_halo256_*.sdc and its settings
+# flow/settings/1g_halo256/, which read the grade's first; the layout is
+# built by the release's scripts, as the grade's is.
+HALO_SOURCE      = $(HALO_DIR)/src
+HALO_STAMP_DIR   = $(HALO_DIR)/stamps
+HALO_PATCHES     = halo256/rtl.patch
+HALO_CONFIG      = signoff/$(HALO_NAME).toml
+HALO_SETTINGS_DIR = flow/settings/1g_halo256
+HALO_RTL_FILES   = $(addprefix $(HALO_SOURCE)/,$(subst rtl/hxe_sram_256x64.sv,rtl/hxe_sram_256x256.sv,$(RTL_FILES)))
+HALO_SDC         = constraints/$(HALO_NAME)_func.sdc
+HALO_SHIFT_SDC   = constraints/$(HALO_NAME)_shift.sdc
+HALO_MODELS      = tb/models/fakeram7_64x256.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_256x256.sv \
+                   tb/cells/ICGx1_ASAP7_75t_L.sv
+HALO_MACRO_LEFS  = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                   $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+
+# The base targets, run with the derivative's folder, sources,
+# constraints, settings and sign-off configuration
+HALO_MAKE = $(MAKE) BUILD_DIR=$(HALO_DIR) DESIGN_JSON=$(HALO_DIR)/design.json \
+              RTL_FILES="$(HALO_RTL_FILES)" SDC_FILE=$(HALO_SDC) SHIFT_SDC_FILE=$(HALO_SHIFT_SDC) \
+              GRADE_SETTINGS=$(HALO_SETTINGS_DIR) SETTINGS_BASE_FILES="$(sort $(wildcard $(GRADE_SETTINGS_DIR)/*.tcl))" \
+              SIGNOFF_CONFIG=$(HALO_CONFIG) SOURCES_FILE=signoff/$(HALO_NAME).sources.toml \
+              BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) LOCAL_MODELS="$(HALO_MODELS)" GDS_MACRO_LEFS="$(HALO_MACRO_LEFS)" \
+              VIEWS_REFERENCE_LEF=$(ECO_DIR)/views/$(DESIGN).lef LIMITS_FILE=signoff/$(HALO_NAME).limits.toml \
+              ROUTED_PICTURE=runs/layout_1g_halo256.png
+
+ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR) $(ECO2_DIR) $(HALO_DIR)),)
+
+$(HALO_STAMP_DIR):
+	@mkdir -p $@
+
+HALO_SOURCE_INPUTS = halo256/design_halo256.py $(HALO_PATCHES) $(ECO2_SOURCE_INPUTS)
+
+$(HALO_STAMP_DIR)/sources.sum: FORCE $(ECO2_DIR)/design.json | $(HALO_STAMP_DIR)
+	@sha256sum $(HALO_SOURCE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: halo256-sources halo256-checks halo256-signoff
+
+halo256-sources: $(HALO_DIR)/design.json
+
+$(HALO_DIR)/design.json: $(HALO_STAMP_DIR)/sources.sum
+	@rm -rf $(HALO_SOURCE)
+	@mkdir -p $(HALO_SOURCE)
+	@cp -r $(ECO2_SOURCE)/rtl $(ECO2_SOURCE)/tb $(HALO_SOURCE)/
+	@for patch in $(HALO_PATCHES); do \
+	  patch -s -p1 -d $(HALO_SOURCE) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 halo256/design_halo256.py --design $(ECO2_DIR)/design.json --release-source $(ECO2_SOURCE) \
+	  --source $(HALO_SOURCE) --replace-file rtl/hxe_sram_256x64.sv rtl/hxe_sram_256x256.sv \
+	  --replace-macro fakeram_256x64 fakeram7_256x256 --sdc $(HALO_SDC) --output $@
+
+# Any base target of the derivative: make halo256-place, halo256-early,
+# halo256-equivalence, halo256-gds, halo256-check-floorplan and so on
+halo256-%: $(HALO_DIR)/design.json
+	$(HALO_MAKE) $*
+
+# The own checks of the derivative's layout: floorplan targets on the
+# placed and the final layout with the check's self-test, feed points,
+# clock report, hold account, scan shift through every chain of the final
+# netlist, and each bench run in the four-state simulator at the grade's
+# period. Its pins are the grade's, which the sign-off's frozen check
+# compares with the grade's final layout.
+halo256-checks: $(HALO_DIR)/design.json
+	@failed=""; \
+	$(HALO_MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	$(HALO_MAKE) check-floorplan-selftest || failed="$$failed check-floorplan-selftest"; \
+	$(HALO_MAKE) check-final || failed="$$failed check-final"; \
+	$(HALO_MAKE) check-sources || failed="$$failed check-sources"; \
+	$(HALO_MAKE) clock-report || failed="$$failed clock-report"; \
+	$(HALO_MAKE) hold-report || failed="$$failed hold-report"; \
+	$(HALO_MAKE) scan-shift SCAN_NETLIST=$(HALO_DIR)/6_final.v SCAN_SHIFT_DIR=$(HALO_DIR)/scan_shift_final \
+	  || failed="$$failed scan-shift"; \
+	$(HALO_MAKE) fourstate || failed="$$failed fourstate"; \
+	if [ -n "$$failed" ]; then echo "make halo256-checks: failed:$$failed"; exit 1; fi
+
+# The derivative's layout, its own checks and sign-off, then its hand-off
+# views with their check (the LEF's outline and pins against release
+# 1.2's, which the grade's are) and the as-built figures for integration
+halo256-signoff: $(HALO_DIR)/design.json
+	$(HALO_MAKE) gds
+	@failed=""; \
+	$(MAKE) halo256-checks || failed="$$failed halo256-checks"; \
+	$(SIGNOFF) run $(HALO_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed halo256-signoff"; \
+	$(HALO_MAKE) views || failed="$$failed halo256-views"; \
+	$(HALO_MAKE) check-views || failed="$$failed halo256-check-views"; \
+	$(HALO_MAKE) check-views-selftest || failed="$$failed halo256-check-views-selftest"; \
+	$(HALO_MAKE) integration-report POWER_ACTIVITY=build/signoff/$(HALO_NAME)/activity/activity.tcl \
+	  || failed="$$failed halo256-integration-report"; \
+	if [ -n "$$failed" ]; then echo "make halo256-signoff: failed:$$failed"; exit 1; fi
+
+endif
+
+# ======================================================================
 # Continuous integration
 # ======================================================================
 
@@ -894,6 +1003,13 @@ ci:
 	$(MAKE) grade-equivalence
 	$(MAKE) eco2-sources
 	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench
+	$(MAKE) halo256-sources
+	$(SIGNOFF) run $(HALO_CONFIG) --only lock,design,bench
+	$(MAKE) halo256-place
+	$(MAKE) halo256-check-floorplan
+	$(MAKE) halo256-check-floorplan-selftest
+	$(MAKE) halo256-early
+	$(MAKE) halo256-equivalence
 
 clean:
 	rm -rf $(BUILD_DIR)
