@@ -573,3 +573,134 @@ state in section 5, and the faults below were found.
      - The section gives these figures.
      - ``1_spares_used.txt``, ``1_pin_changes.txt`` and
        ``6_final_new_paths.rpt`` of the ECO 2 build.
+
+8 Review of the one-macro halo derivative
+=========================================
+
+The plan of release 1.5 (specification section 19, with sections 13, 17
+and 18) was reviewed against the requirements and the derivative's locked
+limits, with its settings (``flow/settings/1g_halo256/``), constraints,
+patch, sign-off configuration and build targets. The cases were worked on
+the built derivative (``build/orsay_hxe_1g_halo256``), whose final
+database was timed in both modes at SS and FF on extracted wires.
+
+The pin edge carries 522 signal pins and the clock on M4 at a pitch of
+0.144 um over 84 um, against 1,750 M4 tracks. The layout routed with no
+violation through the 15.39 um channel, which ends at x = 50.80 um, 26.5
+um west of the M7 band (77.33 to 152.50 um), and the band holds no M7
+shape of the block. At SS with a 1.000 ns core_clk the halo inputs keep
++684.0 ps (write data), +450.8 ps (address), +541.8 ps (write enable) and
++613.0 ps (chip enable), and the read data keep +745.5 ps into the merge.
+At FF the worst input hold is +19.6 ps, at ``wd_in[34]`` from
+``u_halo_rx.write_flit[34]``, with +47.6, +93.1 and +51.4 ps at the
+address, write enable and chip enable, and the read data keep +134.0 ps.
+Shift mode gives the same hold figures, and the chip enable is constant
+there.
+The halo clock pin stands at -61.5 ps at SS, 1.5 ps from its plan and
+61.5 ps from nominal. After CRPR with the 5% derate on 285.9 ps of
+divergent branches it is credited with 47.2 ps at SS, 12.8 ps short of
+the plan, and 25.7 ps at FF. The binding write pair shares the tree down
+to ``clkbuf_4_0__f__017001_`` and gains 31.4 ps at FF. The static drop at
+the halo macro comes to about 1.5% by estimate (R35). In shift mode
+``scan_en`` holds the macro's ``ce_in`` low through the wrapper, and the
+macro is clocked through ``u_core_clock_mux.u_select`` and the same join
+as in functional mode. The change of ``scan_en`` is timed in neither mode,
+as at every other wrapper, and the integration notes keep ``scan_mode``
+static. The sign-off's frozen check finds no change in ports, pins or pin
+order against the grade's final layout, the die is unchanged, and the one
+outline change that ``except`` allows is the core read as the extent of
+the rows, which now starts at x = 35.424 um in place of 18.9 um. The
+spare reach (22.6 um) and the placed utilisation (54.4%, within 2% of the
+planned 53%) hold.
+
+A sign-off run of this build passed every check but the faults and the
+record. Its two faults that run without ``--release``
+(``spoiled_floorplan`` and ``cut_scan_link``) were not caught, because
+the functional constraints changed during the run and each copy
+synthesised and placed the design again over its spoiled database. These
+two faults stay unjudged until a run on an unchanged tree. The faults
+below were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R33
+     - The floorplan check holds neither the halo macro's pin channel nor
+       its place and orientation. Its keep-out test covers only gaps under
+       10 um between macro backs (nine in the derivative), and
+       ``macro_orientation`` accepts R0 or MY anywhere outside the band.
+       Without ``MACRO_PIN_CHANNELS`` the 15.39 x 84 um channel fills with
+       cells, and with ``u_halo`` in R0 its 522 pins face the 2.16 um
+       margin at the west die edge, and no test of the check looks at
+       either. No fault of ``signoff/orsay_hxe_1g_halo256.toml`` plants
+       such a change.
+     - minor
+     - The floorplan check holds every ``MACRO_PIN_CHANNELS`` strip as a
+       blockage along the pin edge, as deep as the channel rule gives, and
+       every ``MACRO_PLACES`` entry with its pin edge facing the core. Its
+       self-test removes the channel and turns the halo macro. Open in
+       release 1.5, whose build was fixed before the finding, and listed
+       as its weakness.
+     - Nothing.
+   * - R34
+     - Section 19.1 says that a halo access now costs a quarter of what it
+       did, and section 19.5 expects the workload power to fall. The
+       sign-off reads 78.41 mW at TT against the grade's 87.05 mW. Of the
+       8.64 mW, 8.07 mW is the clock-pin energy of the three macros given
+       up (1.345 pJ on each clock edge in every cycle, enabled or not) and
+       0.39 mW their leakage. The kit's 256x256 view charges an access of
+       256 bits what the 256x64 view charges for 64 bits, while the locked
+       limits give the macro 9.2 mW, four times 2.3 mW, because it moves
+       the bits of four. The saving rests on the abstract view, and the
+       section does not mark it as an estimate.
+     - minor
+     - Sections 19.1 and 19.5 give these figures as estimates of the kit's
+       views, say that the clock pins are charged in every cycle, and
+       claim no power saving for the block. No saving is handed to
+       integration either. Done: sections 19.1, 19.5 and 19.8 and the
+       integration notes, section 13.3, give the figure as that of the
+       kit's views, and the chip keeps the stated 41.4 mW of SRAM power.
+     - The sign-off's power check gives the figure. Nothing judges the
+       macro model.
+   * - R35
+     - Section 19.5 counts 110 VDD and 111 VSS rails, three M5 straps a
+       net and 9.2 mW, and expects 2.5 to 2.8% at the macro. The LEF has
+       109 VDD and 110 VSS rails, the final layout crosses the macro with
+       four straps a net (436 and 440 V4 vias), and the sign-off adds the
+       macro's Liberty power (2.98 mW) to the locked 9.2 mW, 17.4 mA on
+       each supply net. Each M4 rail then carries 0.16 mA over at most 5.4 um
+       to a strap, and each strap 4.35 mA between the eight M6 straps over
+       the macro, which with the platform's layer resistances gives about
+       6.5 mV (0.9%) above the grid's drop at the west edge. The sign-off
+       reads 1.48% (VSS) and 1.60% (VDD) at the macro, and its worst
+       points, 2.34% and 2.21%, lie in the band near (105, 21) um. The
+       grade's 2.50% at ``u_halo1`` came from 5.19 mW fed by one strap a
+       net.
+     - note
+     - Section 19.5 gives the rails, straps and power that the sign-off
+       uses, and the measured drop at the macro. Done.
+     - The sign-off's ir check (2.34% on VSS and 2.21% on VDD, under 3%).
+   * - R36
+     - Section 19.2 says that the channel takes the room of the grade's
+       halo channel and east column. The macro alone spans 33.25 um of the
+       grade's 41.56 um bank, and the channel ends at x = 50.80 um, 7.08 um
+       east of the bank's edge at 43.72 um, so the derivative takes
+       595 um2 more, which is why five more spare groups are dropped
+       (section 19.6). Section 19.3's 747 channel tracks include about 8
+       M5 tracks under the strap pair at x = 45.6 to 45.9 um, which leaves
+       517 at the 70% share for 522 pins. Section 19.4 gives its 25.7 ps of
+       credit at FF as that of the worst divergent pair, but the clock
+       report takes it against the reference flop
+       ``u_gather.read_word[222]``, and its path table rests on the
+       macros' typical-only views without being marked as an estimate.
+     - note
+     - Sections 19.2 to 19.4 give these figures, and the path table is
+       marked as an estimate. Done.
+     - ``2_floorplan.log``, ``2_spares.txt`` and the clock report of the
+       derivative's build.

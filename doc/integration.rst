@@ -944,3 +944,119 @@ HB2xp67        82
 
 The change drew on V1, M2, V2 and M3 only, and its V1 vias reach M1 only
 inside the pins that they land on. M4 to M9 stand as in release 1.3.
+
+13 Release 1.5: the one-macro halo derivative
+=============================================
+
+Release 1.5 is release 1.4's function with the halo buffer in one
+256x256 macro (*Orsay-HXE halo-exchange engine*, section 19). It takes
+the grade's place: its die, pin shapes, pin order and edges equal the
+grade's, so its LEF replaces the grade's without a change at the level
+above, and the views check compares the two LEFs (item
+``released_place``). Its registers, ``CAPABILITY`` (0x0240A002) and
+scan ports are release 1.4's, and the scan chains keep 19 chains of 155
+to 844 flops, though their order follows the derivative's own placement.
+Its hand-off views are made and checked as in section 10 by ``make
+halo256-signoff``. The figures of this section come from the
+integration report of run 37 and those of the grade from run 31.
+
+13.1 Macros
+-----------
+
+The derivative holds eight SRAM macros in place of eleven: four 64x256,
+three 256x128 and one 256x256 (``u_halo.u_macro``) in the north-west
+corner, pins east. Inside the LEF, the halo macro's area and a channel
+15.39 um wide along its pin edge carry no cells. The M7 band over the
+middle third of the core is kept free as before: 1,175 of 3,591 M7
+tracks (32.7%) between x = 77.328 and 152.496 um.
+
+13.2 Clocks and ports
+---------------------
+
+The insertion delays at the unscheduled core_clk flops are compared
+below.
+
+=========== ============================ ============================
+corner      release 1.3 (run 31)         release 1.5 (run 37)
+            min, mean, max (ps)          min, mean, max (ps)
+=========== ============================ ============================
+SS          276.8, 290.4, 305.6          258.5, 278.5, 290.0
+FF          184.3, 197.7, 206.4          176.6, 188.5, 200.4
+=========== ============================ ============================
+
+The halo macro's clock pin runs -61.5 ps from the mean at SS (plan
+-60 ps), where the grade's four ran -56.9 ps in the worst sink. The level
+above sees no clock pin of a macro, so this changes nothing there. The
+worst port slacks against the budgets are compared below, setup at SS
+and hold at FF, for the inputs and the outputs.
+
+================== ======== ========================== ==========================
+interface          budget   release 1.3 (run 31)       release 1.5 (run 37)
+                            setup in, out / hold in,   setup in, out / hold in,
+                            out (ps)                   out (ps)
+================== ======== ========================== ==========================
+hop engine         515 ps   +112.5, +126.3 /           +117.2, +136.6 /
+                            +10.4, +43.8               +9.5, +52.8
+network interface  625 ps   +26.4, +84.9 /             +51.4, +77.6 /
+                            +10.1, +23.6               +9.7, +16.3
+DMA                460 ps   +160.1, +218.5 /           +156.9, +174.0 /
+                            +10.2, +66.7               +10.5, +90.5
+AHB-Lite           2.5 ns   +1752.8, +2134.4 /         +1655.2, +2125.5 /
+                            +21.8, +47.5               +22.2, +48.6
+scan, in shift     2.0 ns   +7730.0, +7608.8 /         +7692.7, +7599.1 /
+                            +6.3, +46.4                +6.0, +45.7
+================== ======== ========================== ==========================
+
+13.3 Power and drop
+-------------------
+
+The workload power at TT is compared below, with the logic apart from
+the SRAMs. The stated SRAM power of the derivative's limits is 4.6 mW for
+each 64x256 and 256x128 macro and 9.2 mW for the 256x256 macro, 41.4 mW
+in all, as in the grade.
+
+=========================== ===================== =====================
+item at TT                  release 1.3 (run 31)  release 1.5 (run 37)
+=========================== ===================== =====================
+sequential cells (mW)       6.53                  6.53
+combinational cells (mW)    3.29                  3.30
+clock tree (mW)             3.08                  2.85
+logic in all (mW)           12.90                 12.68
+SRAMs, Liberty (mW)         32.98                 24.58
+SRAMs, stated (mW)          41.40                 41.40
+total (mW)                  87.28                 78.64
+current in each rail (mA)   124.7                 112.4
+=========================== ===================== =====================
+
+The sign-off command gives 87.05 mW for run 31 and 78.41 mW for run 37
+from the same workload, 8.64 mW less, of which 8.40 mW comes from the
+macros, whose kit views charge every clock edge of each macro: one halo
+clock pin in place of four. The macro part rests on the kit's abstract
+views (*Orsay-HXE halo-exchange engine*, section 19.5), so the chip's
+power budget should keep the stated 41.4 mW for the SRAMs. The static
+drop at TT with the same feed points is listed below (sign-off). Its
+worst point moved from the grade's halo bank to clock buffers in the
+band.
+
+====== ===================== =====================
+rail   release 1.3 (run 31)  release 1.5 (run 37)
+====== ===================== =====================
+VDD    2.35%, 16.4 mV        2.21%, 15.5 mV
+VSS    2.50%, 17.5 mV        2.34%, 16.4 mV
+====== ===================== =====================
+
+The timing models of the derivative agree with the block within the
+views check's 5 ps at every port, ``hop_sum_valid`` included, so the
+grade's overstated hold arc (section 11.2) does not carry over.
+
+13.4 What changes for the chip
+------------------------------
+
+The derivative drops into the grade's place with the same LEF outline,
+pins and band, so the chip's floorplan, pin assignment and routing over
+the band stay. By the kit's views it takes 8.6 mW less at TT and 12 mA less in
+each rail; the stated SRAM power stays 41.4 mW.
+Its spare cells are 77 groups of 20, in places of their own, so an ECO
+planned on the grade's spares must be planned again on the derivative's
+(places in ``integration_spares.txt`` of its build). Its timing models
+and SPEF are its own and must replace the grade's in the chip's timing.

@@ -2327,7 +2327,7 @@ clover renormaliser                 synthesis and repair at 1.000 ns            
 merge renormaliser                  synthesis and repair at 1.000 ns             +66.4 ps    +66.3 ps
 lane accumulate                     synthesis and repair at 1.000 ns; the loop   +84.8 ps    +65.3 ps
                                     stays unscheduled (section 13.6)
-network interface input             port registers at their pins (section 14.3) +54.4 ps    +25.1 ps
+network interface input             port registers at their pins (section 14.3)  +54.4 ps    +25.1 ps
                                     and repair; if short, their clock arrival
 network interface output            as the inputs                                +95.7 ps    +80.3 ps
 =================================== ============================================ =========== ===========
@@ -2745,3 +2745,261 @@ from the change), the same insertion, skew, offsets, hold cells, SLVT
 share, die, drop, power, latency and throughput. The sign-off's release
 run passed with 31 checks, and every own check passed but the views
 check, which keeps the grade's one item (``signoff/pending``).
+
+
+19 Release 1.5: the one-macro halo derivative
+=============================================
+
+Release 1.5 is a derivative of the 1 GHz grade, ``orsay_hxe_1g_halo256``,
+with release 1.4's function and the halo buffer in one 256x256 macro in
+place of four 256x64 macros. The four halo macros of the grade share one
+address, enable and write enable, and each holds a 64-bit quarter of the
+256-bit halo word, so the kit's ``fakeram7_256x256`` holds the same 256
+words whole. The derivative takes the grade's place on the chip with the
+grade's die, ports, pin shapes and pin order, and carries eight macros
+in place of eleven. Its sources are ECO 2's patched copy with one patch
+(``halo256/rtl.patch``), which adds the wrapper ``hxe_sram_256x256``
+(instance ``u_halo``, macro ``u_halo.u_macro``) and removes the four
+instances ``u_halo0`` to ``u_halo3``. ``CAPABILITY`` reads 0x0240A002, as
+in release 1.4, since software sees the same block. The wrapper disables
+the macro while the chains shift, as the other wrappers do.
+
+19.1 Macro
+----------
+
+The table below compares the new macro with the four that it replaces,
+from the kit's Liberty and LEF views. The timing tables of the two
+macros are the same, and so is the energy that the views charge on each
+clock edge, enabled or not, so by the kit's views the halo's clock pins
+cost a quarter of what they did. The views are abstract: they charge an
+access of 256 bits what they charge for 64, so this is an estimate of
+the views and not of a real array, and the locked limits give the macro
+the four macros' 9.2 mW.
+
+=========================== ============================ ============================
+item                        four fakeram_256x64          one fakeram7_256x256
+=========================== ============================ ============================
+signal pins                 4 x 138 (64 + 64 + 10)       522 (256 + 256 + 10)
+clock pins                  4                            1
+clock to output             218 ps                       218 ps
+setup, hold at the inputs   50 ps, 50 ps                 50 ps, 50 ps
+input capacitance           5 fF, clock 25 fF            5 fF, clock 25 fF
+access energy, clock pin    4 x 1.345                    1.345
+leakage                     4 x 128.9 uW                 128.9 uW
+size (LEF)                  4 x 16.72 x 42.0 um          33.25 x 84.0 um
+area (LEF)                  2,808.96 um2                 2,793.00 um2
+pin edge                    4 x 42 um on M4              84 um on M4
+=========================== ============================ ============================
+
+Every signal pin lies on M4 on the macro's west edge in R0, at a pitch of
+0.144 um (three M4 tracks): the read data in the lower 36.8 um, the write
+data from 39.7 to 76.5 um and the address and controls in the top 5 um.
+The macros' area falls from 13,246.8 um2 to 13,230.8 um2, over the
+limit's minimum of 13,230 um2. The drop analysis takes the 256x256 macro
+at 9.2 mW, the four 256x64 macros' 4 x 2.3 mW at 1 GHz, by the
+derivative's locked limits.
+
+19.2 Floorplan
+--------------
+
+The halo macro stands where the receiver's writes and the merge's reads
+meet. The receiver takes its flits from the ingress pins along the north
+edge (``ni_rx_data`` spans x = 0.8 to 151.4 um), and the merge sends its
+sums to the hop-sum pins on the west edge (core y = 87 to 144 um). The
+macro stands in the north-west corner with its back to the west core
+edge, its top on the core's top edge and its pin edge facing east into
+that logic, MY, which puts its write-data pins nearest the ingress and
+its read-data pins beside the hop-sum pins. The spinor and clover banks
+keep the grade's places, which follow their own data flow. The table
+below gives every macro's place from the core's origin
+(``flow/settings/1g_halo256/floorplan.tcl``).
+
+========== ========== ========== =========== ==============================
+macro      x (um)     y (um)     orientation pin edge faces
+========== ========== ========== =========== ==============================
+u_odd1     0          0          MY          east, the merge and the lanes
+u_odd0     0          48.96      MY          east
+u_halo     0          103.92     MY          east, receiver and merge
+u_even0    192.24     141.12     R0          west, the gather
+u_even1    192.24     92.16      R0          west
+u_clover0  157.464    0          R0          west, the lanes
+u_clover1  176.364    0          MY          east, its channel
+u_clover2  208.764    0          R0          west, its channel
+========== ========== ========== =========== ==============================
+
+The die is the grade's, 229.824 x 192.240 um (44,181.4 um2), with a core
+of 225.504 x 187.920 um. The flow sizes the outline from the frozen cell
+area and the grade's macro area (``CORE_FROZEN_MACRO_AREA``), so that it
+is the grade's to the site. Every macro keeps the rows 2.16 um away in x
+and 1.08 um in y, as in the grade, and the 8.16 um gap between the backs
+of ``u_odd0`` and ``u_halo`` is closed to placement, as every gap under
+10 um between macro backs is. The one macro covers the west edge where
+the grade's narrower pair left rows from x = 18.9 um, so the derivative's
+rows start at x = 35.424 um; the sign-off's frozen check reads the extent
+of the rows as the core and is told so (``frozen.except``), while the
+die, ports, pins and pin order are compared unchanged.
+
+A channel free of cells runs along the halo macro's pin edge, 15.39 um
+wide (``MACRO_PIN_CHANNELS``). It is sized by the rule of the grade's
+macro channels: the macro's 522 signal pins over 70% of the M3 and M5
+tracks that cross the channel (27.8 and 20.8 tracks per um), rounded up
+to the site. The macro spans 33.25 um of the grade's 41.56 um bank, and
+its channel ends at x = 50.80 um, 7.08 um east of the grade's bank, so
+the macro and its channel take about 595 um2 more than the grade's bank
+and channel did, which the logic's rows give up. The placed design fills 54.4% of the core, against 53% planned and
+54.5% in the grade's placement (floorplan check).
+
+19.3 Pins and tracks at the halo edge
+-------------------------------------
+
+The halo macro's pins leave on M4 and reach the logic on M4 to M6. Over
+the 84 um of its pin edge there are 1,750 M4 tracks, of which the 522
+pins take every third, and 1,312 M6 tracks, so every pin net can leave
+the edge on its own horizontal track and turn on M5 in the channel, whose
+747 vertical M3 and M5 tracks give 523 at the 70% share, or 517 without
+the eight M5 tracks under the supply strap pair at x = 45.6 to 45.9 um.
+The router routed every pin net through it with no violation. The macro and
+its channel lie in the west third of the core (the channel ends at
+x = 50.8 um from the die's origin), clear of the M7 band over the middle third (x = 77.3 to
+152.5 um), so the band stays free of this block's M7 as the floorplan
+check confirms on every run.
+
+19.4 Halo clock offset
+----------------------
+
+The halo group keeps a plan of -60 ps on its one clock pin, derived from
+the macro's paths on the derivative's first tree. The table below gives
+the worst path of each kind at the macro with the offset as built,
+timed on the final layout with extracted wires (SS for setup, FF for
+hold, functional mode). The macro's own figures come from its typical
+view under the 10% derate, so its rows are estimates of that view.
+
+=========================== =========== ==========================================
+path                        slack       binds
+=========================== =========== ==========================================
+read, macro to merge, SS    +745.5 ps   nothing: the merge captures on a gated leaf
+write, receiver to macro,   +450.8 ps   pays the offset, with over 390 ps to spare
+SS
+write hold, FF              +19.6 ps    the macro's 55 ps hold (50 ps + 10%)
+                                        against a staging flop's 32 ps clock to
+                                        output
+read hold, FF               +134.0 ps   nothing
+write hold, shift, FF       +19.6 ps    the same path under scan_clk
+=========================== =========== ==========================================
+
+The write hold sets the offset. A staging flop's clock to output at FF
+(32 ps) falls short of the macro's derated hold check (55 ps), so the
+macro must be clocked early by the difference and the uncertainty, or
+each of its 266 inputs needs hold cells. The credit that an offset gives
+is what remains after CRPR with the 5% derate on both divergent branches:
+the clock report measures -61.5 ps at SS for the halo pin and -35.6 ps
+at FF, and credits 47.2 ps at SS and 25.7 ps at FF against its reference
+flop (``u_gather.read_word[222]``) over 285.9 ps of divergent branches.
+The binding write pair shares the tree down to
+``clkbuf_4_0__f__017001_`` and gains 31.4 ps at FF. The tree cannot
+clock the macro earlier: from the north-west corner its first join
+reached no earlier than 227.9 ps against an aim of 218.0 ps, as the
+grade's pair there did. The read path would welcome an earlier clock but
+does not need it, and the write setup pays 60 ps of its 450 ps. The
+offset stands 1.5 ps from its plan and 61.5 ps from nominal, within the
+limits of 20 ps and 150 ps, and the halo inputs took no hold cells (hold
+report, class SRAM inputs absent).
+
+19.5 Power and drop
+-------------------
+
+The workload power at TT falls, by the kit's views, by the clock-pin
+energy and the leakage of the three macros given up, while the logic
+stays as in the grade. The views charge 1.345 pJ on each clock edge of
+every macro, enabled or not, so three fewer clock pins save about
+8.1 mW at 1 GHz, and leakage falls by 3 x 128.9 uW, 0.39 mW. The
+sign-off's power check reports the logic and the macros apart, which
+measures the figure against the grade's 87.05 mW on the same views. It
+rests on the kit's abstract macro views, and no saving beyond them is
+claimed for a real array.
+
+The drop is judged with the locked 9.2 mW for the halo macro, to which
+the sign-off adds the macro's Liberty power (2.98 mW), 17.4 mA on each
+supply net. The macro's supply pins are 109 VDD and 110 VSS rails on M4
+across its width, and the core grid's M5 straps (0.12 um, pitch 10.8 um)
+cross it four times a net and join every rail by a via (436 and 440 V4
+vias), under eight M6 straps. Each rail then carries about 0.16 mA over
+at most 5.4 um to a strap, which adds under 1% to the grid's drop at the
+west edge. The grade's worst drop lay at its halo bank (2.50% on VSS at
+``u_halo1``, 5.19 mW fed by one strap a net), and the derivative's macro
+reads 1.48% (VSS) and 1.60% (VDD) at its worst point, under the 3%
+limit.
+
+19.6 Spare cells
+----------------
+
+The spare cells follow the grade's plan: groups of the 20 cells of
+section 17.6, on the 19.98 um grid with the same origin, placed and fixed
+before placement. On the derivative's floorplan 70 groups stand on their
+points, 7 moved, none stacked and 43 points are dropped, so 77 groups of
+1,540 cells and 167.3 um2 stand in the layout. The halo macro and its
+channel cover more of the north-west than the grade's bank and channel
+did, which drops five groups there. The farthest row site from a group's
+centre is 22.6 um (x plus y), at (157.5, 16.3) um west of ``u_clover0``,
+as in the grade, and the floorplan check prints it on every run (finding
+R22).
+
+19.7 Build and checks
+---------------------
+
+``make halo256-NAME`` runs any flow or check target on the derivative's
+folder (``build/orsay_hxe_1g_halo256``), whose sources are ECO 2's
+patched copy with ``halo256/rtl.patch`` applied (``make
+halo256-sources``). Its constraints are
+``constraints/orsay_hxe_1g_halo256_*.sdc``, the grade's with the new
+macro in the SRAM derate, and its settings
+``flow/settings/1g_halo256/``, which read the grade's and then set the
+macro views, the outline's macro area, the macro table, the pin channel
+and the halo group's clock pin. The layout scripts are the release's: the
+macro placement takes the table where a design's settings give one. ``make
+halo256-checks`` runs the own checks, and ``make signoff`` builds and
+signs off release 1.1, ECO 1, the grade, ECO 2 and the derivative. The
+derivative's configuration (``signoff/orsay_hxe_1g_halo256.toml``)
+compares its ports, pins, pin order and die with the grade's final
+layout, and its faults plant a spoiled floorplan, a cut scan link, a
+misjoined clover SRAM clock and an unreset DMA flag in the derivative's
+own databases and sources.
+
+19.8 Result
+-----------
+
+Run 37 built the derivative and signed it off (*Run 37: the one-macro
+halo derivative*). The table below gives its targets beside the grade's,
+from the sign-off and the project's own reports.
+
+=================================== ======================== ============================
+target                              grade (run 31)           derivative (run 37)
+=================================== ======================== ============================
+core_clk period, setup at SS        1000 ps, +30.8 ps        1000 ps, +41.4 ps
+hold at FF, func and shift          +3.9 ps, +3.7 ps         +2.8 ps, +2.8 ps
+insertion at unscheduled flops      290.4 ps mean, 305.6     278.5 ps mean, 290.0 latest
+                                    latest
+skew at unscheduled flops           28.9 ps                  31.5 ps
+offsets (plan)                      clover -72.9 (-80),      clover -83.8 (-80), walker
+                                    walker -69.6 (-60), even -71.1 (-60), even -99.8
+                                    -97.7 (-95), odd -66.8   (-95), odd -67.7 (-75),
+                                    (-75), halo -56.9 (-60)  halo -61.5 (-60)
+hold cells                          2.22% (224.1 um2)        2.30% (232.8 um2)
+SLVT cells                          3.7%                     3.3% (1,978 of 59,467)
+die, pins and pin order             44,181.4 um2             the grade's, 0 changes
+macro area                          13,246.8 um2             13,230.8 um2 (at least
+                                                             13,230)
+static drop, VDD and VSS            2.35%, 2.50%             2.21%, 2.34%
+egress latency, clover cycles       6, 36 x 2 = 72           6, 36 x 2 = 72
+worst port slack                    +26.4 ps (ni input)      +51.4 ps (ni input)
+workload power at TT                87.05 mW                 78.41 mW
+spare cells                         82 groups, 1,640 cells   77 groups, 1,540 cells
+=================================== ======================== ============================
+
+Every target holds. The workload power falls by 8.64 mW on the kit's
+views, of which the macros give 8.40 mW (74.27 to 65.88 mW in the
+sign-off's power check) and the clock tree most of the rest. The figure
+is measured on the same views as the grade's, and the macro part rests
+on the kit's abstract macro views (section 19.5). The worst drop no longer lies at the halo
+macro but at clock buffers in the band. The views check passes every
+item on the derivative, the timing models at ``hop_sum_valid`` included.
