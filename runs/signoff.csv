@@ -53,6 +53,24 @@ orsay_hxe_1g_eco2,setup_slack_ns,0.030765
 orsay_hxe_1g_eco2,synth_cells,51147
 orsay_hxe_1g_eco2,timed_endpoints,65655
 orsay_hxe_1g_eco2,wire_length_um,531825
+orsay_hxe_1g_halo256,bench_clover_lanes,2
+orsay_hxe_1g_halo256,bench_clover_site_cycles,36
+orsay_hxe_1g_halo256,bench_cycles,3426
+orsay_hxe_1g_halo256,bench_egress_latency_cycles,6
+orsay_hxe_1g_halo256,cell_area_um2,10104.7
+orsay_hxe_1g_halo256,clover_mac_cycles,72
+orsay_hxe_1g_halo256,core_area_um2,32980
+orsay_hxe_1g_halo256,die_area_um2,44181.4
+orsay_hxe_1g_halo256,excepted_endpoints,204
+orsay_hxe_1g_halo256,exceptions,15
+orsay_hxe_1g_halo256,hold_slack_ns,0.002834
+orsay_hxe_1g_halo256,max_delays_ns,1
+orsay_hxe_1g_halo256,period_ns,1
+orsay_hxe_1g_halo256,power_mw,78.4109
+orsay_hxe_1g_halo256,setup_slack_ns,0.041397
+orsay_hxe_1g_halo256,synth_cells,51094
+orsay_hxe_1g_halo256,timed_endpoints,65598
+orsay_hxe_1g_halo256,wire_length_um,531577
 orsay_hxe_eco1,bench_clover_lanes,2
 orsay_hxe_eco1,bench_clover_site_cycles,36
 orsay_hxe_eco1,bench_cycles,3386
