@@ -2969,7 +2969,9 @@ own databases and sources.
 -----------
 
 Run 37 built the derivative and signed it off (*Run 37: the one-macro
-halo derivative*). The table below gives its targets beside the grade's,
+halo derivative*), and runs 38 and 39 rebuilt it from a clean checkout
+with the same final DEF and passed its release run (*Release 1.5: runs
+38 and 39*). The table below gives its targets beside the grade's,
 from the sign-off and the project's own reports.
 
 =================================== ======================== ============================
