@@ -297,14 +297,17 @@ check-sources: $(BUILD_DIR)/6_final.def
 	@echo "Feed points: $(SOURCES_FILE) matches the final layout"
 
 # The floorplan check must fail on a placed database spoiled on purpose,
-# once for each of the five targets that the spoiler breaks, and for the
-# spare cells where the floorplan planned them (its plan file exists)
+# once for each of the five targets that the spoiler breaks, for the
+# spare cells where the floorplan planned them (its plan file exists),
+# and for the macro places and pin channels where the settings give them
+# (the spoiler names them in its log)
 check-floorplan-selftest: $(BUILD_DIR)/3_place.odb
 	BAD_INPUT=$< BAD_OUTPUT=$(BUILD_DIR)/bad_floorplan.odb $(PNR_RUN) tests/checks/bad_floorplan.tcl > $(BUILD_DIR)/bad_floorplan.log 2>&1
 	-CHECK_INPUT=$(BUILD_DIR)/bad_floorplan.odb $(PNR_RUN) flow/check_floorplan.tcl > $(BUILD_DIR)/check_bad_floorplan.log 2>&1
 	@grep "^  FAIL" $(BUILD_DIR)/check_bad_floorplan.log
 	@for target in macro_orientation band_clear pin_sides scan_chains slvt_share \
-	    $$(test -f $(BUILD_DIR)/2_spares.txt && echo spare_cells); do \
+	    $$(test -f $(BUILD_DIR)/2_spares.txt && echo spare_cells) \
+	    $$(sed -n 's/^Spoiled target: \([a-z_]*\),.*/\1/p' $(BUILD_DIR)/bad_floorplan.log); do \
 	  grep -q "^  FAIL  $$target " $(BUILD_DIR)/check_bad_floorplan.log || \
 	    (echo "Floorplan check self-test: $$target not caught"; exit 1) || exit 1; \
 	done

@@ -90,6 +90,69 @@ foreach inst $macros {
 verdict macro_orientation [expr {![llength $faults]}] \
   "[llength $macros] macros R0 or MY, none in the band [join $faults {, }]"
 
+# Macros by wrapper instance, and the floorplan's grids
+set macro_by_name {}
+set wrapper_faults {}
+foreach inst $macros {
+  set name [lindex [split [plain_name $inst] ./] 0]
+  if {[dict exists $macro_by_name $name]} {
+    lappend wrapper_faults "$name holds two macros"
+  }
+  dict set macro_by_name $name $inst
+}
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $PLACE_SITE]
+  if {$site ne "NULL"} break
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set m4_pitch   [expr {[[$tech findLayer M4] getPitch] / double($dbu)}]
+
+# Table places, with x floored to the site and y to the M4 pitch from
+# the core's origin as the floorplan places them
+set planned_boxes {}
+if {[info exists MACRO_PLACES]} {
+  set place_faults $wrapper_faults
+  if {[llength $MACRO_PLACES] % 4} {
+    lappend place_faults "table of [llength $MACRO_PLACES] words, not four a macro"
+  }
+  set place_tolerance [expr {0.001 * $dbu}]
+  set off_place 0
+  foreach {name x y orientation} $MACRO_PLACES {
+    if {![dict exists $macro_by_name $name]} {
+      lappend place_faults "$name of the table not in the design"
+      continue
+    }
+    if {[dict exists $planned_boxes $name]} {
+      lappend place_faults "$name listed twice"
+    }
+    set inst   [dict get $macro_by_name $name]
+    set master [$inst getMaster]
+    set x_low  [expr {[$core_box xMin] + round(floor(($x + 1e-6) / $site_width) * $site_width * $dbu)}]
+    set y_low  [expr {[$core_box yMin] + round(floor(($y + 1e-6) / $m4_pitch) * $m4_pitch * $dbu)}]
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    if {$orientation in {R90 R270 MXR90 MYR90}} {
+      lassign [list $height $width] width height
+    }
+    dict set planned_boxes $name [list $x_low $y_low [expr {$x_low + $width}] [expr {$y_low + $height}] $orientation]
+    set box [$inst getBBox]
+    if {![$inst isPlaced] || [$inst getOrient] ne $orientation
+        || abs([$box xMin] - $x_low) > $place_tolerance || abs([$box yMin] - $y_low) > $place_tolerance} {
+      incr off_place
+      lappend place_faults [format "%s %s at (%.3f, %.3f), table %s at (%.3f, %.3f)" $name [$inst getOrient] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        $orientation [expr {$x_low / double($dbu)}] [expr {$y_low / double($dbu)}]]
+    }
+  }
+  foreach name [dict keys $macro_by_name] {
+    if {![dict exists $planned_boxes $name]} {
+      lappend place_faults "$name not in the table"
+    }
+  }
+  verdict macro_places [expr {![llength $place_faults]}] \
+    "[llength $macros] macros, [dict size $planned_boxes] in the table, $off_place off their place (1 nm) or orientation [join [lrange $place_faults 0 4] {, }]"
+}
+
 # ======================================================================
 # Keep-outs
 # ======================================================================
@@ -151,6 +214,66 @@ foreach inst_a $macros {
 }
 verdict back_blockages [expr {![llength $open_gaps]}] \
   "$gaps gaps between macro backs, [llength $open_gaps] open [join $open_gaps {, }]"
+
+# Pin channels as the floorplan builds them: a blockage along the pin
+# edge of the table's orientation, as deep as the channel rule gives for
+# the macro's signal pins. The rows under it are cut, so no cell of any
+# kind (taps and fill included) may stand in it.
+if {[info exists MACRO_PIN_CHANNELS]} {
+  set tracks_per_um 0.0
+  foreach layer_name $MACRO_CHANNEL_LAYERS {
+    set tracks_per_um [expr {$tracks_per_um + $dbu / double([[$tech findLayer $layer_name] getPitch])}]
+  }
+  set channel_faults {}
+  set channel_notes {}
+  foreach name $MACRO_PIN_CHANNELS {
+    if {![dict exists $macro_by_name $name]} {
+      lappend channel_faults "$name not in the design"
+      continue
+    }
+    set inst [dict get $macro_by_name $name]
+    set pins 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL"} {
+        incr pins
+      }
+    }
+    set width [expr {$pins / ($tracks_per_um * $MACRO_CHANNEL_TRACK_SHARE)}]
+    set depth [expr {round(ceil($width / $site_width) * $site_width * $dbu)}]
+    if {[dict exists $planned_boxes $name]} {
+      lassign [dict get $planned_boxes $name] x_low y_low x_high y_high orientation
+    } else {
+      set box [$inst getBBox]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getOrient]] x_low y_low x_high y_high orientation
+    }
+    if {$orientation eq "MY"} {
+      set strip [list $x_high $y_low [expr {$x_high + $depth}] $y_high]
+      set side east
+    } else {
+      set strip [list [expr {$x_low - $depth}] $y_low $x_low $y_high]
+      set side west
+    }
+    lassign $strip strip_x1 strip_y1 strip_x2 strip_y2
+    if {![covered {*}$strip]} {
+      lappend channel_faults "$name channel not blocked"
+    }
+    set inside {}
+    foreach cell [$block getInsts] {
+      if {[[$cell getMaster] isBlock] || ![$cell isPlaced]} continue
+      set box [$cell getBBox]
+      if {[$box xMax] > $strip_x1 && [$box xMin] < $strip_x2 && [$box yMax] > $strip_y1 && [$box yMin] < $strip_y2} {
+        lappend inside [plain_name $cell]
+      }
+    }
+    if {[llength $inside]} {
+      lappend channel_faults "$name channel holds [join [lrange $inside 0 2] {, }]"
+    }
+    lappend channel_notes [format "%s %.3f um %s for %d pins, %d cells" \
+      $name [expr {$depth / double($dbu)}] $side $pins [llength $inside]]
+  }
+  verdict pin_channels [expr {![llength $channel_faults]}] \
+    "[join $channel_notes {, }] [join [lrange $channel_faults 0 4] {, }]"
+}
 
 set band_layer [$tech findLayer $BAND_LAYER]
 set band_blocked 0

@@ -6,9 +6,10 @@
 # into the band, moves a hop pin to the top edge, cuts a scan link, puts
 # an M7 strap into the band, swaps two thirds of the LVT cells to SLVT
 # and, where the layout has spare cells, drives a net from one spare and
-# cuts another's tie, and writes BAD_OUTPUT. make
-# check-floorplan-selftest expects the floorplan check to fail on it for
-# each of these targets.
+# cuts another's tie. Where the settings give a macro table, it also
+# turns the pin-channel macro in place and moves a cell into its channel.
+# It writes BAD_OUTPUT. make check-floorplan-selftest expects the
+# floorplan check to fail on it for each of these targets.
 
 read_db $::env(BAD_INPUT)
 set block [ord::get_db_block]
@@ -16,11 +17,67 @@ set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 
+# Settings of the level
+source flow/settings/platform.tcl
+source flow/settings/floorplan.tcl
+
 # Macro turned by 90 degrees, in the middle of the band
 set macro [$block findInst u_odd0.u_macro]
 $macro setPlacementStatus PLACED
 $macro setOrient R90
 $macro setLocation [expr {[$die xCenter] - 10 * $dbu}] [expr {60 * $dbu}]
+
+# The pin-channel macro (or the table's first) turned in place to the
+# other mirror, and a placed cell moved against its pin edge as the
+# table orients it, inside the channel
+if {[info exists MACRO_PLACES]} {
+  if {[info exists MACRO_PIN_CHANNELS]} {
+    set name [lindex $MACRO_PIN_CHANNELS 0]
+  } else {
+    set name [lindex $MACRO_PLACES 0]
+  }
+  foreach {entry x y orientation} $MACRO_PLACES {
+    if {$entry eq $name} {
+      set table_orientation $orientation
+    }
+  }
+  set turned ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [lindex [split [string map {\\ ""} [$inst getName]] ./] 0] eq $name} {
+      set turned $inst
+    }
+  }
+  if {$turned eq "" || ![info exists table_orientation]} {
+    error "Spoiler: no macro $name in the table and the design"
+  }
+  set box [$turned getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_low y_low x_high y_high
+  set turn [expr {$table_orientation eq "MY" ? "R0" : "MY"}]
+  $turned setPlacementStatus PLACED
+  $turned setOrient $turn
+  $turned setLocation $x_low $y_low
+  puts "Spoiled target: macro_places, [$turned getName] turned $turn where the table gives $table_orientation"
+
+  if {[info exists MACRO_PIN_CHANNELS]} {
+    set moved ""
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]
+          || [string match spare_* [$inst getName]]} continue
+      set moved $inst
+      break
+    }
+    if {$moved eq ""} {
+      error "Spoiler: no placed cell to move into the $name channel"
+    }
+    if {$table_orientation eq "MY"} {
+      set x $x_high
+    } else {
+      set x [expr {$x_low - [[$moved getMaster] getWidth]}]
+    }
+    $moved setLocation $x [expr {($y_low + $y_high) / 2}]
+    puts "Spoiled target: pin_channels, [$moved getName] moved into the $name pin channel"
+  }
+}
 
 # A west pin on the north edge
 set bterm [$block findBTerm hop_sum_valid]
