@@ -37,7 +37,7 @@ GRADE_SETTINGS_FILES = $(sort $(wildcard $(GRADE_SETTINGS)/*.tcl)) $(SETTINGS_BA
 GRADE_PLATFORM       = $(wildcard $(GRADE_SETTINGS)/platform.tcl)
 endif
 
-.PHONY: path-classes all model cases bench synth floorplan place early equivalence check-floorplan check-floorplan-selftest check-final check-sources sources clock-report hold-report integration-report signoff views picture picture-routed fourstate scan-shift fault-floorplan fault-clocks ci clean FORCE
+.PHONY: path-classes all model cases bench synth floorplan place early equivalence check-floorplan check-floorplan-selftest check-final check-sources sources clock-report hold-report integration-report power-report signoff views picture picture-routed fourstate scan-shift fault-floorplan fault-clocks ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -229,6 +229,28 @@ integration-report: $(BUILD_DIR)/6_final.def
 	    $(PNR_RUN) flow/report_integration.tcl > $$log 2>&1 || (tail -20 $$log; exit 1) || exit 1; \
 	  sed -n '/^Integration report of/,$$p' $$log | grep -v "^\[WARNING"; \
 	done
+
+# Workload power by unit, class and register group at TT, from the
+# sign-off command's activity of the final netlist, with the register
+# changes and gate enables of the RTL's workload run
+POWER_DIR      = $(or $(POWER_REPORT_DIR),$(BUILD_DIR)/power)
+POWER_ACTIVITY ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/activity/activity.tcl
+POWER_LEFS      = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                  $(GDS_MACRO_LEFS)
+
+power-report: $(BUILD_DIR)/6_final.def $(KIT_CELL_MODELS)
+	@mkdir -p $(POWER_DIR)
+	@test -f $(POWER_ACTIVITY) || (echo "Power report: no activity $(POWER_ACTIVITY) (a whole sign-off run writes it)"; exit 1)
+	$(FOURSTATE_RUN) $(BENCH_TOP) $(BENCH_SOURCES) $(LOCAL_MODELS) $(KIT_CELL_MODELS) +test=workload \
+	  +period_ns=$(BENCH_PERIOD_NS) -vcd $(POWER_DIR)/rtl_workload.vcd +vcd_arrays > $(POWER_DIR)/rtl_workload.log 2>&1 \
+	  || (tail -20 $(POWER_DIR)/rtl_workload.log; exit 1)
+	python3 flow/power_split.py --netlist $(BUILD_DIR)/6_final.v --lef $(POWER_LEFS) --clock-pins $(POWER_DIR)/clock_pins.txt
+	POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_CLOCK_PINS=$(POWER_DIR)/clock_pins.txt POWER_REPORT_DIR=$(POWER_DIR) \
+	  $(PNR_RUN) flow/report_power.tcl > $(POWER_DIR)/power.log 2>&1 || (tail -20 $(POWER_DIR)/power.log; exit 1)
+	python3 flow/power_split.py --netlist $(BUILD_DIR)/6_final.v --lef $(POWER_LEFS) --clock-pins $(POWER_DIR)/clock_pins.txt \
+	  --power $(POWER_DIR)/instances.tsv --clock-power $(POWER_DIR)/instances_clock_only.tsv \
+	  --activity $(POWER_ACTIVITY) --vcd $(POWER_DIR)/rtl_workload.vcd \
+	  --output $(POWER_DIR)/power_split.txt --json $(POWER_DIR)/power_split.json
 
 # Worst setup slack by path class at SS, of the final layout or of
 # another database, constraints and wires (PATHS_INPUT, PATHS_SDC,
