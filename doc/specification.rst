@@ -3005,3 +3005,254 @@ is measured on the same views as the grade's, and the macro part rests
 on the kit's abstract macro views (section 19.5). The worst drop no longer lies at the halo
 macro but at clock buffers in the band. The views check passes every
 item on the derivative, the timing models at ``hop_sum_valid`` included.
+
+20 Release 1.6: power recovery of the derivative
+================================================
+
+Release 1.6, ``orsay_hxe_1g_halo256_lp``, is a low-power version of the
+derivative of section 19 that the chip takes in the same place: release
+1.5's function, ports, port timing, die, pins and pin order at 1 GHz,
+with its logic power on the bench's workload at TT cut by at least 20%,
+from 12.68 mW to at most 10.1 mW in the integration report's split. Its
+sources are the derivative's copy with one patch (``lp/rtl.patch``),
+which puts register groups that load in few cycles behind clock gates
+of the wrapper ``hxe_clock_gate``. ``CAPABILITY`` reads 0x0240A002, as
+in release 1.5, since software sees the same block.
+
+20.1 Measured power
+-------------------
+
+The power of release 1.5 was measured on its final netlist (run 37)
+with the activity that the sign-off took from the bench's workload on
+that netlist (3,426 core_clk cycles at 1 GHz), wires extracted, at TT
+(``make halo256-power-report``, ``flow/power_split.py``). Each
+instance's power is computed twice: with the whole activity, and with
+only the clock network toggling. The second gives the clock-pin power
+of flops and macros, and the difference their data power. Combinational
+cells belong to the unit of the registers that they feed, or failing
+that of those that drive them. Clock buffers belong to a unit where every
+sink below them does, and to the clock tree otherwise. The table below
+gives the split in mW.
+
+===================== ========= ======= ============= ======== ======= ======== ======= ======
+unit                  flop      flop    combinational clock    leakage macro    macro   total
+                      clock pin data                  buffers,         clock    access
+                                                      gates
+===================== ========= ======= ============= ======== ======= ======== ======= ======
+gather                0.755     0.275   0.110         0.343    0.019   0        0       1.503
+halo receiver         0.682     0.025   0.016         0.173    0.005   0        0       0.901
+merge                 0.622     0.329   0.328         0.303    0.046   0        0       1.628
+clover engine         1.361     1.754   2.303         0.633    0.050   0        0       6.100
+DMA                   0.201     0.197   0.359         0.098    0.013   0        0       0.867
+configuration, AHB    0.279     0.002   0.008         0.044    0.003   0        0       0.335
+clock tree (shared)   0         0       0             0.924    0.002   0        0       0.927
+halo macro            0         0       0.011         0.020    0.129   2.690    0.175   3.025
+even macros (2)       0         0       0.030         0.121    0.258   5.380    0.509   6.299
+odd macros (2)        0         0       0.035         0.069    0.260   5.380    0.312   6.055
+clover macros (3)     0         0       0.036         0.082    0.387   8.070    1.029   9.603
+total                 3.899     2.581   3.237         2.809    1.175   21.518   2.026   37.245
+===================== ========= ======= ============= ======== ======= ======== ======= ======
+
+The logic (every class but the macros') takes 12.26 mW here and 12.68 mW
+in the integration report, which reads the layout's own extraction
+with both modes loaded. The flops' clock pins are the largest class. Of
+the 15,335 flops, 12,559 stand behind the 45 gates of release 1.5, whose
+enables match their loads (each gate opens in the cycles in which its
+registers change, 0.6% to 14.9% of the cycles), and take 0.52 mW of
+clock-pin power. The other 2,776 flops in 190 register groups have no
+gate and take 3.38 mW, of which 2.62 mW is spent on edges in which the
+register keeps its value. The clock tree above the gates toggles in
+every cycle: its 137 buffers take 2.44 mW, 1.38 mW of it in the 65 leaf
+buffers that drive those ungated flops, against 0.35 mW in the 520
+buffers below the gates.
+
+The table below groups the ungated registers by function, with the
+clock-pin power that they spend on edges that load nothing. The load
+share is the share of the workload's cycles in which the register's
+value changes in the RTL's run of the same workload.
+
+========================================= ====== ====== ========== ========= ==========
+group                                     groups flops  load share clock pin on idle
+                                                                   mW        edges mW
+========================================= ====== ====== ========== ========= ==========
+renorm pipelines of gather, clover, merge 17     842    0.1-7.5%   1.016     0.975
+halo receiver write flit and slot state   11     544    4.7-9.4%   0.667     0.627
+clover lanes                              23     804    67%        0.937     0.315
+status snapshot and counters              20     189    0-6.5%     0.237     0.236
+merge records and exponents               54     209    0-7.5%     0.257     0.250
+clover control and exponents              26     74     0-7.5%     0.089     0.080
+gather control                            22     78     0.1-4.7%   0.095     0.093
+DMA and AHB                               12     30     0-14.9%    0.037     0.034
+other                                     6      6      0-6.5%     0.007     0.007
+total                                     190    2,776             3.382     2.618
+========================================= ====== ====== ========== ========= ==========
+
+The largest single groups are ``u_halo_rx.write_flit`` (209 flops),
+``u_gather.u_renorm.stage1_values`` (204), the gather's renorm mantissas
+(192), ``u_halo_rx.slot_read`` and ``slot_full`` (160 each), the clover's
+and merge's renorm mantissas (128 and 96) and ``u_cdc.status_snapshot``
+(84), each loading in under 10% of the cycles. The power report lists
+every group with its gate, flops, load share, open share and power.
+
+The table below gives, for each unit, the share of the workload's
+cycles in which none of its registers changes, and its longest idle
+stretches.
+
+===================== ====== ================ ===================================
+unit                  idle   in stretches of  longest stretches, cycles (from
+                             16 or more       cycle)
+===================== ====== ================ ===================================
+gather                95.0%  95.0%            2,438 (989), 696 (127), 119 (7)
+halo receiver         90.4%  87.6%            2,186 (1,241), 696 (127), 120 (6)
+merge                 90.3%  90.0%            730 (127), 185 (3,242), 124 (860)
+clover engine         32.0%  32.0%            993 (8), 103 (3,324)
+DMA                   84.9%  84.8%            2,618 (809), 167 (127), 120 (6)
+configuration, AHB    40.8%  1.2%             41 (33), 9 (13)
+===================== ====== ================ ===================================
+
+The macros' clock pins take 21.52 mW of the macros' 24.58 mW in their
+Liberty views, charged on every edge whether the macro is enabled or not
+(finding R34).
+
+20.2 Plan
+---------
+
+The measurement points at one cause: 2,776 flops are clocked in every
+cycle but load in few, and the tree's leaf buffers that drive them run
+with them. The plan puts them behind gates whose enables are their load
+conditions, and takes the other fixes that were weighed only where the
+measurement shows an opportunity. The table below lists the fixes with
+their measured opportunity and the estimated saving at TT.
+
+=============================== ===================== ============= ===========================
+fix                             opportunity           est. saving   decision
+=============================== ===================== ============= ===========================
+register gates on load          2.62 mW of clock-pin  2.27 mW       taken: 25 gates, 2,496
+conditions                      power on idle edges                 flops (section 20.3)
+leaf buffers behind the new     1.38 mW in 65 leaf    0.9 mW        follows from the gates
+gates                           buffers of ungated
+                                flops
+existing gates' enables         open share equals     0             none needed
+                                load share (45 gates)
+coarse gates on units' branches clover engine idle    under 0.05 mW not taken
+                                29% of the cycles
+operands held at idle stages    stage registers that  in the        taken by the stage gates
+                                load every cycle      register
+                                                      gates
+macro clock gates               21.52 mW of the       about 19 mW   not taken in release 1.6
+                                views' clock-pin      of the views
+                                power
+clock tree built for power      always-on tree        measured      the derivative's settings
+                                2.44 mW               after build
+=============================== ===================== ============= ===========================
+
+With the gates the logic is expected at about 9.5 mW in the integration
+report's split (12.68 mW less 3.2 mW), under the 10.1 mW target, and the
+workload at about 75.2 mW. The configuration's goal on ``power_mw`` is
+set at 75.8 mW, the target's figure: release 1.5's 78.41 mW less 20% of
+its logic.
+
+The gates' own clock pins cost 0.49 uW each at 1 GHz, 12 uW for 25. A
+gate on a group of fewer than about eight flops saves less than its
+enable logic and clock pin cost, so those groups, the control flags and
+the state machines stay ungated (282 flops, 0.31 mW of the idle-edge
+power). The walker's registers stay ungated too, because they carry
+their own -60 ps offset on one clock driver (section 17.4).
+
+A gate on the clover engine's branch above its register gates would
+remove only the clock pins of its gates and the buffers between the tree
+and them in its 993 idle cycles, since every clover register group is
+already shut there. That is under 0.05 mW for a second gate delay in
+every clover branch, so it is not taken. The same holds for the other
+units, whose registers change in 5 to 15% of the cycles.
+
+The stage gates hold each pipeline register between loads, so the logic
+behind it sees no new operand in a cycle whose result is not used. This
+is the operand isolation that the clover lanes and the merge's exponent
+alignment need: their registers no longer reload every cycle, and no
+separate isolation logic is added.
+
+The macros' clock pins take 21.52 mW in the kit's views, and each macro
+is enabled in under 15% of the cycles, so gating each macro's clock by
+its request would remove about 19 mW of the views' figure. It is not
+taken in release 1.6: the saving is one of the kit's abstract views
+(finding R34) and is not handed to the chip, which keeps the stated
+41.4 mW, and a gate in a macro's branch moves each of the five scheduled
+offsets of section 19.4, which would then be derived again. It stands as
+an open item.
+
+20.3 Gates
+----------
+
+The patch adds 25 gates, 70 in all, each of ``hxe_clock_gate`` with its
+test enable on ``scan_en``. Four existing gates also take registers that
+load on exactly their condition (``read_slot`` and ``read_control`` on
+the gather's read gate, the merge's hold tags and exponents on its hold
+gate, ``write_exponent`` on the third held gate and the capture tags on
+the capture gate). The table below lists the new gates. An enable that
+includes the domain's reset clocks the registers that have a
+synchronous reset during reset.
+
+=============================================== ================================== ====== ===== =====
+gate                                            enable                             flops  reset depth
+=============================================== ================================== ====== ===== =====
+``u_halo_rx.u_write_gate``                      ``entry_valid``                    217    no    0
+``u_halo_rx.u_slot_full_gate``                  reset, exchange end, write, read   160    yes   2
+``u_halo_rx.u_slot_read_gate``                  reset, exchange end, read          160    yes   2
+``u_gather.u_stage1_gate``                      ``advance & read_valid``           304    no    1
+``u_gather.u_stage2_gate``                      ``advance & stage1_valid``         208    no    1
+``u_gather.u_pending_gate``                     ``even_ce``                        16     no    0
+``u_clover.u_width_gate``                       ``transfer``                       72     no    1
+``u_clover.u_shift_gate``                       ``shift_advance``                  128    no    4
+``u_clover.u_finish_gate``                      ``last_step``                      10     no    2
+``u_clover.g_lane[k].u_lane.u_operand_gate``    ``valid`` (``issuing``)            2x100  no    0
+``u_clover.g_lane[k].u_lane.u_partial_gate``    ``operand_valid``                  2x151  no    0
+``u_clover.g_lane[k].u_lane.u_product_gate``    ``partial_valid``                  2x66   no    0
+``u_clover.g_lane[k].u_lane.u_sum_gate``        ``product_valid``                  2x80   no    0
+``u_merge.u_width_gate``                        ``sum_valid``                      50     no    0
+``u_merge.u_normalise_gate``                    ``normalise_active``               96     no    0
+``u_merge.u_shift_exponent_gate``               last spin phase                    10     no    2
+``u_merge.g_record[r].u_record_gate``           reset, record emptied, fill        2x16   yes   4
+``u_cdc.u_snapshot_gate``                       ``status_respond``                 84     no    1
+``u_cdc.u_error_gate``                          reset, clear, any error pulse      64     yes   2
+``u_cdc.u_exchange_gate``                       reset, clear, exchange end         16     yes   1
+=============================================== ================================== ====== ===== =====
+
+A gated register holds its value in the cycles in which the old RTL
+reloaded it. That is allowed only where no consumer reads it then. The
+halo write flit and address are read by the bank and the slot states
+only while ``halo_we`` is high, which a passing flit sets at the same
+edge. The gather's stages are read only under the next stage's valid,
+and the egress buffer reads stage 2 only as it pushes. The merge's
+capture tags are read only through a record fill, which needs
+``capture_valid``. The clover lanes' product register no longer resets
+to zero while the lane is idle: the accumulator is not clocked then,
+which gives the same sums, since the old RTL added zero and a clear
+always comes with a valid product. It adds one flop a lane,
+``product_valid``. The shared renormalisers ``hxe_renorm_width`` and
+``hxe_renorm_shift`` lose their ``advance`` input and take a gated clock
+from the calling unit, and ``hxe_renorm`` takes one for each stage, so
+that a stage's registers and the unit's tags beside them share one gate
+(sections 9.2, 10.2 and 10.4 describe release 1.5's registers).
+
+20.4 Timing of the gates
+------------------------
+
+A gate's clock pin sits above its flops in the tree, so its enable must
+arrive a gate delay and the leaf buffers below it earlier than a flop's
+data would (about 60 ps at SS), and the cell's gating check adds 42.5 ps
+of setup. Every enable is a register output or at most four levels of
+logic from one, so each has over 700 ps of the 1,000 ps period. Hold of
+the enable is checked at FF against the same early clock. In scan shift,
+``scan_en`` opens every gate through its test enable, so every flop is
+clocked and the gates' enables are not timed. Paths between registers
+behind different gates of one unit (the lanes' stages, the gather's
+stages) now run between gated branches, which the tree balances as it
+did the 45 gates of release 1.5.
+
+No gate stands in a macro's branch, so the offsets of section 19.4
+stand: clover -80, walker -60, even -95, odd -75 and halo -60 ps. The
+halo macro's write staging flops (``write_flit`` and ``halo_addr``) now
+stand behind ``u_write_gate``, so their launch comes a gate later,
+which adds to the write hold margin at FF and takes from the write
+setup at SS (+450.8 ps in release 1.5).
