@@ -280,7 +280,8 @@ hold-report: $(BUILD_DIR)/6_final.def
 # account, scan shift through the final netlist), the sign-off command,
 # then the hand-off views with their check and the as-built figures for
 # integration, which read the sign-off's workload activity; then the same
-# for ECO 1, the grade, ECO 2 and the one-macro halo derivative. Every
+# for ECO 1, the grade, ECO 2, the one-macro halo derivative and its
+# low-power level. Every
 # step runs, and the target fails at the end if any of them failed.
 signoff: $(BUILD_DIR)/6_final.gds
 	@failed=""; \
@@ -300,6 +301,7 @@ signoff: $(BUILD_DIR)/6_final.gds
 	$(MAKE) grade-signoff || failed="$$failed grade-signoff"; \
 	$(MAKE) eco2-signoff || failed="$$failed eco2-signoff"; \
 	$(MAKE) halo256-signoff || failed="$$failed halo256-signoff"; \
+	$(MAKE) lp-signoff || failed="$$failed lp-signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
@@ -460,11 +462,13 @@ GRADE_NAME     = $(DESIGN)_1g
 GRADE_DIR      = build/$(GRADE_NAME)
 HALO_NAME      = $(GRADE_NAME)_halo256
 HALO_DIR       = build/$(HALO_NAME)
+LP_NAME        = $(HALO_NAME)_lp
+LP_DIR         = build/$(LP_NAME)
 
 # The sub-makes that check the ECO's layout or build the grade or the
 # derivative take their own folder as their build folder, and get none of
 # the rules below.
-ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR) $(ECO2_DIR) $(HALO_DIR)),)
+ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR) $(ECO2_DIR) $(HALO_DIR) $(LP_DIR)),)
 
 $(ECO_STAMP_DIR):
 	@mkdir -p $@
@@ -627,7 +631,7 @@ GRADE_MAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) DESIGN_JSON=$(GRADE_DIR)/design.json
                VIEWS_REFERENCE_LEF=$(ECO_DIR)/views/$(DESIGN).lef LIMITS_FILE=signoff/$(GRADE_NAME).limits.toml \
                ROUTED_PICTURE=runs/layout_1g.png
 
-ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR) $(ECO2_DIR) $(HALO_DIR)),)
+ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR) $(ECO2_DIR) $(HALO_DIR) $(LP_DIR)),)
 
 $(GRADE_STAMP_DIR):
 	@mkdir -p $@
@@ -724,7 +728,7 @@ ECO2_RUNS      = eco/eco2_bench_runs.txt
 ECO2_CONFIG    = signoff/$(ECO2_NAME).toml
 ECO2_RTL_FILES = $(addprefix $(ECO2_SOURCE)/,$(RTL_FILES))
 
-ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR) $(ECO2_DIR) $(HALO_DIR)),)
+ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR) $(ECO2_DIR) $(HALO_DIR) $(LP_DIR)),)
 
 $(ECO2_STAMP_DIR):
 	@mkdir -p $@
@@ -833,7 +837,7 @@ ECO2_MAKE = $(GRADE_MAKE) BUILD_DIR=$(ECO2_DIR) DESIGN_JSON=$(ECO2_DIR)/design.j
               SIGNOFF_CONFIG=$(ECO2_CONFIG) SOURCES_FILE=signoff/$(GRADE_NAME).sources.toml \
               -o $(ECO2_DIR)/6_final.def -o $(ECO2_DIR)/6_final.odb -o $(ECO2_DIR)/6_final.v -o $(ECO2_DIR)/6_final.gds
 
-ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR) $(ECO2_DIR) $(HALO_DIR)),)
+ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR) $(ECO2_DIR) $(HALO_DIR) $(LP_DIR)),)
 
 .PHONY: eco2-check-compare eco2-check-final eco2-check-m1 eco2-fourstate eco2-scan-shift eco2-clock-report eco2-fault-clocks \
         eco2-checks eco2-signoff eco2-picture
@@ -937,7 +941,7 @@ HALO_MAKE = $(MAKE) BUILD_DIR=$(HALO_DIR) DESIGN_JSON=$(HALO_DIR)/design.json \
               VIEWS_REFERENCE_LEF=$(ECO_DIR)/views/$(DESIGN).lef LIMITS_FILE=signoff/$(HALO_NAME).limits.toml \
               ROUTED_PICTURE=runs/layout_1g_halo256.png
 
-ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR) $(ECO2_DIR) $(HALO_DIR)),)
+ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR) $(ECO2_DIR) $(HALO_DIR) $(LP_DIR)),)
 
 $(HALO_STAMP_DIR):
 	@mkdir -p $@
@@ -1005,6 +1009,96 @@ halo256-signoff: $(HALO_DIR)/design.json
 endif
 
 # ======================================================================
+# Release 1.6: power recovery of the derivative
+# ======================================================================
+
+# Release 1.5's function, die and pins with the register groups that load
+# in few cycles behind clock gates (specification section 20). Its
+# sources are the derivative's copy with one patch (lp/rtl.patch); the
+# file list, macros, clocks and bench are the derivative's. Its settings
+# flow/settings/1g_halo256_lp/ read the derivative's first.
+LP_SOURCE       = $(LP_DIR)/src
+LP_STAMP_DIR    = $(LP_DIR)/stamps
+LP_PATCHES      = lp/rtl.patch
+LP_CONFIG       = signoff/$(LP_NAME).toml
+LP_SETTINGS_DIR = flow/settings/1g_halo256_lp
+LP_RTL_FILES    = $(subst $(HALO_SOURCE)/,$(LP_SOURCE)/,$(HALO_RTL_FILES))
+LP_SDC          = constraints/$(LP_NAME)_func.sdc
+LP_SHIFT_SDC    = constraints/$(LP_NAME)_shift.sdc
+
+LP_MAKE = $(MAKE) BUILD_DIR=$(LP_DIR) DESIGN_JSON=$(LP_DIR)/design.json \
+            RTL_FILES="$(LP_RTL_FILES)" SDC_FILE=$(LP_SDC) SHIFT_SDC_FILE=$(LP_SHIFT_SDC) \
+            GRADE_SETTINGS=$(LP_SETTINGS_DIR) \
+            SETTINGS_BASE_FILES="$(sort $(wildcard $(GRADE_SETTINGS_DIR)/*.tcl) $(wildcard $(HALO_SETTINGS_DIR)/*.tcl))" \
+            SIGNOFF_CONFIG=$(LP_CONFIG) SOURCES_FILE=signoff/$(LP_NAME).sources.toml \
+            BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) LOCAL_MODELS="$(HALO_MODELS)" GDS_MACRO_LEFS="$(HALO_MACRO_LEFS)" \
+            VIEWS_REFERENCE_LEF=$(ECO_DIR)/views/$(DESIGN).lef LIMITS_FILE=signoff/$(HALO_NAME).limits.toml \
+            ROUTED_PICTURE=runs/layout_1g_halo256_lp.png
+
+ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR) $(ECO2_DIR) $(HALO_DIR) $(LP_DIR)),)
+
+$(LP_STAMP_DIR):
+	@mkdir -p $@
+
+LP_SOURCE_INPUTS = $(LP_PATCHES) $(HALO_SOURCE_INPUTS)
+
+$(LP_STAMP_DIR)/sources.sum: FORCE $(HALO_DIR)/design.json | $(LP_STAMP_DIR)
+	@sha256sum $(LP_SOURCE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: lp-sources lp-checks lp-signoff
+
+lp-sources: $(LP_DIR)/design.json
+
+# The derivative's description serves with the copy's paths and the
+# level's constraints.
+$(LP_DIR)/design.json: $(LP_STAMP_DIR)/sources.sum
+	@rm -rf $(LP_SOURCE)
+	@mkdir -p $(LP_SOURCE)
+	@cp -r $(HALO_SOURCE)/rtl $(HALO_SOURCE)/tb $(LP_SOURCE)/
+	@for patch in $(LP_PATCHES); do \
+	  patch -s -p1 -d $(LP_SOURCE) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 halo256/design_halo256.py --design $(HALO_DIR)/design.json --release-source $(HALO_SOURCE) \
+	  --source $(LP_SOURCE) --sdc $(LP_SDC) --output $@
+
+# Any base target of the level: make lp-place, lp-early, lp-gds,
+# lp-power-report and so on
+lp-%: $(LP_DIR)/design.json
+	$(LP_MAKE) $*
+
+# The level's own checks, as the derivative's
+lp-checks: $(LP_DIR)/design.json
+	@failed=""; \
+	$(LP_MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	$(LP_MAKE) check-floorplan-selftest || failed="$$failed check-floorplan-selftest"; \
+	$(LP_MAKE) check-final || failed="$$failed check-final"; \
+	$(LP_MAKE) check-sources || failed="$$failed check-sources"; \
+	$(LP_MAKE) clock-report || failed="$$failed clock-report"; \
+	$(LP_MAKE) hold-report || failed="$$failed hold-report"; \
+	$(LP_MAKE) scan-shift SCAN_NETLIST=$(LP_DIR)/6_final.v SCAN_SHIFT_DIR=$(LP_DIR)/scan_shift_final \
+	  || failed="$$failed scan-shift"; \
+	$(LP_MAKE) fourstate || failed="$$failed fourstate"; \
+	if [ -n "$$failed" ]; then echo "make lp-checks: failed:$$failed"; exit 1; fi
+
+# The level's layout, checks and sign-off, its hand-off views with their
+# check, the as-built figures and the power split by unit and group
+lp-signoff: $(LP_DIR)/design.json
+	$(LP_MAKE) gds
+	@failed=""; \
+	$(MAKE) lp-checks || failed="$$failed lp-checks"; \
+	$(SIGNOFF) run $(LP_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed lp-signoff"; \
+	$(LP_MAKE) views || failed="$$failed lp-views"; \
+	$(LP_MAKE) check-views || failed="$$failed lp-check-views"; \
+	$(LP_MAKE) check-views-selftest || failed="$$failed lp-check-views-selftest"; \
+	$(LP_MAKE) integration-report POWER_ACTIVITY=build/signoff/$(LP_NAME)/activity/activity.tcl \
+	  || failed="$$failed lp-integration-report"; \
+	$(LP_MAKE) power-report || failed="$$failed lp-power-report"; \
+	if [ -n "$$failed" ]; then echo "make lp-signoff: failed:$$failed"; exit 1; fi
+
+endif
+
+# ======================================================================
 # Continuous integration
 # ======================================================================
 
@@ -1035,6 +1129,13 @@ ci:
 	$(MAKE) halo256-check-floorplan-selftest
 	$(MAKE) halo256-early
 	$(MAKE) halo256-equivalence
+	$(MAKE) lp-sources
+	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench
+	$(MAKE) lp-place
+	$(MAKE) lp-check-floorplan
+	$(MAKE) lp-check-floorplan-selftest
+	$(MAKE) lp-early
+	$(MAKE) lp-equivalence
 
 clean:
 	rm -rf $(BUILD_DIR)
