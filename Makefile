@@ -37,7 +37,7 @@ GRADE_SETTINGS_FILES = $(sort $(wildcard $(GRADE_SETTINGS)/*.tcl)) $(SETTINGS_BA
 GRADE_PLATFORM       = $(wildcard $(GRADE_SETTINGS)/platform.tcl)
 endif
 
-.PHONY: path-classes all model cases bench synth floorplan place early equivalence check-floorplan check-floorplan-selftest check-final check-sources sources clock-report hold-report integration-report power-report signoff views picture picture-routed fourstate scan-shift fault-floorplan fault-clocks ci clean FORCE
+.PHONY: path-classes all model cases bench synth floorplan place early equivalence check-floorplan check-floorplan-selftest check-final check-sources sources clock-report hold-report integration-report power-report power-check signoff views picture picture-routed fourstate scan-shift fault-floorplan fault-clocks ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -232,11 +232,16 @@ integration-report: $(BUILD_DIR)/6_final.def
 
 # Workload power by unit, class and register group at TT, from the
 # sign-off command's activity of the final netlist, with the register
-# changes and gate enables of the RTL's workload run
-POWER_DIR      = $(or $(POWER_REPORT_DIR),$(BUILD_DIR)/power)
-POWER_ACTIVITY ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/activity/activity.tcl
+# changes and gate enables of the RTL's workload run. The check holds the
+# logic of the sign-off's power run to POWER_LIMIT_MW and to
+# POWER_REDUCTION under the level in POWER_REFERENCE, where they are set.
+POWER_DIR       = $(or $(POWER_REPORT_DIR),$(BUILD_DIR)/power)
+POWER_SIGNOFF_DIR = build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+POWER_ACTIVITY ?= $(POWER_SIGNOFF_DIR)/activity/activity.tcl
 POWER_LEFS      = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                   $(GDS_MACRO_LEFS)
+POWER_LIMITS    = $(if $(POWER_LIMIT_MW),--limit-mw $(POWER_LIMIT_MW)) \
+                  $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE) --reduction $(POWER_REDUCTION))
 
 power-report: $(BUILD_DIR)/6_final.def $(KIT_CELL_MODELS)
 	@mkdir -p $(POWER_DIR)
@@ -247,10 +252,18 @@ power-report: $(BUILD_DIR)/6_final.def $(KIT_CELL_MODELS)
 	python3 flow/power_split.py --netlist $(BUILD_DIR)/6_final.v --lef $(POWER_LEFS) --clock-pins $(POWER_DIR)/clock_pins.txt
 	POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_CLOCK_PINS=$(POWER_DIR)/clock_pins.txt POWER_REPORT_DIR=$(POWER_DIR) \
 	  $(PNR_RUN) flow/report_power.tcl > $(POWER_DIR)/power.log 2>&1 || (tail -20 $(POWER_DIR)/power.log; exit 1)
+	cp $(POWER_ACTIVITY) $(POWER_DIR)/signoff_activity.tcl
+	cp $(POWER_SIGNOFF_DIR)/power/instances.tsv $(POWER_DIR)/signoff_instances.tsv
+	$(MAKE) power-check
+
+# The check reads the report's copies of the sign-off's activity and power
+# table, so that it runs again on the level's folder alone.
+power-check:
 	python3 flow/power_split.py --netlist $(BUILD_DIR)/6_final.v --lef $(POWER_LEFS) --clock-pins $(POWER_DIR)/clock_pins.txt \
 	  --power $(POWER_DIR)/instances.tsv --clock-power $(POWER_DIR)/instances_clock_only.tsv \
-	  --activity $(POWER_ACTIVITY) --vcd $(POWER_DIR)/rtl_workload.vcd \
-	  --output $(POWER_DIR)/power_split.txt --json $(POWER_DIR)/power_split.json
+	  --activity $(POWER_DIR)/signoff_activity.tcl --vcd $(POWER_DIR)/rtl_workload.vcd \
+	  --signoff-power $(POWER_DIR)/signoff_instances.tsv \
+	  $(POWER_LIMITS) --output $(POWER_DIR)/power_split.txt --json $(POWER_DIR)/power_split.json
 
 # Worst setup slack by path class at SS, of the final layout or of
 # another database, constraints and wires (PATHS_INPUT, PATHS_SDC,
@@ -993,7 +1006,8 @@ halo256-checks: $(HALO_DIR)/design.json
 
 # The derivative's layout, its own checks and sign-off, then its hand-off
 # views with their check (the LEF's outline and pins against release
-# 1.2's, which the grade's are) and the as-built figures for integration
+# 1.2's, which the grade's are), the as-built figures for integration and
+# the power report, which the low-power level is measured against
 halo256-signoff: $(HALO_DIR)/design.json
 	$(HALO_MAKE) gds
 	@failed=""; \
@@ -1004,6 +1018,7 @@ halo256-signoff: $(HALO_DIR)/design.json
 	$(HALO_MAKE) check-views-selftest || failed="$$failed halo256-check-views-selftest"; \
 	$(HALO_MAKE) integration-report POWER_ACTIVITY=build/signoff/$(HALO_NAME)/activity/activity.tcl \
 	  || failed="$$failed halo256-integration-report"; \
+	$(HALO_MAKE) power-report || failed="$$failed halo256-power-report"; \
 	if [ -n "$$failed" ]; then echo "make halo256-signoff: failed:$$failed"; exit 1; fi
 
 endif
@@ -1033,7 +1048,8 @@ LP_MAKE = $(MAKE) BUILD_DIR=$(LP_DIR) DESIGN_JSON=$(LP_DIR)/design.json \
             SIGNOFF_CONFIG=$(LP_CONFIG) SOURCES_FILE=signoff/$(LP_NAME).sources.toml \
             BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) LOCAL_MODELS="$(HALO_MODELS)" GDS_MACRO_LEFS="$(HALO_MACRO_LEFS)" \
             VIEWS_REFERENCE_LEF=$(ECO_DIR)/views/$(DESIGN).lef LIMITS_FILE=signoff/$(HALO_NAME).limits.toml \
-            ROUTED_PICTURE=runs/layout_1g_halo256_lp.png
+            ROUTED_PICTURE=runs/layout_1g_halo256_lp.png \
+            POWER_LIMIT_MW=10.1 POWER_REFERENCE=$(HALO_DIR)/power/power_split.json POWER_REDUCTION=0.20
 
 ifeq ($(filter $(BUILD_DIR),$(ECO_DIR) $(GRADE_DIR) $(ECO2_DIR) $(HALO_DIR) $(LP_DIR)),)
 

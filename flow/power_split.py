@@ -373,6 +373,10 @@ def main():
     parser.add_argument("--period-ns", type=float, default=1.0)
     parser.add_argument("--output")
     parser.add_argument("--json")
+    parser.add_argument("--signoff-power", help="instances.tsv of the sign-off's power run")
+    parser.add_argument("--limit-mw", type=float, help="most logic power of the sign-off's run")
+    parser.add_argument("--reference", help="power_split.json of the level to be cut")
+    parser.add_argument("--reduction", type=float, default=0.0, help="least cut against the reference")
     args = parser.parse_args()
 
     directions = read_directions(args.lef)
@@ -423,11 +427,10 @@ def main():
         rows.append([unit] + values + [sum(values)])
     totals = [sum(r[i] for r in rows) for i in range(1, len(CLASSES) + 2)]
     rows.append(["total"] + totals)
-    logic = sum(sum(1e3 * split[u][c] for c in CLASSES if not c.startswith("macro"))
-                for u in UNIT_ORDER if u in split and "macro" not in u)
+    logic = 1e3 * sum(whole[name][4] for name, (master, pins) in instances.items() if not macro_master(master))
     text = [table("Workload power at TT by unit and class, in mW (macros from their Liberty views).",
                   ["unit"] + CLASSES + ["total"], rows, ["%s"] + ["%.3f"] * (len(CLASSES) + 1))]
-    text.append("Logic (every class but the macros'): %.3f mW.\n" % logic)
+    text.append("Logic (every class but the macros' own, with the cells that drive them): %.3f mW.\n" % logic)
 
     # Register groups
     groups = collections.defaultdict(list)
@@ -463,13 +466,26 @@ def main():
                         "roots": roots, "load_share": load_share, "open_share": open_share,
                         "clock_mw": clock_mw, "wasted_mw": wasted, "total_mw": total_mw})
     group_rows.sort(key=lambda r: -(r[7] if r[7] == r[7] else r[6]))
+
+    # Clock gating at the core_clk flops
+    core = [r for r in records if r["roots"] == ["core_clk"]]
+    flops = sum(r["flops"] for r in core)
+    gated = sum(r["flops"] for r in core if r["gates"] != ["none"])
+    removed = sum(r["flops"] * (1.0 - r["open_share"]) for r in core) / flops
+    gate_count = sum(1 for m, _ in instances.values() if m.startswith("ICG"))
+    text.append("Clock gating: %d gates; %d of %d core_clk flops (%.1f%%) behind a gate; the gates remove "
+                "%.1f%% of the clock edges at the core_clk flops.\n"
+                % (gate_count, gated, flops, 100.0 * gated / flops, 100.0 * removed))
+
     percent = lambda v: "n/a" if v != v else "%.1f" % (100 * v)
+    removed_percent = lambda v: "n/a" if v != v else "%.1f" % (100 * (1.0 - v))
     text.append(table("Register groups by the clock power spent on edges that load nothing "
-                      "(load and open in % of core_clk cycles, power in mW).",
-                      ["group", "unit", "flops", "gate", "load %", "open %", "clock mW", "idle-edge mW", "total mW"],
-                      group_rows,
-                      ["%s", "%s", "%d", "%s", percent, percent, "%.3f", lambda v: "n/a" if v != v else "%.3f" % v,
-                       "%.3f"]))
+                      "(load, open and removed in % of the clock's cycles, power in mW).",
+                      ["group", "unit", "flops", "gate", "load %", "open %", "removed %", "clock mW",
+                       "idle-edge mW", "total mW"],
+                      [r[:6] + [r[5]] + r[6:] for r in group_rows],
+                      ["%s", "%s", "%d", "%s", percent, percent, removed_percent, "%.3f",
+                       lambda v: "n/a" if v != v else "%.3f" % v, "%.3f"]))
 
     # Idle stretches by unit
     if edges:
@@ -497,13 +513,57 @@ def main():
                           ["unit", "idle %", "in stretches of 16 or more %", "longest stretches (cycles from cycle)"],
                           idle_rows, ["%s", "%.1f", "%.1f", "%s"]))
 
+    # Logic of the sign-off's power run, by the same classes
+    signoff_logic = None
+    verdict = None
+    if args.signoff_power:
+        signoff = read_power(args.signoff_power)
+        missing = [n for n in instances if n not in signoff]
+        if missing:
+            sys.exit("power_split: %d instances have no power in %s, first %s"
+                     % (len(missing), args.signoff_power, missing[0]))
+        parts = collections.defaultdict(float)
+        for name, (master, pins) in instances.items():
+            if macro_master(master):
+                continue
+            kind = "flops" if flop_master(master) else "clock network" if name in clock_cells else "combinational"
+            parts[kind] += 1e3 * signoff[name][4]
+        signoff_logic = sum(parts.values())
+        text.append("Logic of the sign-off's power run (%s): flops %.3f, combinational %.3f, clock network %.3f, "
+                    "total %.3f mW.\n" % (args.signoff_power, parts["flops"], parts["combinational"],
+                                           parts["clock network"], signoff_logic))
+        faults = []
+        if args.limit_mw is not None and signoff_logic > args.limit_mw:
+            faults.append("%.3f mW over the limit of %.3f mW" % (signoff_logic, args.limit_mw))
+        if args.reference:
+            reference = json.load(open(args.reference))
+            if reference.get("signoff_logic_mw") is None:
+                sys.exit("power_split: %s has no logic of a sign-off's power run" % args.reference)
+            ceiling = (1.0 - args.reduction) * reference["signoff_logic_mw"]
+            text.append("Against the reference (%s): %.3f mW, cut %.1f%%, ceiling %.3f mW at %.0f%% less.\n"
+                        % (args.reference, reference["signoff_logic_mw"],
+                           100.0 * (1.0 - signoff_logic / reference["signoff_logic_mw"]), ceiling,
+                           100.0 * args.reduction))
+            if signoff_logic > ceiling:
+                faults.append("%.3f mW over %.3f mW, %.0f%% under the reference"
+                              % (signoff_logic, ceiling, 100.0 * args.reduction))
+        if args.limit_mw is not None or args.reference:
+            verdict = "Power report: " + ("FAIL (%s)" % "; ".join(faults) if faults else
+                                          "pass (logic %.3f mW)" % signoff_logic)
+            text.append(verdict + "\n")
+
     report = "\n".join(text)
     if args.output:
         open(args.output, "w").write(report)
     print(report)
     if args.json:
-        json.dump({"split": {u: dict(v) for u, v in split.items()}, "logic_mw": logic, "groups": records},
+        json.dump({"split": {u: dict(v) for u, v in split.items()}, "logic_mw": logic,
+                   "signoff_logic_mw": signoff_logic,
+                   "gates": gate_count, "gated_flops": gated, "core_flops": flops, "removed_share": removed,
+                   "groups": records},
                   open(args.json, "w"), indent=1)
+    if verdict and "FAIL" in verdict:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -177,7 +177,8 @@ reason = "a slave treats SEQ as NONSEQ, ingress flit bits 255:209 are ignored by
 
 # The floorplan check on the derivative's placed database with a turned
 # macro, a pin off its edge, a cut scan link, an M7 strap in the band,
-# too many SLVT cells and a spare cell's output joined to a net
+# too many SLVT cells, a spare cell's output joined to a net, the halo
+# macro turned from its table place and a cell in its pin channel
 [[fault]]
 name    = "spoiled_floorplan"
 build   = "make halo256-fault-floorplan"

@@ -177,7 +177,8 @@ reason = "a slave treats SEQ as NONSEQ, ingress flit bits 255:209 are ignored by
 
 # The floorplan check on the level's placed database with a turned
 # macro, a pin off its edge, a cut scan link, an M7 strap in the band,
-# too many SLVT cells and a spare cell's output joined to a net
+# too many SLVT cells, a spare cell's output joined to a net, the halo
+# macro turned from its table place and a cell in its pin channel
 [[fault]]
 name    = "spoiled_floorplan"
 build   = "make lp-fault-floorplan"
@@ -208,6 +209,24 @@ needs   = ["build/orsay_hxe_1g_halo256_lp/design.json", "build/orsay_hxe_1g_halo
            "build/orsay_hxe_1g_halo256_lp/2_floorplan.odb", "build/orsay_hxe_1g_halo256_lp/3_place.odb",
            "build/orsay_hxe_1g_halo256_lp/4_cts.odb", "build/orsay_hxe_1g_halo256_lp/5_route.odb",
            "build/orsay_hxe_1g_halo256_lp/6_final.def", "build/orsay_hxe_1g_halo256_lp/6_final.odb"]
+release = true
+
+# The power report's check on its copy of the sign-off's power table
+# with the logic rows raised by 30%. The report is made after the
+# sign-off run, so the fault runs on a release build, where it stands.
+[[fault]]
+name    = "raised_logic_power"
+build   = "python3 tests/faults/raise_logic_power.py build/orsay_hxe_1g_halo256_lp/power/signoff_instances.tsv"
+command = "make lp-power-check"
+says    = "Power report: FAIL"
+needs   = ["build/orsay_hxe_1g_halo256_lp/design.json", "build/orsay_hxe_1g_halo256_lp/6_final.v",
+           "build/orsay_hxe_1g_halo256_lp/power/clock_pins.txt",
+           "build/orsay_hxe_1g_halo256_lp/power/instances.tsv",
+           "build/orsay_hxe_1g_halo256_lp/power/instances_clock_only.tsv",
+           "build/orsay_hxe_1g_halo256_lp/power/rtl_workload.vcd",
+           "build/orsay_hxe_1g_halo256_lp/power/signoff_activity.tcl",
+           "build/orsay_hxe_1g_halo256_lp/power/signoff_instances.tsv",
+           "build/orsay_hxe_1g_halo256/power/power_split.json"]
 release = true
 
 # The four-state runs at the grade's period on RTL whose DMA stage flag
