@@ -646,8 +646,13 @@ below were found.
        every ``MACRO_PLACES`` entry with its pin edge facing the core. Its
        self-test removes the channel and turns the halo macro. Open in
        release 1.5, whose build was fixed before the finding, and listed
-       as its weakness.
-     - Nothing.
+       as its weakness. Done for release 1.6: the check's items
+       ``macro_places`` and ``pin_channels`` run on every level that has a
+       macro table, the derivative's included, and the self-test plants
+       both faults.
+     - ``make halo256-check-floorplan-selftest`` and
+       ``make lp-check-floorplan-selftest``, and the fault
+       ``spoiled_floorplan`` of both levels' configurations.
    * - R34
      - Section 19.1 says that a halo access now costs a quarter of what it
        did, and section 19.5 expects the workload power to fall. The
@@ -704,3 +709,87 @@ below were found.
        marked as an estimate. Done.
      - ``2_floorplan.log``, ``2_spares.txt`` and the clock report of the
        derivative's build.
+
+9 Review of the low-power level
+==============================
+
+The plan of release 1.6 (specification section 20, with sections 13, 17
+and 19) was reviewed against the requirements with its patch
+(``lp/rtl.patch``), constraints and sign-off configuration. The cases
+were worked on the level's first build, whose final database was timed
+at SS and FF on extracted wires with the functional constraints, and
+against release 1.5's final database timed the same way, which gives
+section 19.4's +19.6 ps of write hold at the halo macro.
+
+Every one of the 70 gates meets its gating check. The deepest enables
+keep +499.9 ps of setup at SS and +125.0 ps of hold at FF
+(``u_clover.u_shift_gate``) and +420.0 ps and +104.8 ps (the record
+gates, from ``reset_q`` through eight cells). No gate stands in a
+macro's branch or the walker's group, and the five offsets stay within
+their plans. Each register whose load narrowed is read only under a
+qualifier loaded at the same edge: the halo write flit and address under
+``halo_we`` (the duplicate check included), the gather's stages under
+the next stage's valid and the egress push, the merge's capture tags
+under ``fill``, and the lane stages under the next stage's valid. A
+clear always comes with a valid product, so the lanes' sums are
+unchanged when idle. A reset in the middle of a site leaves other sums
+than release 1.5's, which nothing reads before the next clear, since
+``row_end_delay`` is reset. The six gates in front of registers with a
+synchronous reset carry the clearing terms in their enables. Every gate
+takes ``scan_en`` as its test enable, and every new enable comes from
+reset registers or is masked by one, so none is unknown after reset.
+Hold cells fell from 3,355 (2.30%) to 2,819 (2.04%), of which about 46
+serve the new copies between gated registers. The estimate of the
+saving was worked again from the RTL's gate duties (2.272 mW at the
+flops) and the always-on leaf buffers, which fall from 111 to 39. The
+faults below were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R37
+     - Section 20.4 says that the halo write staging flops, now behind
+       ``u_write_gate``, launch a gate later, which adds to the write hold
+       at FF. The tree balances gated flops to the same arrival as the
+       rest, and the pair now shares less of the tree: release 1.5's
+       shared it down to ``clkbuf_4_0__f`` (18.9 ps of CRPR), the level's
+       joins at ``clknet_2_0__f`` (12.0 ps). The write from
+       ``write_flit[166]`` to ``wd_in[166]`` holds +11.3 ps at FF against
+       +19.6 ps, 1.3 ps over the 10 ps aim at SRAM inputs, and the copy
+       ``entry_flit`` to ``write_flit`` falls from +14.5 to +8.6 ps. The
+       section also leaves out that ``u_odd1``'s write data now launch
+       from gated flops (+42.7 and +39.9 ps).
+     - minor
+     - Section 20.4 gives the measured pairs and the odd macro's staging
+       flops, and the level's result lists the halo write hold at FF
+       against the 10 ps aim. Done.
+     - The sign-off's hold check at FF in both modes and the clock
+       report's offsets.
+   * - R38
+     - Section 20.4 takes a 60 ps lead of the gate's clock and 42.5 ps of
+       gating setup from a report timed without extracted wires. On the
+       build, ``u_clover.u_shift_gate``'s clock pin leads its launching
+       flop by about 120 ps and its gating setup is 59.1 ps (52.6 ps at
+       the record gates). The plan budgets neither the insertion delay,
+       whose mean rose from 278.5 to 317.2 ps and latest from 290.0 to
+       325.6 ps (24 ps under the 350 ps limit), nor the worst port, where
+       ``ni_send_valid`` to ``u_gather.even_ce`` fell from +96.6 to
+       +12.5 ps behind two hold cells.
+     - minor
+     - Section 20.4 gives the measured lead and gating setup, and
+       section 20.7 the insertion, skew and worst port against their
+       limits. Done.
+     - The clock report and the sign-off's slack check.
+   * - R39
+     - Section 20.1 says that 12,559 flops stand behind the 45 gates. That
+       count takes in the 155 hclk flops, which have no gate; the split
+       gives 12,404 of 15,180 core_clk flops.
+     - minor
+     - Corrected in section 20.1. Done.
+     - The power report's clock-gating line.

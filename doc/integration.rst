@@ -1060,3 +1060,104 @@ Its spare cells are 77 groups of 20, in places of their own, so an ECO
 planned on the grade's spares must be planned again on the derivative's
 (places in ``integration_spares.txt`` of its build). Its timing models
 and SPEF are its own and must replace the grade's in the chip's timing.
+
+14 Release 1.6: the low-power derivative
+========================================
+
+Release 1.6 is release 1.5's function with 25 more clock gates, 70 in
+all, which hold 98.1% of the core_clk flops behind a gate (*Orsay-HXE
+halo-exchange engine*, section 20). It takes the derivative's place: its
+die, pin shapes, pin order and edges equal release 1.5's, which the
+sign-off's frozen check compares, so its LEF replaces the derivative's
+without a change at the level above. Its registers, ``CAPABILITY``
+(0x0240A002), ports, port timing and scan ports are release 1.5's, and
+the 19 scan chains hold 15,337 flops (two more, ``product_valid`` of
+each clover lane). Its hand-off views are made and checked by ``make
+lp-signoff``. The figures of this section come from run 40.
+
+14.1 Power by unit and class
+----------------------------
+
+The workload power at TT is split below by unit and class in mW, from
+the power report (``make lp-power-report``), which computes each
+instance's power with the sign-off's activity of the final netlist,
+once whole and once with only the clock network toggling. The row of
+the macros' drivers holds the cells and clock buffers that feed only the
+macros. The macros' own figures are those of the kit's abstract views
+and are estimates.
+
+===================== ========= ======= ============= ======== ======= ======
+unit                  flop      flop    combinational clock    leakage total
+                      clock pin data                  buffers,
+                                                      gates
+===================== ========= ======= ============= ======== ======= ======
+gather                0.124     0.279   0.102         0.084    0.024   0.614
+halo receiver         0.071     0.026   0.016         0.040    0.006   0.159
+merge                 0.333     0.329   0.319         0.179    0.048   1.208
+clover engine         0.819     1.760   2.285         0.650    0.055   5.568
+DMA                   0.200     0.193   0.362         0.108    0.013   0.877
+configuration, AHB    0.078     0.002   0.006         0.043    0.004   0.132
+clock tree (shared)   0         0       0             0.658    0.002   0.660
+macros' drivers       0         0       0.114         0.392    0.001   0.507
+logic                 1.626     2.588   3.204         2.154    0.157   9.729
+===================== ========= ======= ============= ======== ======= ======
+
+The eight macros take 24.82 mW in their Liberty views, 21.52 mW of it
+on their clock pins. The table below compares the integration report's
+split at TT with release 1.5's. The stated SRAM power stays 41.4 mW,
+which the chip keeps: no macro saving is claimed.
+
+=========================== ===================== =====================
+item at TT                  release 1.5 (run 37)  release 1.6 (run 40)
+=========================== ===================== =====================
+sequential cells (mW)       6.53                  4.26
+combinational cells (mW)    3.30                  3.27
+clock tree (mW)             2.85                  2.20
+logic in all (mW)           12.68                 9.73
+SRAMs, Liberty (mW)         24.58                 24.61
+SRAMs, stated (mW)          41.40                 41.40
+total (mW)                  78.64                 75.74
+=========================== ===================== =====================
+
+14.2 Clock gates
+----------------
+
+The gates before and after are compared below.
+
+================================== ================ ================
+item                               release 1.5      release 1.6
+================================== ================ ================
+clock gates                        45               70
+core_clk flops behind a gate       12,404 of 15,180 14,900 of 15,182
+clock edges removed at the flops   78.9%            91.2%
+ungated core_clk flops             2,776            282
+================================== ================ ================
+
+The power report lists every register group with its gate, its flops,
+the share of the workload's cycles in which it loads, the share in which
+its gate is open and the share of its edges that the gates remove. The
+ungated flops are the walker, the control flags and state machines, and
+groups of fewer than about eight flops.
+
+14.3 Clocks, offsets and drop
+-----------------------------
+
+The gates add their delay to the insertion at their flops: 317.2 ps mean
+and 325.6 ps latest at SS, against 278.5 and 290.0 ps, with 26.0 ps of
+skew. No gate stands in a macro's branch, and the offsets stay within
+their plans: clover -85.8, walker -59.0, even -106.2, odd -74.1 and halo
+-61.1 ps at SS. The worst port slack is +12.5 ps at the network
+interface's inputs in setup (``ni_send_valid``), and +9.7 ps in hold at
+FF. The static drop is 2.28% on the worst rail.
+
+14.4 What changes for the chip
+------------------------------
+
+The level above sees the same ports, port timing budgets and place. The
+workload power falls from 78.64 to 75.74 mW in the integration report,
+2.94 mW of it in the logic, and the supply current at TT falls with it.
+The 19 scan chains hold two more flops in all, so the test program's
+chain lengths follow the chain list of the level's build. ``core_clk`` and ``hclk`` must be held low while ``scan_mode`` is
+high, as for every level, since a fault at the core clock mux's select
+would pass ``core_clk`` beside ``scan_clk`` in scan shift and no test of
+the block sees it otherwise.

@@ -3053,15 +3053,17 @@ clover macros (3)     0         0       0.036         0.082    0.387   8.070    
 total                 3.899     2.581   3.237         2.809    1.175   21.518   2.026   37.245
 ===================== ========= ======= ============= ======== ======= ======== ======= ======
 
-The logic (every class but the macros') takes 12.26 mW here and 12.68 mW
-in the integration report, which reads the layout's own extraction
-with both modes loaded. The flops' clock pins are the largest class. Of
-the 15,335 flops, 12,559 stand behind the 45 gates of release 1.5, whose
-enables match their loads (each gate opens in the cycles in which its
-registers change, 0.6% to 14.9% of the cycles), and take 0.52 mW of
-clock-pin power. The other 2,776 flops in 190 register groups have no
-gate and take 3.38 mW, of which 2.62 mW is spent on edges in which the
-register keeps its value. The clock tree above the gates toggles in
+The logic, every cell but the macros themselves, takes 12.67 mW here,
+as in the integration report (12.68 mW), and 12.54 mW in the sign-off's
+own power run, which reads its own extraction. The flops' clock pins are the largest class. Of
+the 15,180 core_clk flops, 12,404 (81.7%) stand behind the 45 gates of
+release 1.5, whose enables match their loads (each gate opens in the
+cycles in which its registers change, 0.6% to 14.9% of the cycles), and
+take 0.52 mW of clock-pin power. The gates remove 78.9% of the clock
+edges at the core_clk flops. The other 2,776 core_clk flops in 190
+register groups have no gate and take 3.38 mW, of which 2.62 mW is spent
+on edges in which the register keeps its value. The 155 hclk flops have
+no gate either and run at 200 MHz. The clock tree above the gates toggles in
 every cycle: its 137 buffers take 2.44 mW, 1.38 mW of it in the 65 leaf
 buffers that drive those ungated flops, against 0.35 mW in the 520
 buffers below the gates.
@@ -3239,20 +3241,146 @@ that a stage's registers and the unit's tags beside them share one gate
 ------------------------
 
 A gate's clock pin sits above its flops in the tree, so its enable must
-arrive a gate delay and the leaf buffers below it earlier than a flop's
-data would (about 60 ps at SS), and the cell's gating check adds 42.5 ps
-of setup. Every enable is a register output or at most four levels of
-logic from one, so each has over 700 ps of the 1,000 ps period. Hold of
-the enable is checked at FF against the same early clock. In scan shift,
-``scan_en`` opens every gate through its test enable, so every flop is
-clocked and the gates' enables are not timed. Paths between registers
-behind different gates of one unit (the lanes' stages, the gather's
-stages) now run between gated branches, which the tree balances as it
-did the 45 gates of release 1.5.
+arrive earlier than a flop's data would by the gate and the leaf buffers
+below it, and the cell's gating check adds its setup. On the level's
+first build the clock pin of ``u_clover.u_shift_gate`` leads its
+launching flop by about 120 ps at SS and its gating setup is 59.1 ps
+(52.6 ps at the record gates). Every enable is a register output or at
+most four levels of logic from one, so the deepest keep +499.9 ps (the
+clover's shift gate) and +420.0 ps (the record gates) of setup at SS and
+over 100 ps of hold at FF. In scan shift, ``scan_en`` opens every gate
+through its test enable, so every flop is clocked and the gates'
+enables are not timed. Paths between registers behind different gates
+of one unit (the lanes' stages, the gather's stages) run between gated
+branches, which the tree balances as it did the 45 gates of release 1.5.
 
-No gate stands in a macro's branch, so the offsets of section 19.4
-stand: clover -80, walker -60, even -95, odd -75 and halo -60 ps. The
-halo macro's write staging flops (``write_flit`` and ``halo_addr``) now
-stand behind ``u_write_gate``, so their launch comes a gate later,
-which adds to the write hold margin at FF and takes from the write
-setup at SS (+450.8 ps in release 1.5).
+No gate stands in a macro's branch, so the plans of section 19.4 stand:
+clover -80, walker -60, even -95, odd -75 and halo -60 ps. The halo
+macro's write staging flops (``write_flit`` and ``halo_addr``) now stand
+behind ``u_write_gate`` and the odd macros' (the merge's shift
+mantissas and ``write_exponent``) behind ``u_normalise_gate`` and the
+third held gate. The tree balances gated flops to the mean arrival, so
+a gate does not delay the launch, but it moves the point at which the
+launch branch leaves the macro's. The halo write pair now shares the
+tree down to ``clknet_2_0__f`` in place of ``clkbuf_4_0__f`` (12.0 ps of
+CRPR in place of 18.9 ps), and its hold at FF falls from +19.6 ps to
++11.3 ps, over the 10 ps aim at SRAM inputs (finding R37). The odd
+macros' writes keep +42.7 and +39.9 ps. Each gate also adds its delay to
+the insertion at its flops, which is budgeted with the result in
+section 20.7 against the 350 ps limit (finding R38).
+
+20.5 Power, hold and area
+-------------------------
+
+The table below gives the expected power at TT by class against release
+1.5's, in the power report's split. The flops' clock pins fall by the
+gates' closed share of the 2,496 flops' edges. The tree's leaf buffers
+that drove them move behind the gates, and the buffers above them drive
+25 gate clock pins in place of 2,496 flops.
+
+=========================== ============== ==============
+class at TT (mW)            release 1.5    expected
+=========================== ============== ==============
+flop clock pins             3.90           1.63
+flop data                   2.58           2.58
+combinational               3.24           3.24
+clock buffers and gates     2.81           1.9
+leakage of the logic        0.16           0.16
+logic                       12.67          9.5
+=========================== ============== ==============
+
+The 25 gates take 25 ICG cells of 0.26 um2 each, 6.6 um2, with their
+enable logic and the two ``product_valid`` flops. The copies between
+registers behind different gates of one unit need hold cells where their
+gates' branches leave each other low in the tree, which the hold account
+measures (section 20.7).
+
+20.6 Build and checks
+---------------------
+
+``make lp-NAME`` runs any flow or check target on the level's folder
+(``build/orsay_hxe_1g_halo256_lp``), whose sources are the derivative's
+copy with ``lp/rtl.patch`` applied (``make lp-sources``). Its
+constraints are ``constraints/orsay_hxe_1g_halo256_lp_*.sdc``, the
+derivative's with the gates' checks named, and its settings
+``flow/settings/1g_halo256_lp/`` read the derivative's and change
+nothing: the floorplan, macro table, pin channel, spare cells and clock
+schedule are the derivative's. ``make lp-checks`` runs the own checks,
+``make lp-power-report`` the power report, and ``make signoff`` builds and
+signs off releases 1.1 to 1.6. The level's configuration
+(``signoff/orsay_hxe_1g_halo256_lp.toml``) includes the derivative's
+limits, compares its ports, pins, pin order and outline with the
+derivative's final layout, sets the ``power_mw`` goal at 75.8 mW, and
+plants the derivative's four faults in the level's own databases and
+sources.
+
+20.7 Result
+-----------
+
+Run 40 built the level and signed it off (*Run 40: the low-power level
+of the derivative*). The table below gives its targets beside release
+1.5's, from the sign-off and the project's own reports.
+
+=================================== ======================== ============================
+target                              release 1.5 (run 37)     release 1.6 (run 40)
+=================================== ======================== ============================
+core_clk period, setup at SS        1000 ps, +41.4 ps        1000 ps, +15.8 ps
+hold at FF, func and shift          +2.8 ps, +2.8 ps         +5.0 ps, +4.8 ps
+insertion at unscheduled flops      278.5 ps mean, 290.0     317.2 ps mean, 325.6 latest
+                                    latest                   (at most 350)
+skew at unscheduled flops           31.5 ps                  26.0 ps (at most 80)
+offsets (plan)                      clover -83.8 (-80),      clover -85.8 (-80), walker
+                                    walker -71.1 (-60), even -59.0 (-60), even -106.2
+                                    -99.8 (-95), odd -67.7   (-95, worst sink -108.0),
+                                    (-75), halo -61.5 (-60)  odd -74.1 (-75), halo -61.1
+                                                             (-60)
+halo write hold at FF               +19.6 ps                 +11.3 ps (aim 10 ps)
+hold cells                          2.30% (232.8 um2)        2.04% (202.7 um2)
+SLVT cells                          3.3%                     5.6% (3,245 of 57,616)
+die, pins and pin order             the grade's              the derivative's, 0 changes
+macro area                          13,230.8 um2             13,230.8 um2
+static drop, worst rail             2.34%                    2.28%
+egress latency, clover cycles       6, 36 x 2 = 72           6, 36 x 2 = 72
+worst port slack                    +51.4 ps (ni input)      +12.5 ps (ni input)
+clock gates, core_clk flops behind  45, 81.7%                70, 98.1%
+clock edges removed at the flops    78.9%                    91.2%
+logic at TT, sign-off's power run   12.535 mW                9.622 mW, 23.2% less
+                                                             (at most 10.028 mW)
+logic at TT, integration report     12.68 mW                 9.73 mW (at most 10.1 mW)
+workload power at TT                78.41 mW                 75.53 mW (goal 75.8 mW)
+=================================== ======================== ============================
+
+Every target holds. The logic falls by 2.91 mW in the sign-off's power
+run: the flops by 2.26 mW and the clock network by 0.63 mW, less than
+the plan's 0.9 mW for the leaf buffers, because the clover engine's
+branch (0.65 mW) did not fall: its lanes' gates open in 67% of the
+cycles. The power report's check holds the sign-off's figure to
+10.1 mW and to 20% under release 1.5's in the same split, and is seen
+to fail on a table with the logic raised by 30% (fault
+``raised_logic_power``). The macros' figure is unchanged, and no macro
+saving is claimed.
+
+The copies between registers behind different gates took 582 hold
+cells (60 in release 1.5), and the clover engine's own copies 480 (1,615
+in release 1.5), since its lanes' stages now share gated branches with
+their operands: in all 2,819 hold cells against 3,355. The setup margin
+falls because each gate adds its delay to the insertion at its flops,
+and the worst path is the network interface's ``ni_send_valid`` into
+``u_gather.even_ce``, which carries two hold cells.
+
+The clock tree was built with the derivative's settings. With 98.1% of
+the core_clk flops behind gates, the tree's buffers above the gates
+take 0.66 mW and the clover engine's branch 0.65 mW, which a tree built
+to a looser skew would cut by a share of its buffers at the cost of the
+hold cells and the 15.8 ps of setup margin. It was not tried, because
+the logic target holds with 0.41 mW to spare.
+
+Three mutants of the 30 drawn over all modules survive, against 26 to
+be caught. The halo receiver's ``slot[4]`` stuck at 0 in the range check
+and a clock inverted at a merge gate's clock pin survived in release 1.5
+too. The third is the core clock mux's select stuck at 0 at its
+inverter, which passes ``core_clk`` as well as ``scan_clk`` in scan
+mode, and shows only with ``core_clk`` toggling in scan shift, which the
+shift constraints exclude: the functional clocks are held low while the
+tester shifts (integration notes, section 14.4). The 20 mutants of the
+control draw, the new enables among them, are all caught.
