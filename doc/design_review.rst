@@ -711,7 +711,7 @@ below were found.
        derivative's build.
 
 9 Review of the low-power level
-==============================
+===============================
 
 The plan of release 1.6 (specification section 20, with sections 13, 17
 and 19) was reviewed against the requirements with its patch

@@ -7,10 +7,106 @@
 Orsay-HXE release notes
 =========================
 
-1 Release 1.5
+1 Release 1.6
 =============
 
 1.1 Change
+----------
+
+Release 1.6 (``orsay_hxe_1g_halo256_lp``) is a low-power version of
+release 1.5 with its function, ports, port timing, die, pins and pin
+order at 1 GHz (specification section 20). The power of release 1.5 was
+measured by unit, class and register group on its final netlist with the
+bench's workload, which showed 2,776 core_clk flops clocked in every
+cycle but loading in under 10% of them (2.62 mW of clock-pin power on
+idle edges). One patch (``lp/rtl.patch``) on the derivative's sources
+puts 2,496 of them behind 25 new gates of ``hxe_clock_gate`` on their
+load conditions, 70 gates in all, with each gate's test enable on
+``scan_en`` and the domain's reset in every enable whose registers have
+one. ``CAPABILITY`` reads 0x0240A002, and release 1.4's bench passes on
+it unchanged. The floorplan, macro table, pin channel, spare cells and
+clock schedule are the derivative's. The routed layout is pictured in
+``runs/layout_1g_halo256_lp.png`` (``make lp-picture-routed``).
+
+1.2 Commit and runs
+-------------------
+
+Release 1.6 is commit ``89ba349`` for its build. Run 40 built and signed
+off the level (*Run 40: the low-power level of the derivative*).
+Its sign-off passed every check but the record, which needs a run with
+``--record`` from a clean checkout.
+
+1.3 Targets and results
+-----------------------
+
+The targets of release 1.6 are those of release 1.5, the derivative's
+locked limits, with the logic power at TT at most 10.1 mW and 20% under
+release 1.5's, and the workload power at most 75.8 mW (the configuration's
+goal). The table below gives the results of run 40.
+
+=================================== ======================== ============================
+target                              release 1.5 (run 37)     release 1.6 (run 40)
+=================================== ======================== ============================
+setup at SS, 1.000 ns               +41.4 ps                 +15.8 ps
+hold at FF, func and shift          +2.8 ps, +2.8 ps         +5.0 ps, +4.8 ps
+insertion, skew at unscheduled      278.5 ps mean, 31.5 ps   317.2 ps mean (325.6 latest),
+flops                                                        26.0 ps
+offsets against plan                within 11.1 ps           within 13.0 ps (even, worst
+                                                             sink)
+hold cells, SLVT cells              2.30%, 3.3%              2.04%, 5.6%
+die, pins and pin order             the grade's              release 1.5's, 0 changes
+macro area                          13,230.8 um2             13,230.8 um2
+static drop, worst rail             2.34%                    2.28%
+egress latency, clover cycles       6, 36 x 2 = 72           6, 36 x 2 = 72
+worst port slack                    +51.4 ps (ni input)      +12.5 ps (ni input)
+logic at TT, sign-off's power run   12.535 mW                9.622 mW (23.2% less)
+logic at TT, integration report     12.68 mW                 9.73 mW
+workload power at TT                78.41 mW                 75.53 mW
+clock gates, flops behind a gate    45, 81.7%                70, 98.1%
+views check                         passes every item        passes every item
+=================================== ======================== ============================
+
+The power report's check holds the logic of the sign-off's power run to
+10.1 mW and to 20% under release 1.5's in the same split. The macros'
+figure is unchanged and no macro saving is claimed.
+
+1.4 Closed items
+----------------
+
+- The floorplan check holds every macro's table place and orientation
+  and each macro pin channel as a blocked strip free of cells, on the
+  derivative and on this level, and its self-test turns the halo macro
+  and puts a cell into its channel (R33).
+- The plan's review found three minor faults (R37 to R39), each fixed in
+  specification section 20.
+
+1.5 Open items and weaknesses
+-----------------------------
+
+Release 1.6 leaves no item in ``signoff/pending``. Its weaknesses are
+listed below.
+
+- The macros' clocks are not gated. By the kit's views that would save
+  about 19 mW, which is not handed to the chip, and it would move the
+  five scheduled offsets (specification section 20.2).
+- The clock tree was built with the derivative's settings, and a tree
+  built to a looser skew for power was not tried (specification section
+  20.7).
+- The setup margin fell from +41.4 to +15.8 ps and the worst port from
+  +51.4 to +12.5 ps, and the halo write hold at FF from +19.6 to
+  +11.3 ps, 1.3 ps over its aim (R37).
+- A mutant of the core clock mux's select survives, which shows only
+  with ``core_clk`` toggling in scan shift (specification section 20.7),
+  beside release 1.5's two survivors.
+- The power report's fault runs only at a release, since the report is
+  made after the sign-off run.
+- Release 1.5's weaknesses stand for its function and place (section
+  2.4), but R33.
+
+2 Release 1.5
+=============
+
+2.1 Change
 ----------
 
 Release 1.5 (``orsay_hxe_1g_halo256``) is a derivative of the 1 GHz grade
@@ -26,7 +122,7 @@ cell-free channel of 15.39 um along its pin edge; the other macros keep
 the grade's places. The routed layout is pictured in
 ``runs/layout_1g_halo256.png`` (``make halo256-picture-routed``).
 
-1.2 Commit and runs
+2.2 Commit and runs
 -------------------
 
 Release 1.5 is commit ``4ff6a5d`` for its build. The records and
@@ -42,7 +138,7 @@ with the locked limits compared, every fault of the derivative's own
 checks caught and the record compared (run 39, *Release 1.5: runs 38 and
 39*). Release 1.5 is signed off by the sign-off command.
 
-1.3 Targets and results
+2.3 Targets and results
 -----------------------
 
 The table below compares the targets of release 1.5 with the results of
@@ -73,7 +169,7 @@ charge every clock edge of each macro, so one halo clock pin in place of
 four gives most of the 8.64 mW (finding R34). The chip keeps the stated
 41.4 mW of SRAM power.
 
-1.4 Open items and weaknesses
+2.4 Open items and weaknesses
 -----------------------------
 
 Release 1.5 leaves no item in ``signoff/pending``. Its frozen table
@@ -84,16 +180,16 @@ weaknesses are listed below.
 
 - The floorplan check does not hold the halo pin channel, and accepts
   any macro in R0 or MY outside the band, and no fault plants either
-  change (R33).
+  change (R33, closed in release 1.6, section 1.4).
 - The power saving rests on the kit's abstract views (R34).
 - The spare grid keeps 77 groups, five fewer than the grade, and reaches
   22.6 um beside the clover macros (R22).
-- Release 1.4's weaknesses stand for its function (section 2.6).
+- Release 1.4's weaknesses stand for its function (section 3.6).
 
-2 Release 1.4
+3 Release 1.4
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.4 (``orsay_hxe_1g_eco2``) is a metal-only ECO on release 1.3's
@@ -119,7 +215,7 @@ of release 1.3 holds on ECO 2's database (run 34, *Run 34: ECO 2 on the
 grade's routed layout*). The routed layout is pictured in
 ``runs/layout_1g_eco2.png`` (``make eco2-picture``).
 
-2.2 Commit and runs
+3.2 Commit and runs
 -------------------
 
 Release 1.4 is commit ``50391bc`` for its build. The records and
@@ -139,7 +235,7 @@ is signed off by the sign-off command.
 On a clean clone with an empty HOME, ``.ci/run`` took 12 minutes at
 commit ``458b0cc`` with ECO 2's step (19 steps, all passing).
 
-2.3 Targets and results
+3.3 Targets and results
 -----------------------
 
 The table compares the targets of release 1.4 (the locked limits of
@@ -179,7 +275,7 @@ CAPABILITY 0x0240A002                                        netlists; the chang
 sign-off                            SIGNOFF PASS             PASS, 31 passed (run 36, release)
 =================================== ======================== =============================
 
-2.4 Closed items
+3.4 Closed items
 ----------------
 
 Release 1.4 closed the items below.
@@ -203,15 +299,15 @@ Release 1.4 closed the items below.
 - The integration notes of release 1.4 stand in section 12 of
   *Orsay-HXE integration notes*.
 
-2.5 Open item
+3.5 Open item
 -------------
 
 ECO 2's views share the grade's one open item in ``signoff/pending``, the
-views check of the SS timing models at ``hop_sum_valid`` (section 3.5).
+views check of the SS timing models at ``hop_sum_valid`` (section 4.5).
 ECO 2 changes no path into that port, so its models equal the grade's
 there.
 
-2.6 Weaknesses
+3.6 Weaknesses
 --------------
 
 Release 1.4 adds the weaknesses below to those of release 1.3 (section
@@ -240,10 +336,10 @@ Release 1.4 adds the weaknesses below to those of release 1.3 (section
 - No spare flop was used, so the stitching of a used spare flop into a
   chain is still untried.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.3 (``orsay_hxe_1g``) is a 1 GHz speed grade of release 1.2's
@@ -261,7 +357,7 @@ the clock period. Every target of release 1.3 is met on run 31 (*Run 31:
 the 1 GHz grade*). The routed layout is pictured in
 ``runs/layout_1g.png`` (``make grade-picture-routed``).
 
-3.2 Commit and runs
+4.2 Commit and runs
 -------------------
 
 Release 1.3 is commit ``131b8ed``. ``make signoff`` from a clean checkout
@@ -275,12 +371,12 @@ runs 32 and 33*, section 2).
 build with the locked limits compared, every fault of the own checks
 caught and the record compared (run 33). Release 1.3 is signed off by the
 sign-off command. The views-check item stays open in ``signoff/pending``
-(section 3.5).
+(section 4.5).
 
 On a clean clone with an empty HOME, ``.ci/run`` took about 16 minutes at
 commit ``131b8ed`` with the grade's steps, on a loaded machine.
 
-3.3 Targets and results
+4.3 Targets and results
 -----------------------
 
 The table compares the targets of release 1.3 (the locked limits of
@@ -316,7 +412,7 @@ spare cells                         planned count and pitch  82 groups of 20, 1,
 sign-off                            SIGNOFF PASS             PASS, 31 passed (run 33, release)
 =================================== ======================== =============================
 
-3.4 Closed items
+4.4 Closed items
 ----------------
 
 Release 1.3 closed the items below.
@@ -335,7 +431,7 @@ Release 1.3 closed the items below.
 - The integration notes of the grade (section 11 of *Orsay-HXE
   integration notes*).
 
-3.5 Open item
+4.5 Open item
 -------------
 
 One item of the grade stands in ``signoff/pending``, and ECO 2's views
@@ -353,7 +449,7 @@ would hide hold, so it does not stand in (*Release 1.3: runs 32 and 33*,
 section 4). ``make signoff`` therefore ends on that one failure, since
 the own check stands in for the item.
 
-3.6 Weaknesses
+4.6 Weaknesses
 --------------
 
 The sign-off command fails none of the items below, which stay open with
@@ -373,10 +469,10 @@ their reasons. The weaknesses of releases 1.1 and 1.2 (sections 4.5 and
   (``ni_tx_ready`` into the gather), the tightest port of the block, with
   two hold cells on that path.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.2 (``orsay_hxe_eco1``) adds one register function as a
@@ -396,7 +492,7 @@ holds on it (run 25, *Run 25: ECO 1 on release 1.1's routed layout*).
 The routed layout is pictured in ``runs/layout.png`` (``make
 eco-picture``).
 
-4.2 Commit and runs
+5.2 Commit and runs
 -------------------
 
 Release 1.2 is commit ``64b7417``. ``make signoff`` from a clean checkout
@@ -418,7 +514,7 @@ minutes in run 25, 23 of them in the sign-off command. On a clean clone
 with an empty HOME, ``.ci/run`` took about five and a half minutes at
 commit ``64b7417``, before the grade's steps.
 
-4.3 Targets and results of releases 1.2 and 1.1
+5.3 Targets and results of releases 1.2 and 1.1
 -----------------------------------------------
 
 The table compares the specification's targets with the measured results
@@ -473,7 +569,7 @@ their stated power. The integration notes give it at SS and FF too. The
 bench figures are from the RTL, and the gate-level runs on the
 synthesized and the final netlist pass too.
 
-4.4 Closed items
+5.4 Closed items
 ----------------
 
 Release 1.2 closed the items below.
@@ -494,11 +590,11 @@ Release 1.2 closed the items below.
   design review*).
 - The hand-off views are written from the ECO's database.
 
-4.5 Weaknesses
+5.5 Weaknesses
 --------------
 
 Release 1.2 has the weaknesses below, besides those of the layout
-(section 5.4). Release 1.3 keeps the first, and release 1.4 fixes it.
+(section 6.4). Release 1.3 keeps the first, and release 1.4 fixes it.
 
 - ``STATUS[1]`` does not follow a core reset (finding R17). After a core
   reset alone it keeps its value, although the core takes a fresh
@@ -517,10 +613,10 @@ Release 1.2 has the weaknesses below, besides those of the layout
   ``6_final.odb``, because the sign-off's layout reader does not read the
   router's database format. Both are written by the same final step.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Change, commit and runs
+6.1 Change, commit and runs
 ---------------------------
 
 Release 1.1 (``orsay_hxe``) is commit ``87af68b``. It recovered hold-cell
@@ -530,13 +626,13 @@ repair is aimed from the flow's measured error. ``make signoff`` from a
 clean checkout of it (run 23) and the release run (run 24) passed
 (*Release 1.1: runs 23 and 24*).
 
-5.2 Targets and results
+6.2 Targets and results
 -----------------------
 
 The figures of release 1.1, from run 23 on commit ``87af68b``, stand
-beside those of release 1.2 in the table of section 4.3.
+beside those of release 1.2 in the table of section 5.3.
 
-5.3 Closed items
+6.3 Closed items
 ----------------
 
 Release 1.1 closed the items below.
@@ -554,7 +650,7 @@ Release 1.1 closed the items below.
 - The records of runs 15 to 22 give the hold cells by cause at the tree
   stage and final.
 
-5.4 Weaknesses
+6.4 Weaknesses
 --------------
 
 The weaknesses below, of the layout and its checks, stand in releases 1.1
@@ -614,10 +710,10 @@ and 1.2 and hold for the grade too.
   and so misses port paths into endpoints whose worst path starts inside
   the block. Release 1.1's column comes from the integration report.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Commit and runs
+7.1 Commit and runs
 -------------------
 
 Release 1.0 (``orsay_hxe``) is commit ``8c8727d``. ``make signoff`` from
@@ -629,7 +725,7 @@ the scan twins, fixes the core at 225.504 x 187.920 um (*Orsay-HXE
 runs*, section 2). The placed design is pictured in
 ``runs/placement.png``.
 
-6.2 Closed items
+7.2 Closed items
 ----------------
 
 Release 1.0 closed the items below.

@@ -1992,7 +1992,7 @@ cycle (*Halo slot protocol models*).
 The targets are listed below with the figures of the final layout of
 release 1.1 (run 22). Timing is signed off at SS (0.63 V, 100 C) with
 OCV, and hold also at FF. Release 1.0's figures (run 12) stand in the
-*Orsay-HXE release notes*, section 6, and in *Runs 15 to 22: hold cells recovered
+*Orsay-HXE release notes*, section 7, and in *Runs 15 to 22: hold cells recovered
 at their causes (release 1.1)*. Release 1.2's ECO keeps them, as section
 16.8 lists.
 
@@ -2054,7 +2054,7 @@ FF and a drop of 2.11% and 2.19% (run 12, release 1.0: +51.6 ps, +7.6 ps,
 receiver (``u_halo_rx.entry_flit`` into ``u_halo_rx.write_flit``), and the
 thinnest at an SRAM pin is +8.8 ps at a write-data pin of u_halo0, whose
 timing view is typical only, so that figure is an estimate. The
-*Orsay-HXE release notes*, section 4.3, give each figure with its run.
+*Orsay-HXE release notes*, section 5.3, give each figure with its run.
 
 16 ECO 1: EXCHANGES clear and revision
 ======================================
