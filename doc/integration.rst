@@ -1157,7 +1157,9 @@ The level above sees the same ports, port timing budgets and place. The
 workload power falls from 78.64 to 75.74 mW in the integration report,
 2.94 mW of it in the logic, and the supply current at TT falls with it.
 The 19 scan chains hold two more flops in all, so the test program's
-chain lengths follow the chain list of the level's build. ``core_clk`` and ``hclk`` must be held low while ``scan_mode`` is
-high, as for every level, since a fault at the core clock mux's select
-would pass ``core_clk`` beside ``scan_clk`` in scan shift and no test of
-the block sees it otherwise.
+chain lengths follow the chain list of the level's build. ``core_clk``
+and ``hclk`` must be held low while ``scan_mode`` is high, as for every
+level. The level's scan mode bench run shows that the core clock mux
+keeps a running ``core_clk`` from the core in scan mode, so a fault at
+the mux's select that would pass ``core_clk`` beside ``scan_clk`` fails
+it (specification section 20.7); the ``hclk`` mux has no such run.

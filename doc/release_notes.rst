@@ -24,7 +24,9 @@ puts 2,496 of them behind 25 new gates of ``hxe_clock_gate`` on their
 load conditions, 70 gates in all, with each gate's test enable on
 ``scan_en`` and the domain's reset in every enable whose registers have
 one. ``CAPABILITY`` reads 0x0240A002, and release 1.4's bench passes on
-it unchanged. The floorplan, macro table, pin channel, spare cells and
+it unchanged. A bench patch (``lp/bench.patch``) adds a last part to the
+scan mode run, in which a running ``core_clk`` must not reach the core
+while ``scan_mode`` is high. The floorplan, macro table, pin channel, spare cells and
 clock schedule are the derivative's. The routed layout is pictured in
 ``runs/layout_1g_halo256_lp.png`` (``make lp-picture-routed``).
 
@@ -95,9 +97,11 @@ listed below.
 - The setup margin fell from +41.4 to +15.8 ps and the worst port from
   +51.4 to +12.5 ps, and the halo write hold at FF from +19.6 to
   +11.3 ps, 1.3 ps over its aim (R37).
-- A mutant of the core clock mux's select survives, which shows only
-  with ``core_clk`` toggling in scan shift (specification section 20.7),
-  beside release 1.5's two survivors.
+- The mutant draw leaves release 1.5's two survivors. Run 40's third
+  survivor, the core clock mux's select stuck at 0, which shows only with
+  ``core_clk`` running in scan mode, is caught by the part that
+  ``lp/bench.patch`` adds to the scan mode run (specification section
+  20.7); the ``hclk`` mux has no such part.
 - The power report's fault runs only at a release, since the report is
   made after the sign-off run.
 - Release 1.5's weaknesses stand for its function and place (section

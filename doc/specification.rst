@@ -3300,7 +3300,8 @@ measures (section 20.7).
 
 ``make lp-NAME`` runs any flow or check target on the level's folder
 (``build/orsay_hxe_1g_halo256_lp``), whose sources are the derivative's
-copy with ``lp/rtl.patch`` applied (``make lp-sources``). Its
+copy with ``lp/rtl.patch`` and ``lp/bench.patch`` applied (``make
+lp-sources``). Its
 constraints are ``constraints/orsay_hxe_1g_halo256_lp_*.sdc``, the
 derivative's with the gates' checks named, and its settings
 ``flow/settings/1g_halo256_lp/`` read the derivative's and change
@@ -3375,12 +3376,23 @@ to a looser skew would cut by a share of its buffers at the cost of the
 hold cells and the 15.8 ps of setup margin. It was not tried, because
 the logic target holds with 0.41 mW to spare.
 
-Three mutants of the 30 drawn over all modules survive, against 26 to
-be caught. The halo receiver's ``slot[4]`` stuck at 0 in the range check
-and a clock inverted at a merge gate's clock pin survived in release 1.5
-too. The third is the core clock mux's select stuck at 0 at its
-inverter, which passes ``core_clk`` as well as ``scan_clk`` in scan
-mode, and shows only with ``core_clk`` toggling in scan shift, which the
-shift constraints exclude: the functional clocks are held low while the
-tester shifts (integration notes, section 14.4). The 20 mutants of the
+In run 40 three mutants of the 30 drawn over all modules survived,
+against 26 to be caught. The halo receiver's ``slot[4]`` stuck at 0 in
+the range check and a clock inverted at a merge gate's clock pin
+survived in release 1.5 too. The third was the core clock mux's select
+stuck at 0 at its inverter, which passes ``core_clk`` as well as
+``scan_clk`` in scan mode, and shows only with ``core_clk`` toggling in
+scan mode, which the interface excludes: the functional clocks are held
+low while the tester shifts (integration notes, section 14.4). The
+level's bench patch (``lp/bench.patch``) answers it with a better test
+and changes no locked run's stimulus or checks: the scan mode run gains
+a last part, after all of the locked run's own checks, in which
+``scan_clk`` is held low, ``core_clk`` runs and the core reset is
+asserted. No core output may move in 16 ``core_clk`` cycles, and once
+``scan_clk`` runs again the reset must reach ``ni_rx_ready``,
+``ni_core_reset`` and ``hop_core_reset`` by the third ``scan_clk`` edge.
+The bench's port monitors, which judge against ``core_clk``, stand aside
+in that part. The mutant then fails the run (``scan_clock_select: a core
+output moved on core_clk in scan mode``), and the draw catches 28 of
+30; the two survivors of release 1.5 remain. The 20 mutants of the
 control draw, the new enables among them, are all caught.
