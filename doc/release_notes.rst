@@ -33,10 +33,21 @@ clock schedule are the derivative's. The routed layout is pictured in
 1.2 Commit and runs
 -------------------
 
-Release 1.6 is commit ``89ba349`` for its build. Run 40 built and signed
-off the level (*Run 40: the low-power level of the derivative*).
-Its sign-off passed every check but the record, which needs a run with
-``--record`` from a clean checkout.
+Release 1.6 is commit ``199718f`` for its build: run 40's build
+(``89ba349``) with the level's bench patch, which changes the bench
+alone. Run 40 built and signed off the level (*Run 40: the low-power
+level of the derivative*); its sign-off passed every check but the
+record, which needs a run with ``--record`` from a clean checkout. Run
+41 is ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS="--record -j 8"`` on a
+clean clone of ``199718f``: it rebuilt every level's final DEF
+unchanged, run 40's included, and ended on the views check of the grade
+and of ECO 2 alone (the ``tool:`` item), with ``SIGNOFF PASS`` for all
+six levels and every own check of the low-power level passing. Run 42 is
+``signoff run signoff/orsay_hxe_1g_halo256_lp.toml --release -j 8`` on
+that build (*Release 1.6: runs 41 and 42*). It ended on ``SIGNOFF PASS
+orsay_hxe_1g_halo256_lp: 31 passed``, with the locked limits compared,
+all five faults caught, the power fault among them, and the record check
+passing 20 of 20 figures.
 
 1.3 Targets and results
 -----------------------
@@ -81,6 +92,9 @@ figure is unchanged and no macro saving is claimed.
   and puts a cell into its channel (R33).
 - The plan's review found three minor faults (R37 to R39), each fixed in
   specification section 20.
+- The core clock mux's select mutant, which survived run 40, is caught
+  by the part that the level's bench patch adds to the scan mode run
+  (runs 41 and 42).
 
 1.5 Open items and weaknesses
 -----------------------------

@@ -3320,7 +3320,10 @@ sources.
 
 Run 40 built the level and signed it off (*Run 40: the low-power level
 of the derivative*). The table below gives its targets beside release
-1.5's, from the sign-off and the project's own reports.
+1.5's, from the sign-off and the project's own reports. Run 41, from a
+clean checkout of release 1.6's build with the level's bench patch,
+rebuilt the same final DEF with the same figures, and run 42 is its
+release run (*Release 1.6: runs 41 and 42*).
 
 =================================== ======================== ============================
 target                              release 1.5 (run 37)     release 1.6 (run 40)
