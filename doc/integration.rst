@@ -207,7 +207,10 @@ shift  1           1         scan_clk through both clock muxes
 ``scan_mode`` is static and selects ``scan_clk`` at both clock muxes.
 ``scan_en`` switches the flops to their scan inputs, enables the clock
 gates and holds the chip enable of each SRAM low. Both must be held low in
-functional operation.
+functional operation. After scan mode both resets are applied and the even
+and clover banks are written again by DMA, because the core_clk edges
+before the core reset acts run from the shifted state (*Orsay-HXE port and
+register interface*, section 9.3).
 
 Every flop is scanned. The 19 chains of run 25 hold 15,335 flops and are
 listed below, from the chain list that the ECO writes

@@ -195,7 +195,10 @@ block's outputs as well as to its inputs.
 
 - Once a sender raises valid, it keeps valid high and keeps its data (and
   ``dma_addr``) unchanged until the transfer. Only a reset of the sender
-  withdraws an offered beat. For the block this is a core reset.
+  withdraws an offered beat. For the block this is a core reset. The
+  network interface and the hop engine also withdraw an offered ingress
+  flit or hop-sum beat when ``ni_core_reset`` or ``hop_core_reset`` rises
+  (section 9.1). A DMA write and a send request may stay offered.
 - Ready may rise and fall in any cycle, whether valid is high or not.
 - A sender does not wait for ready before raising valid. The block raises
   its valids without regard to ready, and it must see the same from its
@@ -266,7 +269,8 @@ the credit on the first flit of an exchange and regains it when
 exchange, not in two cycles in a row, and only after the merge has read
 all 160 slots of the exchange. The first flit of the next exchange
 may be offered in the cycle in which ``ni_halo_credit`` is high or in any
-later cycle. It is then checked against the new expected parity.
+later cycle. A flit offered from the cycle before the credit cycle on is
+checked against the new expected parity (section 8.5).
 
 4.5 Latency and throughput
 --------------------------
@@ -396,6 +400,8 @@ high and ``ahb_hresp`` low. A write takes effect at the end of its data
 phase. A read returns ``ahb_hrdata`` in its data phase, and it sees all
 writes that ended before it, including a write in the transfer just ahead
 of it. ``ahb_hrdata`` is not specified outside the data phase of a read.
+Outside its own data phases the slave drives ``ahb_hreadyout`` high and
+``ahb_hresp`` low.
 
 An access gives an ERROR response when its offset is not in the register
 map (this includes any offset whose bits 1:0 are not zero), when it writes
@@ -454,8 +460,8 @@ bit name                           meaning
 4   egress parity                  the parity of the current send, or of the next one
 === ============================== =====================================================
 
-After both resets, bits 0 and 1 read 1 until the core is out of reset and
-has acknowledged its first configuration snapshot.
+After both resets, bit 0 reads 1 until the core is out of reset, and bit 1
+until the core has also acknowledged its first configuration snapshot.
 
 The error counters stop at 0xFFFF. A core reset clears the four error
 counters and ``EXCHANGES``. A write with ``COMMAND[0]`` set clears the four
@@ -498,6 +504,9 @@ up to three hclk edges. That is about 25 ns for a round trip. The bound
 covers a transfer already on its way when the write arrives, plus the one
 that carries it.
 
+``hclk`` may stop between AHB transfers while the core runs. The core works
+on its last snapshot, and the transfers resume when ``hclk`` runs again.
+
 6.5 Revision
 ------------
 
@@ -526,7 +535,10 @@ While ``scan_mode`` is high both clock trees run on ``scan_clk``, and the
 functional ports have no specified behaviour. While ``scan_en`` is high no
 SRAM macro is read or written, so shifting keeps the memory contents. A
 capture cycle (``scan_en`` low) can write the macros with arbitrary data,
-so the banks must be written again by DMA after a scan test. The RTL ties
+so the banks must be written again by DMA after a scan test. After scan
+mode both resets are applied (section 9.3) and the even and clover banks
+are written again by DMA, because the core_clk edges before the core reset
+acts run from the shifted state. The RTL ties
 ``scan_out`` low. After scan insertion each bit follows the last flop of
 its chain, and it is not specified in functional operation.
 
@@ -641,7 +653,8 @@ listed below.
    * - repeat of a slot that is READ (after the merge has read it)
      - dropped, the slot stays READ until the exchange ends
      - ``ERR_DUPLICATE``
-   * - repeat of a flit of the last exchange, after its credit
+   * - repeat of a flit of the last exchange, offered from the cycle
+       before its credit on
      - dropped, since its parity is the old one
      - ``ERR_PARITY``
    * - repeat of a flit two exchanges late
@@ -655,11 +668,12 @@ listed below.
 The halo buffer holds one exchange. An exchange ends when the merge has
 read all 160 slots. Then all slots return to EMPTY, the expected parity
 toggles, ``EXCHANGES`` counts one and ``ni_halo_credit`` is high for one
-cycle, in that order. A flit of the next exchange offered before the cycle
-in which ``ni_halo_credit`` is high carries the wrong parity and is dropped
-and counted in ``ERR_PARITY``. It is lost, and that exchange cannot end
-until the network interface offers the flit again after the credit. A flit
-offered in the credit cycle or later is checked against the new parity. The
+cycle, in that order. A flit of the next exchange offered two or more
+cycles before the cycle in which ``ni_halo_credit`` is high carries the
+wrong parity and is dropped and counted in ``ERR_PARITY``. It is lost, and
+that exchange cannot end until the network interface offers the flit again
+after the credit. A flit offered in the cycle before the credit cycle or
+later is checked against the new parity. The
 network interface must not offer the next exchange early (integration
 notes, section 9.1).
 
@@ -820,13 +834,15 @@ neighbours must restart too.
 
 - On a rise of ``ni_core_reset`` the network interface abandons the send
   it is receiving and the exchange it is delivering: it discards the
-  queued flits of that exchange, holds one credit again, and sends the
+  queued flits of that exchange, including the one it offers, holds one
+  credit again, and sends the
   next exchange with parity 0. The node must abandon the application on
   every engine that takes part in it, since their flits of the abandoned
   exchange are lost too (*Orsay-HXE integration notes*, section 9.1).
 - On a rise of ``hop_core_reset`` the hop engine abandons the application:
-  it discards the result beats still owed, and offers beat 0 of site 0 of
-  a new application once the ports are open.
+  it discards the result beats still owed and the hop-sum beat it offers,
+  and offers beat 0 of site 0 of a new application once the ports are
+  open.
 
 9.2 AHB reset alone
 -------------------

@@ -330,9 +330,10 @@ cycle event                                                outcome
 
 From then on exchange 2 cannot complete. The network has spent its flit for
 slot 2, the merge reads slot 0 and waits for slot 2, and no credit comes
-back. The block does not replace a dropped flit. Progress stops at the first site that needs the slot, with
-``hop_sum_ready`` low and no credit, until a flit for that slot arrives again
-with the expected parity. Runs ``messages_early_repeat`` and
+back. The block does not replace a dropped flit. Progress stops at the
+first site that needs the slot, with ``hop_sum_ready`` low once the two
+beats behind that site are held, and no credit, until a flit for that slot
+arrives again with the expected parity. Runs ``messages_early_repeat`` and
 ``pipeline_early_repeat`` show that such a repeat completes the exchange
 without any data error. Otherwise only a core reset recovers.
 
@@ -381,9 +382,10 @@ specification states.
    that stands in stage 1 up to the ``exchange_done`` cycle is dropped, and
    from the credit cycle on it is accepted (section 8.4).
 3. A dropped flit is not replaced. The merge waits at the first site that
-   needs the slot, ``hop_sum_ready`` stays low and no credit is returned
-   until a flit for that slot arrives with the expected parity. Only that
-   flit or a core reset ends the wait.
+   needs the slot, ``hop_sum_ready`` is low once the two beats behind that
+   site are held, and no credit is returned until a flit for that slot
+   arrives with the expected parity. Only that flit or a core reset ends
+   the wait.
 4. The receiver does not stall the ingress. Stage 2 always writes, so
    ``ni_rx_ready`` stays high from the first configuration snapshot after
    core reset on.

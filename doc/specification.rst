@@ -398,8 +398,9 @@ credit carries the wrong parity and is dropped and counted. The network
 interface must not do this, since that flit is lost.
 
 A dropped flit is not replaced. The merge then waits at the site that
-needs the slot (``hop_sum_ready`` low, no credit) until the slot arrives
-with the right parity, or until a core reset. A flit repeated two
+needs the slot (``hop_sum_ready`` low once the two beats behind that site
+are held, and no credit) until the slot arrives with the right parity, or
+until a core reset. A flit repeated two
 exchanges late carries a matching parity again and cannot be told apart
 from a good one, so the network interface must deliver every flit of
 exchange n, repeats included, before the credit that ends exchange n + 1.
@@ -546,8 +547,12 @@ cells at FF (section 14.4). The walker's 18 flops hang on one driver of
 their own, so they form one contiguous segment of their chain and the
 walker's offset crosses a chain once. No chain ends on a synchroniser's
 first stage. Every SRAM's ``ce`` is held low while ``scan_en`` is high,
-so shifting writes no macro. The RTL ties ``scan_out`` low, and the scan
-ports are listed as inserted in the sign-off configuration.
+so shifting writes no macro. After scan mode both resets are applied
+and the even and clover banks are written again by DMA, because the
+core_clk edges before the core reset acts run from the shifted state
+(*Orsay-HXE port and register interface*, section 9.3). The RTL ties
+``scan_out`` low, and the scan ports are listed as inserted in the sign-off
+configuration.
 
 10 Units
 ========
