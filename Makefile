@@ -1024,19 +1024,20 @@ halo256-signoff: $(HALO_DIR)/design.json
 endif
 
 # ======================================================================
-# Release 1.6: power recovery of the derivative
+# Low-power level of the derivative (releases 1.6 and 1.7)
 # ======================================================================
 
 # Release 1.5's function, die and pins with the register groups that load
 # in few cycles behind clock gates (specification section 20). Its
-# sources are the derivative's copy with one patch for the RTL
-# (lp/rtl.patch) and one for the bench (lp/bench.patch, which adds a part
-# to the scan mode run and changes no other run); the file list, macros,
-# clocks and bench runs are the derivative's. Its settings
-# flow/settings/1g_halo256_lp/ read the derivative's first.
+# sources are the derivative's copy with the level's RTL patch
+# (lp/rtl.patch), the clover fetch and credit mend (lp/mend.patch) and
+# the bench patch (lp/bench.patch, which adds parts to existing runs and
+# no run); the file list, macros, clocks and bench runs are the
+# derivative's. Its settings flow/settings/1g_halo256_lp/ read the
+# derivative's first and widen the M7 band.
 LP_SOURCE       = $(LP_DIR)/src
 LP_STAMP_DIR    = $(LP_DIR)/stamps
-LP_PATCHES      = lp/rtl.patch lp/bench.patch
+LP_PATCHES      = lp/rtl.patch lp/mend.patch lp/bench.patch
 LP_CONFIG       = signoff/$(LP_NAME).toml
 LP_SETTINGS_DIR = flow/settings/1g_halo256_lp
 LP_RTL_FILES    = $(subst $(HALO_SOURCE)/,$(LP_SOURCE)/,$(HALO_RTL_FILES))

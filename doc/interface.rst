@@ -688,8 +688,9 @@ the merge's writes after the clover engine's reads, as follows.
   write. DMA writes to the even bank accepted during a send have a free
   order against that send's reads.
 - The clover engine starts reading a site's clover words only when no
-  accepted DMA write to the clover bank is on its way, so the site sees
-  every clover word accepted before its reads began. The clover words of
+  accepted DMA write to that site's clover words is on its way, so the
+  site sees every clover word accepted before its reads began. Writes to
+  other sites do not delay the engine. The clover words of
   site s for an application are written after the first ``hop_out`` beat
   of site s of the previous application has been transferred, since the
   earlier words may still be needed until then.

@@ -335,13 +335,16 @@ Accesses to one address take effect in cycle order, and a read returns
 every write of earlier cycles. DMA writes wait in the DMA's stages for up
 to three cycles, or longer while their bank is taken, so the block orders
 them before the reads that begin after their acceptance. The DMA reports
-an accepted write to the even or the clover bank that has not yet reached
-it (``even_pending``, ``clover_pending``). While ``even_pending`` is high
-the top holds ``ni_send_ready`` low, so a send reads every even-bank word
-accepted before it; while ``clover_pending`` is high the clover engine
-starts no site's reads. DMA writes accepted during a send or during a
-site's reads have a free order against them (*Orsay-HXE port and register
-interface*, section 8.6).
+an accepted write to the even bank that has not yet reached it
+(``even_pending``), and one to the clover words of the site that the
+clover engine reads next (``clover_pending``, against the engine's
+``next_site``). While ``even_pending`` is high the top holds
+``ni_send_ready`` low, so a send reads every even-bank word accepted
+before it. While ``clover_pending`` is high the clover engine does not
+start that site's reads, so they see every write to the site accepted
+before them, and writes to other sites do not hold the engine. DMA writes
+accepted during a send or during a site's reads have a free order against
+them (*Orsay-HXE port and register interface*, section 8.6).
 
 6 DMA address map
 =================
@@ -837,7 +840,9 @@ ports are listed below.
 port                  dir    width meaning
 ===================== ====== ===== ==========================================
 site_done             in     1     from u_merge: one more site is in the odd bank
-dma_pending           in     1     from u_dma: a clover-bank write is on its way
+next_site             out    6     the site whose reads start next
+dma_pending           in     1     from u_dma: a write to next_site's clover words
+                                   is on its way
 site_taken            out    1     odd-bank read of a site granted this cycle
 odd_ce                out    1     read of the odd bank
 odd_addr              out    6     site
@@ -945,7 +950,9 @@ clover_wdata          out    384   word for macro m at bits 128m+127:128m
 clover_gnt            in     1     low while the clover engine reads
 error_unmapped        out    1     one-cycle pulse per unmapped write
 even_pending          out    1     an accepted even-bank write is on its way
-clover_pending        out    1     an accepted clover-bank write is on its way
+clover_site           in     6     the clover engine's next_site
+clover_pending        out    1     an accepted write to clover_site's words is
+                                   on its way
 ===================== ====== ===== ==========================================
 
 The pipeline of one write is listed below, with edge 0 at its acceptance.
@@ -1056,7 +1063,9 @@ ready output is the unit's register ANDed with ``run``, and each valid or
 ready input reaches the unit ANDed with ``run``, so both sides of a port see
 the same transfers and none takes place before the configuration has arrived
 or after ``run`` falls, one edge before the synchronised reset rises.
-``ni_halo_credit`` is a register of ``run`` AND ``exchange_done``. The data
+``ni_halo_credit`` is a register of ``run`` AND ``exchange_done``, ANDed
+with ``run`` like the valid and ready outputs, so it is low from just after
+edge 2 of a core reset. The data
 outputs (``hop_out_data``, ``ni_tx_data``) come straight from unit
 registers. ``run`` is itself decided by registers, so no input reaches an
 output within a cycle.
