@@ -286,6 +286,36 @@ foreach obstruction [$block getObstructions] {
 }
 verdict band_obstruction $band_blocked "$BAND_LAYER routing blockage over x [expr {$band_low / double($dbu)}]-[expr {$band_high / double($dbu)}] um"
 
+# Whole band-layer tracks left free for the level above: those inside both
+# the band and the blockage that spans the core over it, against a third
+# of the die's tracks
+set free_low  $band_low
+set free_high $band_low
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne $band_layer || [$box yMin] > [$core_box yMin] || [$box yMax] < [$core_box yMax]} continue
+  set low  [expr {max([$box xMin], $band_low)}]
+  set high [expr {min([$box xMax], $band_high)}]
+  if {$high - $low > $free_high - $free_low} {
+    set free_low  $low
+    set free_high $high
+  }
+}
+set half_width  [expr {[$band_layer getWidth] / 2}]
+set die_tracks  0
+set band_tracks 0
+foreach x [[$block findTrackGrid $band_layer] getGridX] {
+  if {$x - $half_width >= [$die_box xMin] && $x + $half_width <= [$die_box xMax]} {
+    incr die_tracks
+  }
+  if {$x - $half_width >= $free_low && $x + $half_width <= $free_high} {
+    incr band_tracks
+  }
+}
+set third_tracks [expr {($die_tracks + 2) / 3}]
+verdict band_tracks [expr {$die_tracks > 0 && $band_tracks >= $third_tracks}] \
+  "$band_tracks whole $BAND_LAYER tracks free over the band, a third of the die's $die_tracks is $third_tracks"
+
 # No shape of this block on M7 inside the band, supply or signal
 set band_shapes 0
 foreach net [$block getNets] {

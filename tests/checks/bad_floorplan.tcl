@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------
 # Reads BAD_INPUT (a placed checkpoint), then turns a macro and moves it
 # into the band, moves a hop pin to the top edge, cuts a scan link, puts
-# an M7 strap into the band, swaps two thirds of the LVT cells to SLVT
+# an M7 strap into the band, narrows the band's blockage to one M7 track
+# fewer than a third of the die's, swaps two thirds of the LVT cells to SLVT
 # and, where the layout has spare cells, drives a net from one spare and
 # cuts another's tie. Where the settings give a macro table, it also
 # turns the pin-channel macro in place and moves a cell into its channel.
@@ -105,6 +106,37 @@ foreach inst [$block getInsts] {
 set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
 odb::dbSBox_create $swire [$tech findLayer M7] [$die xCenter] [expr {10 * $dbu}] \
   [expr {[$die xCenter] + 544}] [expr {50 * $dbu}] STRIPE
+
+# The band's blockage narrowed to one whole M7 track fewer than a third
+# of the die's
+set band_layer [$tech findLayer $BAND_LAYER]
+set half_width [expr {[$band_layer getWidth] / 2}]
+set die_tracks 0
+foreach x [[$block findTrackGrid $band_layer] getGridX] {
+  if {$x - $half_width >= [$die xMin] && $x + $half_width <= [$die xMax]} {
+    incr die_tracks
+  }
+}
+set third_tracks [expr {($die_tracks + 2) / 3}]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne $band_layer} continue
+  set tracks {}
+  foreach x [[$block findTrackGrid $band_layer] getGridX] {
+    if {$x - $half_width >= [$box xMin] && $x + $half_width <= [$box xMax]} {
+      lappend tracks $x
+    }
+  }
+  if {[llength $tracks] < $third_tracks} continue
+  set low  [$box xMin]
+  set high [expr {[lindex $tracks [expr {$third_tracks - 2}]] + $half_width}]
+  set bottom [$box yMin]
+  set top    [$box yMax]
+  odb::dbObstruction_destroy $obstruction
+  odb::dbObstruction_create $block $band_layer $low $bottom $high $top
+  puts "Spoiled target: band_tracks, the band's blockage holds [expr {$third_tracks - 1}] whole tracks"
+  break
+}
 
 # Two of every three LVT cells swapped to their SLVT twins
 set count 0
