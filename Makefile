@@ -7,6 +7,7 @@ DESIGN         ?= orsay_hxe
 NUM_THREADS    ?= 8
 BUILD_DIR      ?= build/$(DESIGN)
 STAMP_DIR      := $(BUILD_DIR)/stamps
+KIT_CELL_MODELS = $(BUILD_DIR)/kit_cells/cells.v
 
 include tools/tools.mk
 
@@ -288,35 +289,6 @@ hold-report: $(BUILD_DIR)/6_final.def
 	  if [ $$status -ne 0 ]; then tail -20 $(BUILD_DIR)/hold_report.log; fi; \
 	  exit $$status
 
-# The whole sign-off: the project's own checks on the placed and the
-# final layout (floorplan, SLVT share, feed points, clock report, hold
-# account, scan shift through the final netlist), the sign-off command,
-# then the hand-off views with their check and the as-built figures for
-# integration, which read the sign-off's workload activity; then the same
-# for ECO 1, the grade, ECO 2, the one-macro halo derivative and its
-# low-power level. Every
-# step runs, and the target fails at the end if any of them failed.
-signoff: $(BUILD_DIR)/6_final.gds
-	@failed=""; \
-	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
-	$(MAKE) check-floorplan-selftest || failed="$$failed check-floorplan-selftest"; \
-	$(MAKE) check-final || failed="$$failed check-final"; \
-	$(MAKE) check-sources || failed="$$failed check-sources"; \
-	$(MAKE) clock-report || failed="$$failed clock-report"; \
-	$(MAKE) hold-report || failed="$$failed hold-report"; \
-	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_DIR)/6_final.v SCAN_SHIFT_DIR=$(BUILD_DIR)/scan_shift_final || failed="$$failed scan-shift"; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	$(MAKE) views || failed="$$failed views"; \
-	$(MAKE) check-views || failed="$$failed check-views"; \
-	$(MAKE) check-views-selftest || failed="$$failed check-views-selftest"; \
-	$(MAKE) integration-report || failed="$$failed integration-report"; \
-	$(MAKE) eco-signoff || failed="$$failed eco-signoff"; \
-	$(MAKE) grade-signoff || failed="$$failed grade-signoff"; \
-	$(MAKE) eco2-signoff || failed="$$failed eco2-signoff"; \
-	$(MAKE) halo256-signoff || failed="$$failed halo256-signoff"; \
-	$(MAKE) lp-signoff || failed="$$failed lp-signoff"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
-
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	$(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_floorplan.log | grep "^  \(pass\|FAIL\|info\)\|^Floorplan check"
 	@grep -q "^Floorplan check: pass" $(BUILD_DIR)/check_floorplan.log
@@ -413,8 +385,6 @@ LOCAL_MODELS   = tb/models/fakeram7_64x256.sv tb/models/fakeram_256x128.sv tb/mo
 
 # Kit cells modelled from their slow-corner Liberty functions, for the
 # local simulations of RTL that instantiates them and of netlists
-KIT_CELL_MODELS = $(BUILD_DIR)/kit_cells/cells.v
-
 $(KIT_CELL_MODELS): flow/kit_cells.tcl flow/settings/platform.tcl
 	@mkdir -p $(@D)
 	KIT_CELL_MODELS=$@ yosys -q -c flow/kit_cells.tcl > $(@D)/cells.log 2>&1 || (tail -20 $(@D)/cells.log; exit 1)
@@ -965,7 +935,7 @@ $(HALO_STAMP_DIR)/sources.sum: FORCE $(ECO2_DIR)/design.json | $(HALO_STAMP_DIR)
 	@sha256sum $(HALO_SOURCE_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: halo256-sources halo256-checks halo256-signoff
+.PHONY: halo256-sources halo256-checks halo256-signoff halo256-reference
 
 halo256-sources: $(HALO_DIR)/design.json
 
@@ -1021,6 +991,21 @@ halo256-signoff: $(HALO_DIR)/design.json
 	$(HALO_MAKE) power-report || failed="$$failed halo256-power-report"; \
 	if [ -n "$$failed" ]; then echo "make halo256-signoff: failed:$$failed"; exit 1; fi
 
+# The derivative as the low-power level's reference: the level takes its
+# place, so the sign-off's frozen check compares the level with this
+# final layout, and the level's views check compares its abstract with
+# these views. The sign-off's power run on it gives the activity and
+# power table of the split that the level's logic power is held under.
+# The derivative's own checks and sign-off belong to release 1.5.
+halo256-reference: $(HALO_DIR)/design.json
+	$(HALO_MAKE) gds
+	@failed=""; \
+	$(SIGNOFF) run $(HALO_CONFIG) --only power || failed="$$failed halo256-power"; \
+	$(HALO_MAKE) views || failed="$$failed halo256-views"; \
+	$(HALO_MAKE) power-report POWER_ACTIVITY=build/signoff/$(HALO_NAME)/activity/activity.tcl \
+	  || failed="$$failed halo256-power-report"; \
+	if [ -n "$$failed" ]; then echo "make halo256-reference: failed:$$failed"; exit 1; fi
+
 endif
 
 # ======================================================================
@@ -1050,7 +1035,7 @@ LP_MAKE = $(MAKE) BUILD_DIR=$(LP_DIR) DESIGN_JSON=$(LP_DIR)/design.json \
             SETTINGS_BASE_FILES="$(sort $(wildcard $(GRADE_SETTINGS_DIR)/*.tcl) $(wildcard $(HALO_SETTINGS_DIR)/*.tcl))" \
             SIGNOFF_CONFIG=$(LP_CONFIG) SOURCES_FILE=signoff/$(LP_NAME).sources.toml \
             BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) LOCAL_MODELS="$(HALO_MODELS)" GDS_MACRO_LEFS="$(HALO_MACRO_LEFS)" \
-            VIEWS_REFERENCE_LEF=$(ECO_DIR)/views/$(DESIGN).lef LIMITS_FILE=signoff/$(HALO_NAME).limits.toml \
+            VIEWS_REFERENCE_LEF=$(HALO_DIR)/views/$(DESIGN).lef LIMITS_FILE=signoff/$(HALO_NAME).limits.toml \
             ROUTED_PICTURE=runs/layout_1g_halo256_lp.png \
             POWER_LIMIT_MW=10.1 POWER_REFERENCE=$(HALO_DIR)/power/power_split.json POWER_REDUCTION=0.20
 
@@ -1118,43 +1103,34 @@ lp-signoff: $(LP_DIR)/design.json
 endif
 
 # ======================================================================
+# Sign-off of the delivered level
+# ======================================================================
+
+# The low-power level of the derivative is delivered. Its reference comes
+# first, then its layout, own checks and sign-off, its views with their
+# check, the as-built figures and the power report. Every step runs, and
+# the target fails at the end if any of them failed. The layouts of the
+# earlier releases and their ECO scripts are not part of this build.
+signoff:
+	@failed=""; \
+	$(MAKE) halo256-reference || failed="$$failed halo256-reference"; \
+	$(MAKE) lp-signoff || failed="$$failed lp-signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+# ======================================================================
 # Continuous integration
 # ======================================================================
 
 ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
-	$(MAKE) eco-sources
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-selftest
-	$(MAKE) early
-	$(MAKE) equivalence
-	$(MAKE) fourstate
-	$(MAKE) scan-shift
-	$(MAKE) grade-sources
-	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench
-	$(MAKE) grade-place
-	$(MAKE) grade-check-floorplan
-	$(MAKE) grade-check-floorplan-selftest
-	$(MAKE) grade-early
-	$(MAKE) grade-equivalence
-	$(MAKE) eco2-sources
-	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench
-	$(MAKE) halo256-sources
-	$(SIGNOFF) run $(HALO_CONFIG) --only lock,design,bench
-	$(MAKE) halo256-place
-	$(MAKE) halo256-check-floorplan
-	$(MAKE) halo256-check-floorplan-selftest
-	$(MAKE) halo256-early
-	$(MAKE) halo256-equivalence
 	$(MAKE) lp-sources
-	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) lp-place
 	$(MAKE) lp-check-floorplan
 	$(MAKE) lp-check-floorplan-selftest
 	$(MAKE) lp-early
 	$(MAKE) lp-equivalence
+	$(MAKE) lp-fourstate
+	$(MAKE) lp-scan-shift
 
 clean:
 	rm -rf $(BUILD_DIR)
