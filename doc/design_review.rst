@@ -793,3 +793,55 @@ faults below were found.
      - minor
      - Corrected in section 20.1. Done.
      - The power report's clock-gating line.
+
+10 Faults found in release 1.6
+==============================
+
+Release 1.6's build was worked through against the requirements and the
+interface, case by case at the ports. The faults below were found, each
+with its failing input, and are fixed in release 1.7 (specification
+section 21).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R40
+     - With the next application's clover pairs of sites 0 to 15 written
+       by DMA in 96 consecutive cycles after the first result beat of
+       site 15 (and of 31, 47 and 63), the clover engine takes 38.67
+       cycles per site at two lanes and 22.95 at four, against 36 and 18
+       (*Orsay-HXE port and register interface*, section 4.5). It
+       started a site only while no clover-bank write was on its way,
+       whatever its site.
+     - serious
+     - The engine waits only for writes to the site that it reads next
+       (``lp/mend.patch``). Done.
+     - Bench run ``+test=dma_order`` (its clover rate part), which
+       fails at 38.62 cycles per site without the mend.
+   * - R41
+     - With an exchange's last flit kept at edge f and the core reset
+       falling between edges f + 3 and f + 4, ``ni_halo_credit`` is high
+       in the cycle after edge 2 of the reset, while every other core
+       valid and ready output is low (*Orsay-HXE port and register
+       interface*, section 9.1).
+     - serious
+     - ``ni_halo_credit`` is ANDed with ``run`` (``lp/mend.patch``).
+       Done.
+     - Bench run ``+test=core_reset`` (its credit part), which fails
+       without the mend.
+   * - R42
+     - The M7 band over the middle third of the core width holds 1,175
+       of the die's 3,591 M7 tracks, 22 fewer than a third, and the
+       floorplan check never counted them.
+     - serious
+     - The band is 1,200 M7 pitches wide, and the floorplan check's
+       ``band_tracks`` holds it to a third of the die's tracks. Done.
+     - The floorplan check on the placed and final layout, and its
+       self-test on a band of 1,196 tracks.
+

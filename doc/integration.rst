@@ -360,20 +360,23 @@ carries power only on M8 and M9. The clock trees are routed on M5 and M6
 with double width.
 
 The node's torus bus passes over the block on M7. One third of the M7
-tracks is reserved for it as a vertical band over the middle third of the
-core width, over the full height of the die. The band of run 25 is
-listed below in die coordinates.
+tracks is reserved for it as a vertical band in the middle of the core,
+over the full height of the die. The die holds 3,591 M7 tracks at the 64
+nm pitch, so the band must hold at least 1,197. The band of release 1.7
+(run 44) is listed below in die coordinates, beside that of run 25.
+Releases 1.0 to 1.6 took the middle third of the core width, which holds
+22 tracks fewer than a third of the die's.
 
-=============================== ===============================
-item                            run 25
-=============================== ===============================
-x                               77.328 to 152.496 um
-y                               0 to 192.240 um
-width                           75.168 um, a third of the core
-M7 tracks in the band           1,175 of 3,591 (32.7%), at the
-                                64 nm pitch
-nearest M7 supply straps        x = 70.696 um and 156.360 um
-=============================== ===============================
+=============================== =============================== ===============================
+item                            run 25 (releases 1.0 to 1.6)    run 44 (release 1.7)
+=============================== =============================== ===============================
+x                               77.328 to 152.496 um            76.512 to 153.312 um
+y                               0 to 192.240 um                 0 to 192.240 um
+width                           75.168 um, a third of the core  76.800 um, 1,200 M7 pitches
+M7 tracks in the band           1,175 of 3,591 (32.7%), short   1,200 of 3,591 (33.4%)
+                                of a third
+nearest M7 supply straps        x = 70.696 um and 156.360 um    x = 70.696 um and 156.360 um
+=============================== =============================== ===============================
 
 The block places no M7 wire and no via to M7 (V6 or V7) in the band, and
 the floorplan check found no M7 shape there in the ECO layout of run 25.
@@ -586,7 +589,8 @@ file                           content
 The kit has one set of extraction rules, so the three SPEF files hold the
 same extraction under each corner's name. In the abstract, M7 is
 obstructed west and east of the band of section 7 and open within it, from
-x = 77.328 um to 152.496 um in run 25. Arcs that touch the SRAMs rest on
+x = 77.328 um to 152.496 um in run 25 and from 76.512 um to 153.312 um in
+release 1.7. Arcs that touch the SRAMs rest on
 their typical-only views and are estimates. The block itself was closed to
 the port budgets of section 5.
 
@@ -971,7 +975,8 @@ three 256x128 and one 256x256 (``u_halo.u_macro``) in the north-west
 corner, pins east. Inside the LEF, the halo macro's area and a channel
 15.39 um wide along its pin edge carry no cells. The M7 band over the
 middle third of the core is kept free as before: 1,175 of 3,591 M7
-tracks (32.7%) between x = 77.328 and 152.496 um.
+tracks (32.7%) between x = 77.328 and 152.496 um, short of a third
+(section 7).
 
 13.2 Clocks and ports
 ---------------------
@@ -1166,3 +1171,51 @@ level. The level's scan mode bench run shows that the core clock mux
 keeps a running ``core_clk`` from the core in scan mode, so a fault at
 the mux's select that would pass ``core_clk`` beside ``scan_clk`` fails
 it (specification section 20.7); the ``hclk`` mux has no such run.
+
+15 Release 1.7: mends of the low-power level
+============================================
+
+Release 1.7 is release 1.6 with two mends of its RTL and a wider M7 band
+(*Orsay-HXE halo-exchange engine*, section 21). Its registers,
+``CAPABILITY`` (0x0240A002), ports, port budgets, scan ports, die, pin
+shapes and pin order are release 1.6's, which the sign-off's frozen
+check compares with the derivative's final layout. The figures of this
+section come from run 44.
+
+15.1 What changes for the chip
+------------------------------
+
+The abstract obstructs M7 west of x = 76.512 um and east of 153.312 um,
+so the band holds 1,200 of the 3,591 M7 tracks, and the torus bus may
+take 25 more tracks than over release 1.6. The pins, the other layers of
+the abstract and the timing models' arcs keep their names. At the
+ports, two behaviours change, and both now meet the interface:
+
+- DMA writes of a site's clover words no longer hold back the clover
+  engine's reads of other sites, so the clover results keep one site per
+  36 cycles at two lanes while the DMA engine writes the next
+  application's clover words as fast as ``dma_ready`` allows. While the
+  engine reads a site, ``dma_ready`` can fall for a few cycles, since a
+  clover write waits for the bank (*Orsay-HXE port and register
+  interface*, section 8.2).
+- ``ni_halo_credit`` is low from just after edge 2 of a core reset, with
+  the other core outputs (*Orsay-HXE port and register interface*,
+  section 9.1).
+
+15.2 Clocks, ports and power
+----------------------------
+
+The figures of release 1.7 are compared below with release 1.6's, from
+the sign-off, the clock report and the integration and power reports.
+
+=================================== ===================== =====================
+item                                release 1.6 (run 40)  release 1.7 (run 44)
+=================================== ===================== =====================
+setup at SS, hold at FF             +15.8 ps, +4.8 ps     +43.2 ps, +2.3 ps
+insertion mean, skew (SS)           317.2 ps, 26.0 ps     276.4 ps, 29.5 ps
+worst port setup (interface)        +12.5 ps (network)    +65.1 ps (network)
+logic at TT, sign-off's power run   9.622 mW              9.804 mW
+workload power at TT                75.53 mW              75.76 mW
+static drop, worst rail             2.28%                 2.32%
+=================================== ===================== =====================
+

@@ -7,10 +7,98 @@
 Orsay-HXE release notes
 =========================
 
-1 Release 1.6
+1 Release 1.7
 =============
 
 1.1 Change
+----------
+
+Release 1.7 (``orsay_hxe_1g_halo256_lp``) is release 1.6 with two RTL
+mends and an M7 band that holds a third of the die's M7 tracks, in one
+new layout of the level in the same place (specification section 21).
+
+- The clover engine waits only for accepted DMA writes to the clover
+  words of the site that it reads next. It waited for any clover-bank
+  write, so DMA writes in consecutive cycles to other sites held it, and
+  with the next application's clover words written in bursts after the
+  first result beat of sites 15, 31, 47 and 63 it took 38.62 cycles per
+  site at two lanes against 36.
+- ``ni_halo_credit`` is ANDed with ``run`` like every core valid and
+  ready output, so a credit due in the cycle after edge 2 of a core
+  reset no longer goes out.
+- The band is 1,200 M7 pitches wide (x = 76.512 to 153.312 um), 1,200
+  whole tracks of the die's 3,591, against 1,175 over the middle third
+  of the core width, which missed the third (1,197). The floorplan check
+  counts the tracks (``band_tracks``), and its self-test fails a band of
+  1,196.
+
+The mends are ``lp/mend.patch``, applied after ``lp/rtl.patch``, and
+``lp/bench.patch`` adds a test for each to the dma_order and core_reset
+runs, which fails without the mend. ``make signoff`` now builds the
+level alone, with the derivative as its reference (specification
+section 21.5). The routed layout is pictured in
+``runs/layout_1g_halo256_lp.png``.
+
+1.2 Commit and runs
+-------------------
+
+Release 1.7 is commit ``b3d467f`` for its build. Run 43 built the level
+in the project's checkout and ran its own checks and sign-off. Run 44 is
+``make signoff NUM_THREADS=8 SIGNOFF_FLAGS="--record -j 8"`` on a clean
+clone of ``b3d467f``, and run 45 the level's release run on that build
+(*Release 1.7: runs 43 to 45*).
+
+1.3 Targets and results
+-----------------------
+
+The targets are release 1.6's, with a third of the die's M7 tracks in the
+band and the clover rate of the interface under the DMA bursts above.
+The table below gives the results of run 44.
+
+=================================== ======================== ============================
+target                              release 1.6 (run 40)     release 1.7 (run 44)
+=================================== ======================== ============================
+setup at SS, 1.000 ns               +15.8 ps                 +43.2 ps
+hold at FF, func and shift          +5.0 ps, +4.8 ps         +4.9 ps, +2.3 ps
+insertion, skew at unscheduled      317.2 ps mean, 26.0 ps   276.4 ps mean, 29.5 ps
+flops
+hold cells                          2.04%                    2.06%
+die, pins and pin order             release 1.5's            release 1.5's, 0 changes
+M7 band, whole tracks (a third is   1,175                    1,200
+1,197)
+clover cycles per site under DMA    38.62                    36.00 (18.00 at four lanes,
+bursts, two lanes (at most 36)                               local run)
+``ni_halo_credit`` after edge 2 of  high for one cycle       low
+a core reset
+static drop, worst rail             2.28%                    2.32%
+worst port slack                    +12.5 ps (ni input)      +65.1 ps (ni input)
+logic at TT, sign-off's power run   9.622 mW                 9.804 mW (at most 10.028)
+workload power at TT (goal 75.8)    75.53 mW                 75.76 mW
+=================================== ======================== ============================
+
+1.4 Open items and weaknesses
+-----------------------------
+
+Release 1.7 leaves no item of its own in ``signoff/pending``. Its
+weaknesses are listed below.
+
+- The workload power is 75.76 mW against the goal of 75.8 mW, 0.04 mW
+  to spare, and the logic 9.804 mW against 10.028 mW.
+- Hold at FF in shift mode is +2.3 ps.
+- A steady stream of DMA writes to the even bank holds ``ni_send_ready``
+  low for as long as it lasts, since a send reads the whole even face
+  (*Orsay-HXE port and register interface*, section 8.6). No target
+  covers it.
+- The derivative, built as the level's reference, is not signed off by
+  this build: its own checks and sign-off belong to release 1.5, and its
+  band misses the third.
+- Release 1.6's weaknesses stand (section 2.5), but the setup and port
+  margins, which are now +43.2 and +65.1 ps.
+
+2 Release 1.6
+=============
+
+2.1 Change
 ----------
 
 Release 1.6 (``orsay_hxe_1g_halo256_lp``) is a low-power version of
@@ -30,7 +118,7 @@ while ``scan_mode`` is high. The floorplan, macro table, pin channel, spare cell
 clock schedule are the derivative's. The routed layout is pictured in
 ``runs/layout_1g_halo256_lp.png`` (``make lp-picture-routed``).
 
-1.2 Commit and runs
+2.2 Commit and runs
 -------------------
 
 Release 1.6 is commit ``199718f`` for its build: run 40's build
@@ -49,7 +137,7 @@ orsay_hxe_1g_halo256_lp: 31 passed``, with the locked limits compared,
 all five faults caught, the power fault among them, and the record check
 passing 20 of 20 figures.
 
-1.3 Targets and results
+2.3 Targets and results
 -----------------------
 
 The targets of release 1.6 are those of release 1.5, the derivative's
@@ -83,7 +171,7 @@ The power report's check holds the logic of the sign-off's power run to
 10.1 mW and to 20% under release 1.5's in the same split. The macros'
 figure is unchanged and no macro saving is claimed.
 
-1.4 Closed items
+2.4 Closed items
 ----------------
 
 - The floorplan check holds every macro's table place and orientation
@@ -96,7 +184,7 @@ figure is unchanged and no macro saving is claimed.
   by the part that the level's bench patch adds to the scan mode run
   (runs 41 and 42).
 
-1.5 Open items and weaknesses
+2.5 Open items and weaknesses
 -----------------------------
 
 Release 1.6 leaves no item in ``signoff/pending``. Its weaknesses are
@@ -119,12 +207,12 @@ listed below.
 - The power report's fault runs only at a release, since the report is
   made after the sign-off run.
 - Release 1.5's weaknesses stand for its function and place (section
-  2.4), but R33.
+  3.4), but R33.
 
-2 Release 1.5
+3 Release 1.5
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.5 (``orsay_hxe_1g_halo256``) is a derivative of the 1 GHz grade
@@ -140,7 +228,7 @@ cell-free channel of 15.39 um along its pin edge; the other macros keep
 the grade's places. The routed layout is pictured in
 ``runs/layout_1g_halo256.png`` (``make halo256-picture-routed``).
 
-2.2 Commit and runs
+3.2 Commit and runs
 -------------------
 
 Release 1.5 is commit ``4ff6a5d`` for its build. The records and
@@ -156,7 +244,7 @@ with the locked limits compared, every fault of the derivative's own
 checks caught and the record compared (run 39, *Release 1.5: runs 38 and
 39*). Release 1.5 is signed off by the sign-off command.
 
-2.3 Targets and results
+3.3 Targets and results
 -----------------------
 
 The table below compares the targets of release 1.5 with the results of
@@ -187,7 +275,7 @@ charge every clock edge of each macro, so one halo clock pin in place of
 four gives most of the 8.64 mW (finding R34). The chip keeps the stated
 41.4 mW of SRAM power.
 
-2.4 Open items and weaknesses
+3.4 Open items and weaknesses
 -----------------------------
 
 Release 1.5 leaves no item in ``signoff/pending``. Its frozen table
@@ -198,16 +286,16 @@ weaknesses are listed below.
 
 - The floorplan check does not hold the halo pin channel, and accepts
   any macro in R0 or MY outside the band, and no fault plants either
-  change (R33, closed in release 1.6, section 1.4).
+  change (R33, closed in release 1.6, section 2.4).
 - The power saving rests on the kit's abstract views (R34).
 - The spare grid keeps 77 groups, five fewer than the grade, and reaches
   22.6 um beside the clover macros (R22).
-- Release 1.4's weaknesses stand for its function (section 3.6).
+- Release 1.4's weaknesses stand for its function (section 4.6).
 
-3 Release 1.4
+4 Release 1.4
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.4 (``orsay_hxe_1g_eco2``) is a metal-only ECO on release 1.3's
@@ -233,7 +321,7 @@ of release 1.3 holds on ECO 2's database (run 34, *Run 34: ECO 2 on the
 grade's routed layout*). The routed layout is pictured in
 ``runs/layout_1g_eco2.png`` (``make eco2-picture``).
 
-3.2 Commit and runs
+4.2 Commit and runs
 -------------------
 
 Release 1.4 is commit ``50391bc`` for its build. The records and
@@ -253,7 +341,7 @@ is signed off by the sign-off command.
 On a clean clone with an empty HOME, ``.ci/run`` took 12 minutes at
 commit ``458b0cc`` with ECO 2's step (19 steps, all passing).
 
-3.3 Targets and results
+4.3 Targets and results
 -----------------------
 
 The table compares the targets of release 1.4 (the locked limits of
@@ -293,7 +381,7 @@ CAPABILITY 0x0240A002                                        netlists; the chang
 sign-off                            SIGNOFF PASS             PASS, 31 passed (run 36, release)
 =================================== ======================== =============================
 
-3.4 Closed items
+4.4 Closed items
 ----------------
 
 Release 1.4 closed the items below.
@@ -317,20 +405,20 @@ Release 1.4 closed the items below.
 - The integration notes of release 1.4 stand in section 12 of
   *Orsay-HXE integration notes*.
 
-3.5 Open item
+4.5 Open item
 -------------
 
 ECO 2's views share the grade's one open item in ``signoff/pending``, the
-views check of the SS timing models at ``hop_sum_valid`` (section 4.5).
+views check of the SS timing models at ``hop_sum_valid`` (section 5.5).
 ECO 2 changes no path into that port, so its models equal the grade's
 there.
 
-3.6 Weaknesses
+4.6 Weaknesses
 --------------
 
 Release 1.4 adds the weaknesses below to those of release 1.3 (section
-3.6). It fixes the weakness of ``STATUS[1]`` after a core reset (section
-4.5).
+5.6). It fixes the weakness of ``STATUS[1]`` after a core reset (section
+6.5).
 
 - A core reset shorter than about one hclk cycle can end unseen by hclk.
   It shows in neither ``STATUS`` bit, and a snapshot that it cuts short
@@ -354,10 +442,10 @@ Release 1.4 adds the weaknesses below to those of release 1.3 (section
 - No spare flop was used, so the stitching of a used spare flop into a
   chain is still untried.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.3 (``orsay_hxe_1g``) is a 1 GHz speed grade of release 1.2's
@@ -375,7 +463,7 @@ the clock period. Every target of release 1.3 is met on run 31 (*Run 31:
 the 1 GHz grade*). The routed layout is pictured in
 ``runs/layout_1g.png`` (``make grade-picture-routed``).
 
-4.2 Commit and runs
+5.2 Commit and runs
 -------------------
 
 Release 1.3 is commit ``131b8ed``. ``make signoff`` from a clean checkout
@@ -389,12 +477,12 @@ runs 32 and 33*, section 2).
 build with the locked limits compared, every fault of the own checks
 caught and the record compared (run 33). Release 1.3 is signed off by the
 sign-off command. The views-check item stays open in ``signoff/pending``
-(section 4.5).
+(section 5.5).
 
 On a clean clone with an empty HOME, ``.ci/run`` took about 16 minutes at
 commit ``131b8ed`` with the grade's steps, on a loaded machine.
 
-4.3 Targets and results
+5.3 Targets and results
 -----------------------
 
 The table compares the targets of release 1.3 (the locked limits of
@@ -430,7 +518,7 @@ spare cells                         planned count and pitch  82 groups of 20, 1,
 sign-off                            SIGNOFF PASS             PASS, 31 passed (run 33, release)
 =================================== ======================== =============================
 
-4.4 Closed items
+5.4 Closed items
 ----------------
 
 Release 1.3 closed the items below.
@@ -449,7 +537,7 @@ Release 1.3 closed the items below.
 - The integration notes of the grade (section 11 of *Orsay-HXE
   integration notes*).
 
-4.5 Open item
+5.5 Open item
 -------------
 
 One item of the grade stands in ``signoff/pending``, and ECO 2's views
@@ -467,12 +555,12 @@ would hide hold, so it does not stand in (*Release 1.3: runs 32 and 33*,
 section 4). ``make signoff`` therefore ends on that one failure, since
 the own check stands in for the item.
 
-4.6 Weaknesses
+5.6 Weaknesses
 --------------
 
 The sign-off command fails none of the items below, which stay open with
-their reasons. The weaknesses of releases 1.1 and 1.2 (sections 4.5 and
-5.4) stand, and those of the layout hold for the grade too.
+their reasons. The weaknesses of releases 1.1 and 1.2 (sections 7.4 and
+6.5) stand, and those of the layout hold for the grade too.
 
 - The grade's bench runs with ``grade/bench.patch``. The patched bench's
   clear-order trials were sized in core cycles at 875 MHz and failed
@@ -487,10 +575,10 @@ their reasons. The weaknesses of releases 1.1 and 1.2 (sections 4.5 and
   (``ni_tx_ready`` into the gather), the tightest port of the block, with
   two hold cells on that path.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.2 (``orsay_hxe_eco1``) adds one register function as a
@@ -510,7 +598,7 @@ holds on it (run 25, *Run 25: ECO 1 on release 1.1's routed layout*).
 The routed layout is pictured in ``runs/layout.png`` (``make
 eco-picture``).
 
-5.2 Commit and runs
+6.2 Commit and runs
 -------------------
 
 Release 1.2 is commit ``64b7417``. ``make signoff`` from a clean checkout
@@ -532,7 +620,7 @@ minutes in run 25, 23 of them in the sign-off command. On a clean clone
 with an empty HOME, ``.ci/run`` took about five and a half minutes at
 commit ``64b7417``, before the grade's steps.
 
-5.3 Targets and results of releases 1.2 and 1.1
+6.3 Targets and results of releases 1.2 and 1.1
 -----------------------------------------------
 
 The table compares the specification's targets with the measured results
@@ -587,7 +675,7 @@ their stated power. The integration notes give it at SS and FF too. The
 bench figures are from the RTL, and the gate-level runs on the
 synthesized and the final netlist pass too.
 
-5.4 Closed items
+6.4 Closed items
 ----------------
 
 Release 1.2 closed the items below.
@@ -608,11 +696,11 @@ Release 1.2 closed the items below.
   design review*).
 - The hand-off views are written from the ECO's database.
 
-5.5 Weaknesses
+6.5 Weaknesses
 --------------
 
 Release 1.2 has the weaknesses below, besides those of the layout
-(section 6.4). Release 1.3 keeps the first, and release 1.4 fixes it.
+(section 7.4). Release 1.3 keeps the first, and release 1.4 fixes it.
 
 - ``STATUS[1]`` does not follow a core reset (finding R17). After a core
   reset alone it keeps its value, although the core takes a fresh
@@ -631,10 +719,10 @@ Release 1.2 has the weaknesses below, besides those of the layout
   ``6_final.odb``, because the sign-off's layout reader does not read the
   router's database format. Both are written by the same final step.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 Change, commit and runs
+7.1 Change, commit and runs
 ---------------------------
 
 Release 1.1 (``orsay_hxe``) is commit ``87af68b``. It recovered hold-cell
@@ -644,13 +732,13 @@ repair is aimed from the flow's measured error. ``make signoff`` from a
 clean checkout of it (run 23) and the release run (run 24) passed
 (*Release 1.1: runs 23 and 24*).
 
-6.2 Targets and results
+7.2 Targets and results
 -----------------------
 
 The figures of release 1.1, from run 23 on commit ``87af68b``, stand
-beside those of release 1.2 in the table of section 5.3.
+beside those of release 1.2 in the table of section 6.3.
 
-6.3 Closed items
+7.3 Closed items
 ----------------
 
 Release 1.1 closed the items below.
@@ -668,7 +756,7 @@ Release 1.1 closed the items below.
 - The records of runs 15 to 22 give the hold cells by cause at the tree
   stage and final.
 
-6.4 Weaknesses
+7.4 Weaknesses
 --------------
 
 The weaknesses below, of the layout and its checks, stand in releases 1.1
@@ -728,10 +816,10 @@ and 1.2 and hold for the grade too.
   and so misses port paths into endpoints whose worst path starts inside
   the block. Release 1.1's column comes from the integration report.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
-7.1 Commit and runs
+8.1 Commit and runs
 -------------------
 
 Release 1.0 (``orsay_hxe``) is commit ``8c8727d``. ``make signoff`` from
@@ -743,7 +831,7 @@ the scan twins, fixes the core at 225.504 x 187.920 um (*Orsay-HXE
 runs*, section 2). The placed design is pictured in
 ``runs/placement.png``.
 
-7.2 Closed items
+8.2 Closed items
 ----------------
 
 Release 1.0 closed the items below.

@@ -1284,10 +1284,15 @@ without crowding the channels.
 -------------------------------
 
 The node's torus bus passes over the block on M7. A third of the M7 tracks
-is reserved for it as one vertical band over the middle third of the core
-width, where no macro stands. At run 4's outline the band runs from x =
-77.256 um to 152.352 um in die coordinates (75.096 um, 1,173 tracks at the
-64 nm M7 pitch), over the full height of the die. A routing obstruction on
+is reserved for it as one vertical band in the middle of the core, where
+no macro stands. M7 is vertical at a 64 nm pitch, so the die of 229.824 um
+holds 3,591 M7 tracks, and a third is 1,197 tracks (76.608 um). The band
+is 1,200 M7 pitches wide (76.8 um) and centred on the core, from x =
+76.512 um to 153.312 um in die coordinates, over the full height of the
+die, and holds 1,200 whole tracks. The floorplan check counts them
+(``band_tracks``) against a third of the die's tracks. Releases 1.0 to 1.6
+set the band to the middle third of the core width, which holds 1,173 to
+1,175 tracks and misses the third. A routing obstruction on
 M7 covers it, and the block places no M7 wire or via (V6, V7) in it. M7 is
 vertical, so the band removes vertical capacity only. Buses that cross the
 band east to west use M6, M4 and M2, and vertical routes inside it use M5
@@ -1297,7 +1302,9 @@ Signal routing uses M2 to M7 (``routing.top_layer = M7``), M1 carries the
 cell pins and M8 and M9 carry power only. Clock nets are estimated on M5
 and M6. On the final layout the router leaves no violation and no net
 above M7. Of 523,415 um of wire, M7 carries 29,117 um, and M5 and M6
-carry 98,033 and 89,385 um (sign-off, run 22).
+carry 98,033 and 89,385 um (sign-off, run 22). In release 1.7, with the
+wider band, M7 carries 25,171 um of 521,682 um, and M5 and M6 carry
+97,201 and 88,290 um (run 44).
 
 12.6 Pins
 ---------
@@ -2006,7 +2013,7 @@ cycle (*Halo slot protocol models*).
 The targets are listed below with the figures of the final layout of
 release 1.1 (run 22). Timing is signed off at SS (0.63 V, 100 C) with
 OCV, and hold also at FF. Release 1.0's figures (run 12) stand in the
-*Orsay-HXE release notes*, section 7, and in *Runs 15 to 22: hold cells recovered
+*Orsay-HXE release notes*, section 8, and in *Runs 15 to 22: hold cells recovered
 at their causes (release 1.1)*. Release 1.2's ECO keeps them, as section
 16.8 lists.
 
@@ -2068,7 +2075,7 @@ FF and a drop of 2.11% and 2.19% (run 12, release 1.0: +51.6 ps, +7.6 ps,
 receiver (``u_halo_rx.entry_flit`` into ``u_halo_rx.write_flit``), and the
 thinnest at an SRAM pin is +8.8 ps at a write-data pin of u_halo0, whose
 timing view is typical only, so that figure is an estimate. The
-*Orsay-HXE release notes*, section 5.3, give each figure with its run.
+*Orsay-HXE release notes*, section 6.3, give each figure with its run.
 
 16 ECO 1: EXCHANGES clear and revision
 ======================================
@@ -2472,8 +2479,9 @@ the metal-only ECOs that release 1.3 asks them for (finding R25).
 
 ``make grade-NAME`` runs any flow or check target on the grade's folder
 (``build/orsay_hxe_1g``), whose sources are the ECO's patched copy with
-``grade/bench.patch`` applied after the ECO's bench patch. ``make signoff`` builds and signs off release
-1.1, ECO 1 and the grade, and runs every own check on each. The grade's
+``grade/bench.patch`` applied after the ECO's bench patch. ``make
+signoff`` of commit ``199718f`` builds and signs off release 1.1, ECO 1
+and the grade, and runs every own check on each (section 21.5). The grade's
 pins are made as listed in ``flow/settings/1g/pin_placement.tcl``, which
 ``flow/pins_from_def.py`` writes from release 1.2's final DEF
 (``make grade-pins``). ``make grade-check-pins`` compares it with that
@@ -2738,8 +2746,8 @@ DEF with the grade's dont_touch flags and FIRM or LOCKED status set again
 new paths and the final views (``flow/eco2_4_final.tcl``). Each step saves
 its output, and a step is redone when its inputs' content changes. ``make
 eco2-checks`` runs the own checks on ECO 2's database and sources, and
-``make signoff`` builds and signs off release 1.1, ECO 1, the grade and
-ECO 2 in turn. The sign-off configuration's faults plant a used spare
+``make signoff`` of commit ``199718f`` builds and signs off release 1.1,
+ECO 1, the grade and ECO 2 in turn. The sign-off configuration's faults plant a used spare
 missing from the edit's list, a register missing from the comparison, a
 V1 via moved off its pin, ``STATUS[1]`` that ignores the core reset again
 (at a release) and a misjoined clover SRAM clock (at a release).
@@ -2971,8 +2979,9 @@ macro in the SRAM derate, and its settings
 macro views, the outline's macro area, the macro table, the pin channel
 and the halo group's clock pin. The layout scripts are the release's: the
 macro placement takes the table where a design's settings give one. ``make
-halo256-checks`` runs the own checks, and ``make signoff`` builds and
-signs off release 1.1, ECO 1, the grade, ECO 2 and the derivative. The
+halo256-checks`` runs the own checks, and ``make signoff`` of commit
+``199718f`` builds and signs off release 1.1, ECO 1, the grade, ECO 2 and
+the derivative. The
 derivative's configuration (``signoff/orsay_hxe_1g_halo256.toml``)
 compares its ports, pins, pin order and die with the grade's final
 layout, and its faults plant a spoiled floorplan, a cut scan link, a
@@ -3314,15 +3323,14 @@ measures (section 20.7).
 
 ``make lp-NAME`` runs any flow or check target on the level's folder
 (``build/orsay_hxe_1g_halo256_lp``), whose sources are the derivative's
-copy with ``lp/rtl.patch`` and ``lp/bench.patch`` applied (``make
-lp-sources``). Its
-constraints are ``constraints/orsay_hxe_1g_halo256_lp_*.sdc``, the
+copy with ``lp/rtl.patch``, ``lp/mend.patch`` and ``lp/bench.patch``
+applied (``make lp-sources``). Its constraints are ``constraints/orsay_hxe_1g_halo256_lp_*.sdc``, the
 derivative's with the gates' checks named, and its settings
-``flow/settings/1g_halo256_lp/`` read the derivative's and change
-nothing: the floorplan, macro table, pin channel, spare cells and clock
+``flow/settings/1g_halo256_lp/`` read the derivative's and widen the M7
+band (section 12.5): the macro table, pin channel, spare cells and clock
 schedule are the derivative's. ``make lp-checks`` runs the own checks,
 ``make lp-power-report`` the power report, and ``make signoff`` builds and
-signs off releases 1.1 to 1.6. The level's configuration
+signs off the level with the derivative as its reference (section 21.5). The level's configuration
 (``signoff/orsay_hxe_1g_halo256_lp.toml``) includes the derivative's
 limits, compares its ports, pins, pin order and outline with the
 derivative's final layout, sets the ``power_mw`` goal at 75.8 mW, and
@@ -3413,3 +3421,110 @@ in that part. The mutant then fails the run (``scan_clock_select: a core
 output moved on core_clk in scan mode``), and the draw catches 28 of
 30; the two survivors of release 1.5 remain. The 20 mutants of the
 control draw, the new enables among them, are all caught.
+
+21 Release 1.7: mends of the low-power level
+============================================
+
+Release 1.7 is the low-power level of section 20 with two mends of its
+RTL and an M7 band that holds a third of the die's M7 tracks, in one new
+layout of the level in the same place. Its function, registers,
+``CAPABILITY`` (0x0240A002), ports, port timing, die, pins and pin order
+are release 1.6's.
+
+21.1 Clover fetch against DMA writes
+------------------------------------
+
+The clover engine starts a site's reads only when no accepted DMA write
+to that site's clover words is on its way (section 5). ``hxe_clover``
+gives the site it reads next (``next_site``, its fetch counter) to
+``hxe_dma``, which compares it with the site of a clover write in the
+port skid, the head register, stage 1 and stage 2 and raises
+``clover_pending`` on a match. A write to another site does not hold the
+engine. The interface allows the DMA engine to write a site's clover
+words for the next application once the first result beat of that site
+has been transferred (*Orsay-HXE port and register interface*, section
+8.6), so with bursts of writes the engine keeps its rate of
+72 / ``CLOVER_LANES`` cycles per site. The dma_order run measures it over
+128 sites of three applications with a burst of 96 clover writes after
+the first result beat of sites 15, 31, 47 and 63: 36.00 cycles per site
+at two lanes, and 18.00 at four in a local run of the same part. The
+compare adds six-bit equality terms to the path into ``fetch_start``,
+which the sign-off times with the rest.
+
+21.2 Exchange credit at a core reset
+------------------------------------
+
+``ni_halo_credit`` is its register ANDed with ``run``, like every core
+valid and ready output (section 10.8), so it is low from just after edge
+2 of a core reset. The core_reset run keeps an exchange's last flit at
+edge f, with the reset asserted so that edge f + 5 is its edge 2, and
+checks that ``ni_halo_credit`` is low in every cycle from just after
+edge 2 until the ports open again.
+
+21.3 M7 band
+------------
+
+The level's settings (``flow/settings/1g_halo256_lp/floorplan.tcl``)
+set the band to 1,200 M7 pitches (76.8 um) centred on the core, from x =
+76.512 um to 153.312 um, against the middle third of the core width of
+releases 1.0 to 1.6 (1,175 tracks). The band holds 1,200 whole tracks of
+the 3,591 (section 12.5). The macros stand clear of it: the west macros
+end at x = 35.41 um and ``u_clover0`` starts at 159.62 um. No supply
+strap lay in the added strips, and the pins are fixed as in release 1.6.
+The floorplan check's ``band_tracks`` item counts the whole M7 tracks
+inside both the band and the M7 blockage over it against a third of the
+die's, rounded up, and its self-test narrows the blockage to one track
+fewer than that (1,196 tracks), which the check fails.
+
+21.4 Sources
+------------
+
+The mends are a patch of the level's own, ``lp/mend.patch``, applied
+after ``lp/rtl.patch``. The base sources and the earlier levels' patches
+are those of their releases. ``lp/bench.patch`` adds the parts of
+sections 21.1 and 21.2 to the dma_order and core_reset runs after their
+own checks, and the scan mode part of section 20.7. It adds no run and
+changes no locked run's stimulus or checks.
+
+21.5 Build
+----------
+
+``make signoff`` builds the level and signs it off. It first builds the
+derivative of section 19 as the level's reference, with its final DEF
+equal to release 1.5's: the sign-off's frozen check compares the level
+with that layout, the level's views check compares its abstract with the
+derivative's views, and the sign-off's power run on the derivative
+(``--only power``) gives the activity of the split that the power
+report holds the level's logic to. The derivative's own checks are not
+run on it: its band holds 1,175 tracks, and ``band_tracks`` fails it.
+Then ``make lp-signoff`` builds the level, runs its own checks, the
+sign-off, the views with their check and self-test, the integration
+report and the power report. The layouts of release 1.1, ECO 1, the
+grade and ECO 2, their ECO scripts and the derivative's own checks stay
+in the tree and are built by ``make signoff`` of commit ``199718f``.
+
+21.6 Result
+-----------
+
+Run 44 is ``make signoff`` from a clean checkout of release 1.7's build,
+and run 45 its release run (*Release 1.7: runs 43 to 45*). The table
+below gives the level's targets in run 44 beside release 1.6's.
+
+=================================== ======================== ============================
+target                              release 1.6 (run 40)     release 1.7 (run 44)
+=================================== ======================== ============================
+core_clk period, setup at SS        1000 ps, +15.8 ps        1000 ps, +43.2 ps
+hold at FF, func and shift          +5.0 ps, +4.8 ps         +4.9 ps, +2.3 ps
+insertion, skew at unscheduled      317.2 ps mean, 26.0 ps   276.4 ps mean, 29.5 ps
+flops
+hold cells                          2.04%                    2.06% (2,890 cells)
+die, pins and pin order             the derivative's         the derivative's, 0 changes
+M7 band, whole tracks               1,175 (32.7%)            1,200 (33.4%), at least 1,197
+clover cycles per site, DMA bursts  38.62 (two lanes)        36.00
+ni_halo_credit after reset edge 2   high for one cycle       low
+static drop, worst rail             2.28%                    2.32%
+worst port slack                    +12.5 ps (ni input)      +65.1 ps (ni input)
+logic at TT, sign-off's power run   9.622 mW                 9.804 mW (at most 10.028)
+workload power at TT                75.53 mW                 75.76 mW (goal 75.8 mW)
+=================================== ======================== ============================
+

@@ -75,20 +75,20 @@ orsay_hxe_1g_halo256_lp,bench_clover_lanes,2
 orsay_hxe_1g_halo256_lp,bench_clover_site_cycles,36
 orsay_hxe_1g_halo256_lp,bench_cycles,3426
 orsay_hxe_1g_halo256_lp,bench_egress_latency_cycles,6
-orsay_hxe_1g_halo256_lp,cell_area_um2,9949.3
+orsay_hxe_1g_halo256_lp,cell_area_um2,9961.16
 orsay_hxe_1g_halo256_lp,clover_mac_cycles,72
 orsay_hxe_1g_halo256_lp,core_area_um2,32980
 orsay_hxe_1g_halo256_lp,die_area_um2,44181.4
 orsay_hxe_1g_halo256_lp,excepted_endpoints,204
 orsay_hxe_1g_halo256_lp,exceptions,15
-orsay_hxe_1g_halo256_lp,hold_slack_ns,0.004754
+orsay_hxe_1g_halo256_lp,hold_slack_ns,0.002316
 orsay_hxe_1g_halo256_lp,max_delays_ns,1
 orsay_hxe_1g_halo256_lp,period_ns,1
-orsay_hxe_1g_halo256_lp,power_mw,75.5252
-orsay_hxe_1g_halo256_lp,setup_slack_ns,0.015792
-orsay_hxe_1g_halo256_lp,synth_cells,49669
+orsay_hxe_1g_halo256_lp,power_mw,75.7596
+orsay_hxe_1g_halo256_lp,setup_slack_ns,0.043207
+orsay_hxe_1g_halo256_lp,synth_cells,49717
 orsay_hxe_1g_halo256_lp,timed_endpoints,65656
-orsay_hxe_1g_halo256_lp,wire_length_um,520259
+orsay_hxe_1g_halo256_lp,wire_length_um,521682
 orsay_hxe_eco1,bench_clover_lanes,2
 orsay_hxe_eco1,bench_clover_site_cycles,36
 orsay_hxe_eco1,bench_cycles,3386
